@@ -217,9 +217,10 @@ AXI4 master
 Every burst is INCR, 64 beats of 8 bytes (``len`` 63, ``size`` 3), 512-byte aligned, so none crosses a
 4 KB boundary. ``awid`` and ``arid`` are ``{2'b00, channel}``; write responses and read data are routed
 back by the low two bits of the ID. ``wstrb`` is all ones. ``awcache``, ``arcache``, ``awprot`` and
-``arprot`` come from the top's ``AXI_ATTR`` register. Write data of one burst is sent contiguously,
-and bursts are sent in the order of their ``aw`` handshakes; a burst's ``aw`` is never sent later
-than its first ``w`` beat. ``rready`` and ``bready`` are held high outside reset. A read page is
+``arprot`` come from the top's ``AXI_ATTR`` register. Bursts are sent in the order of their ``aw``
+handshakes, a burst's ``aw`` is never sent later than its first ``w`` beat, and beats of two bursts
+never interleave. ``wvalid`` may drop between beats of one burst while its channel's data is still
+arriving. ``rready`` and ``bready`` are held high outside reset. A read page is
 written as eight bursts to ``buffer * 4096 + 512 * sector``. A program page is fetched as eight bursts
 in the same order. A response other than OKAY is not reported; the bench's memory always answers OKAY.
 
@@ -460,24 +461,42 @@ After ``rst_n`` is released, a channel brings its dies up without waiting for R/
 ready, sends SET FEATURES 01h with 12h (NV-DDR timing mode 2) to each, waits until each is ready, then
 sets ``phy_ddr`` and the ring's committed timing. A die still busy after the busy timeout is marked
 failed and left out. Only then does the channel grant its command credits, for failed dies too.
-Descriptors for a failed die complete with ``DIE_FAILED`` without touching the bus.
+Descriptors for a failed die complete with ``DIE_FAILED`` without touching the bus. During reset
+``phy_ddr`` is high, as in normal running, so that a reset during a transfer never moves it in the
+same edge as a chip enable; bring-up sets it low, with every chip enable high, before the first
+RESET.
 
 Scheduling
 ----------
 
 Each die has a queue of ``DIE_QUEUE_DEPTH`` descriptors (4; 2 to 8 accepted). The scheduler starts an
 array read for the read at the head of a die's queue as soon as that die is idle, owes no data-out,
-and the bus is free. The data-out of a read waits in one in-order FIFO. The data-out at the head of
-the FIFO starts when its die is ready, the bus is free and a page buffer is free, and one of these
-holds: no die has an array read that could start now; another operation is waiting for the same die;
-or the head has waited ``window`` cycles since its die became ready.
+and the bus is free. The data-out of a read waits in one in-order FIFO until its die is ready and a
+page buffer is free. Another operation for the same die waits behind that data-out, which is what
+forces it. When the bus is free, the scheduler takes, in this order:
+
+#. a status read;
+#. the head data-out, if it has waited ``window`` cycles since it could have started;
+#. an array read (lowest die first);
+#. an erase;
+#. the data phase of a program whose page has been fetched;
+#. the head data-out.
+
+An array read takes the bus for under 30 cycles and each die has at most one ahead of its data-out,
+so a ready data-out waits for at most three of them, and each die's next tR runs behind the other
+dies' transfers. Giving a forced data-out the bus ahead of array reads would expose tR once in every
+round of four pages, (4 x 5,076 + 2,938) / 4 = 5,810 cycles a page before command overhead, against
+the target of 5,300, so forcing orders a die's operations and does not preempt other dies' array
+reads.
 
 A program takes a page buffer only when its die owes no data-out, and never the last free buffer while
 the data-out FIFO is not empty. When a program has waited ``program_wait`` cycles for a buffer, no
 new array read starts in the channel until the program has its buffer. Erase needs no buffer.
 
-A die that stays busy for ``busy_timeout`` x 256 cycles completes its operation with ``TIMEOUT`` and
-is sent RESET; if it is still busy a timeout later it is marked failed. A data-out that has waited 64
+A die that stays busy for ``busy_timeout`` x 256 cycles (up to 256 cycles more, from a shared
+prescaler) completes its operation with ``TIMEOUT`` and is sent RESET and then SET FEATURES in SDR mode
+0 timing, since RESET returns it to SDR mode 0; if it is still busy a timeout later it is marked
+failed. A data-out that has waited 64
 cycles for a requested byte stops, sends nothing on ``rd_*`` and completes with ``TIMEOUT``.
 
 Register ring
@@ -514,8 +533,10 @@ with ``valid`` low.
 A node that takes a write changes the register after the last byte and forwards the data unchanged. A
 packet that returns with taken 0 reached no node. A packet shorter than six bytes changes nothing and
 may be forwarded cut short. After ``ring_rst_n`` is released, a node ignores ``ring_in_*`` until it has
-seen ``ring_in_valid`` low, so a packet already under way is dropped whole; the first packet taken
-can start in the second cycle after release. While in reset a node holds ``ring_out_valid`` low.
+seen ``ring_in_valid`` low, so a packet already under way is dropped whole. Counted in ``ring_clk``
+cycles at the top's ``ring_in_*`` port, with cycle 1 the first after ``ring_rst_n`` rises, a packet
+that starts in cycles 1 to 3 is dropped whole (two cycles of reset synchronization, then one cycle
+with valid low must be seen), and one that starts in cycle 4 or later is taken. While in reset a node holds ``ring_out_valid`` low.
 
 .. list-table:: Channel registers
    :header-rows: 1
@@ -544,7 +565,7 @@ can start in the second cycle after release. While in reset a node holds ``ring_
      - ``PACE``
      - ``data_step`` 9:0
      - 851
-     - data rate accumulator step
+     - data rate accumulator step; at most 851, since the decoder keeps pace only up to 100 MT/s
    * - 04h
      - ``WINDOW``
      - ``window`` 19:0
@@ -661,7 +682,7 @@ domain up with the defaults.
      - unaffected
    * - ``ring_in_*``
      - unaffected
-     - a packet may start in the second ring cycle after release, after one cycle with valid low
+     - a packet that starts in ring cycle 4 after release or later is taken; cycles 1 to 3 drop it whole
    * - AXI4
      - valids low during reset
      - unaffected

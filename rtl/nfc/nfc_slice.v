@@ -105,14 +105,15 @@ module nfc_slice (
         .gated_clk   (cpl_clk)
     );
 
-    reg [63:0] cmd_bank;
+    reg [57:0] cmd_bank;
     reg [63:0] wr_bank;
     reg [19:0] wr_req_bank;
     reg [64:0] rd_bank;
-    reg [31:0] cpl_bank;
+    reg [28:0] cpl_bank;
 
+    // reserved descriptor bits 49:44 never reach the channel
     always @(posedge cmd_clk)
-        cmd_bank <= top_cmd_data;
+        cmd_bank <= {top_cmd_data[63:50], top_cmd_data[43:0]};
 
     always @(posedge wr_clk)
         wr_bank <= top_wr_data;
@@ -123,14 +124,15 @@ module nfc_slice (
     always @(posedge rd_clk)
         rd_bank <= {rd_header, rd_data};
 
+    // completion bits 19, 15 and 14 are zero by format (status below 8, at most 32 bits corrected)
     always @(posedge cpl_clk)
-        cpl_bank <= cpl_data;
+        cpl_bank <= {cpl_data[31:20], cpl_data[18:16], cpl_data[13:0]};
 
-    assign cmd_data          = cmd_bank;
+    assign cmd_data          = {cmd_bank[57:44], 6'b000000, cmd_bank[43:0]};
     assign wr_data           = wr_bank;
     assign top_wr_req_buffer = wr_req_bank;
     assign top_rd_header     = rd_bank[64];
     assign top_rd_data       = rd_bank[63:0];
-    assign top_cpl_data      = cpl_bank;
+    assign top_cpl_data      = {cpl_bank[28:17], 1'b0, cpl_bank[16:14], 2'b00, cpl_bank[13:0]};
 
 endmodule

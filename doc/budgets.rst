@@ -1,0 +1,149 @@
+Port budgets
+============
+
+Every port of both levels is timed against the mean clock arrival of its
+level's registers (``at_mean_arrival`` in the constraints), so a budget is the
+share of the period that lies outside the level. The top's budgets are the
+specification's. The partition's are derived here from them and from the
+floorplan, and one set serves all four positions. They are checked against the
+first assembled flat run with extracted parasitics, rebudgeted once, and then
+frozen.
+
+The constraints are in ``constraints/nfc`` and ``constraints/nfc_channel``, one
+file for each mode (``func.sdc``, ``shift.sdc``), one for each clock with its
+interfaces (``clk.sdc``, ``ring_clk.sdc``), one for the crossings and
+asynchronous inputs (``crossings.sdc``) and one for the environment
+(``environment.sdc``).
+
+Top budgets
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output, max
+     - min
+   * - ``m_axi_*``
+     - ``clk``
+     - 3.4 ns
+     - 0 ns
+   * - ``desc_*``, ``cpl_*``
+     - ``clk``
+     - 4.25 ns
+     - 0 ns
+   * - ``phy0_*`` to ``phy3_*``
+     - ``clk``
+     - 3.8 ns
+     - 0 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 16 ns
+     - 0 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - chain's clock
+     - 4.25 ns
+     - 0 ns
+
+Partition budgets
+-----------------
+
+Every partition port is driven by a register next to its pin or captured in
+one, so a path across the boundary is a register, the wire between the levels
+and a register. The derivation takes the slow corner with the 5% derate and the
+0.25 ns setup uncertainty, which leaves 8.26 ns of the 8.51 ns period.
+
+North ports (``cmd_*``, ``wr_*``, ``rd_*``, ``cpl_*``) meet a register of
+``nfc_slice``, which is placed in the top strip directly above its partition's
+pin group. The top's share of such a path is the slice register's clock to
+output (about 0.5 ns), at most about 300 um of wire and one buffer (about
+0.4 ns), and the skew that the clock checks allow between a port register and
+the mean arrival (0.3 ns), about 1.2 ns in all. The partition's own share is a
+port buffer, the wire to the register next to the pin and its setup time,
+about 0.6 ns. Both are far below half of the period, so the period is split
+evenly: 4.25 ns outside, the same as the descriptor and completion budget of
+the top, which leaves either side about 3 ns of margin. The outer positions'
+extra length lies in the top, between the slices and the AXI4 units, and never
+at the partition's pins, so the same figure holds in every position.
+
+PHY ports pass through the top with no register: the partition's pin reaches
+the top's pin through one buffer in the south band, about 30 um below. That
+buffer and its wire cost about 0.2 ns at the slow corner, so the partition's
+budget is the top's 3.8 ns plus 0.2 ns.
+
+Ring ports meet the ring port of the neighbouring node, which is the next
+partition or the top's node. That wire runs about one partition width, 1.7 mm,
+and with its repeaters and the neighbour's clock to output takes about 2.5 ns of
+the 40 ns ring period. The top's 16 ns of ``ring_clk`` is used unchanged, which
+leaves the partition 23.75 ns and covers that wire many times over.
+
+Scan ports carry the chains to the top's own chains. They take the north
+budget against their chain's clock, and the shift period of 40 ns leaves them a
+wide margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output, max
+     - min
+     - derived from
+   * - ``cmd_*``, ``wr_*``, ``rd_*``, ``cpl_*``
+     - ``clk``
+     - 4.25 ns
+     - 0 ns
+     - half of the period, register to register through the slice
+   * - ``phy_*``
+     - ``clk``
+     - 4.0 ns
+     - 0 ns
+     - top PHY budget 3.8 ns, plus 0.2 ns for the south band buffer
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 16 ns
+     - 0 ns
+     - top ring budget
+   * - ``scan_in[2:0]``, ``scan_out[2:0]``, ``scan_en``
+     - ``clk``
+     - 4.25 ns
+     - 0 ns
+     - north budget
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - ``ring_clk``
+     - 4.25 ns
+     - 0 ns
+     - north budget
+
+The minimum of 0 ns at every port assumes nothing of the neighbour's clock to
+output, so hold at the boundary is repaired inside the partition.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` and ``ring_clk`` are asynchronous. Each path between them is bounded by
+``set_max_delay -ignore_clock_latency`` of one ``clk`` period, with hold left
+out, because the only crossing is the ``sync_bus`` of each ring node: held data
+that is loaded on the synchronized rising edge of a return-to-zero request, and
+the acknowledge of that request. The raw resets ``rst_n`` and ``ring_rst_n``
+have no input delay and are bounded the same way to the reset synchronizers.
+``scan_mode`` is a static test input with no budget; it is held at 0 in the
+functional mode and at 1 in shift, as is ``scan_en``.
+
+Environment
+-----------
+
+Every input, clocks included, is driven by ``sg13g2_buf_4``. The partition's
+timing view is written without the driver on its clock ports, because a
+driving cell on a clock port is counted into every arc of the view. Every
+output drives 50 fF, about 250 um of the top's wire and a register pin. Cells
+and nets are derated by 5% early and late.
+
+Status
+------
+
+The partition budgets are the first estimate, from the floorplan alone. The
+rebudget against the first assembled flat run with extracted parasitics has
+not been done yet, so the table of budget against flat path delay, per port and
+per instance, is still to be written.

@@ -1,0 +1,63 @@
+export DESIGN_NAME = nfc
+export PLATFORM = ihp-sg13g2
+
+NFC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export NFC_ROOT
+
+# the kit's own SRAM views, because the platform's copy gives A_DOUT a
+# maximum capacitance of 6.4e-14 pF, which stops the resizer (RSZ-0169)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# the partition as a hard block, from its placed database
+ABSTRACT = $(NFC_ROOT)/build/nfc_channel/abstract
+
+# synthesis, with the partition's Liberty view in place of its RTL
+export VERILOG_FILES = $(addprefix $(NFC_ROOT)/rtl/common/,clock_gate.v reset_sync.v sync_2ff.v sync_bus.v sram_256x64.v sram_256x32.v) \
+                       $(sort $(wildcard $(NFC_ROOT)/rtl/nfc/*.v))
+export VERILOG_INCLUDE_DIRS = $(NFC_ROOT)/rtl
+export SDC_FILE = $(NFC_ROOT)/flow/nfc/synth.sdc
+# slang elaborates as the sign-off tools do and rejects more than read_verilog
+export SYNTH_HDL_FRONTEND = slang
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(ABSTRACT)/nfc_channel.lef
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(ABSTRACT)/nfc_channel_slow.lib
+
+# map at the slow corner, where setup binds, against the real period
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+
+# the delay script gave slower logic than the area script on this kit
+export ABC_AREA = 1
+
+# timing corners of the own stages, macros and partition in each
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(ABSTRACT)/nfc_channel_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(ABSTRACT)/nfc_channel_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) $(ABSTRACT)/nfc_channel_typ.lib
+
+# floorplan of four partitions of 1,680 um with 20 um between them, a south
+# band of 8 rows under them and a strip of 70 rows over them, and a keep-out
+# around each SRAM
+export DIE_AREA = 0 0 6820.32 1156.68
+export CORE_AREA = 20.16 18.9 6800.16 1137.78
+export PARTITION_GAP = 20.0
+export SOUTH_BAND_ROWS = 8
+export MACRO_HALO_X = 5.0
+export MACRO_HALO_Y = 10.0
+export PIN_LAYER = Metal4
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement, less dense because the strip has room to spread the slices, and
+# not timing driven, because its repair of the buses across the die took over
+# 20 minutes a round; the top is repaired once, after placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+
+# scan, the clock of each scan_in and scan_out bit, and the partitions' own
+# chains that join them with the length of each
+export SCAN_CHAINS = clk clk clk clk clk clk ring_clk ring_clk
+export BLOCK_SCAN_CHAINS = clk clk clk ring_clk
+export BLOCK_SCAN_WEIGHT = 1340

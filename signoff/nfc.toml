@@ -1,0 +1,104 @@
+include = "signoff/nfc.limits.toml"
+design = "designs/nfc.json"
+
+[files]
+synth = "build/nfc/1_2_yosys.v"
+odb = "build/nfc/6_final.odb"
+gds = "build/nfc/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nfc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nfc/shift.sdc"]
+
+# shift mode keeps the functional budgets; drivers and loads everywhere
+[[timing.port]]
+name = ["m_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["desc_*", "cpl_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = ["phy*"]
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+[[macro]]
+name = "nfc_channel"
+lef = "build/nfc_channel/abstract/nfc_channel.lef"
+gds = "build/nfc_channel/6_final.gds"
+lib = { slow = "build/nfc_channel/abstract/nfc_channel_slow.lib", typical = "build/nfc_channel/abstract/nfc_channel_typ.lib", fast = "build/nfc_channel/abstract/nfc_channel_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[timing.macro_pin]]
+name = ["u_desc_ram.u_macro/A_DOUT*", "u_cpl_ram.u_macro/A_DOUT*"]
+reason = "the platform's Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, a unit slip for the 64 fF of the kit's own copy, which the flow reads"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan, and the chains are stitched by placement through the partitions' own chains"
+
+# commit of the ring registers to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_attr_sync.request", "u_ring.u_attr_sync.held_valid"]
+reason = "return-to-zero request and its valid flag, each through sync_2ff into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_attr_sync.acknowledge"]
+reason = "acknowledge of the request, through sync_2ff back into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_attr_sync.held_data"]
+reason = "held while the request is high and loaded only on its synchronized rising edge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through reset_sync in each level's own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan mode takes every reset straight from its pin, which the tester holds high while shifting"

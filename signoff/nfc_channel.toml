@@ -1,0 +1,83 @@
+include = "signoff/nfc_channel.limits.toml"
+design = "designs/nfc_channel.json"
+
+[files]
+synth = "build/nfc_channel/1_2_yosys.v"
+odb = "build/nfc_channel/6_final.odb"
+gds = "build/nfc_channel/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nfc_channel/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nfc_channel/shift.sdc"]
+
+# port budgets, drivers and loads, derived in the budgets document
+[[timing.port]]
+name = ["cmd_*", "wr_*", "rd_*", "cpl_*", "scan_in*", "scan_out*", "scan_en"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+[[timing.port]]
+name = ["phy_*"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+[[timing.port]]
+name = ["clk", "ring_clk", "rst_n", "ring_rst_n", "scan_mode"]
+driver = "sg13g2_buf_4"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[timing.macro_pin]]
+name = ["u_page0.u_macro/A_DOUT*", "u_page1.u_macro/A_DOUT*"]
+reason = "the platform's Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, a unit slip for the 64 fF of the kit's own copy, which the flow reads"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan, and the chains are stitched by placement"
+
+# commit of the ring registers to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_timing_sync.request", "u_ring.u_timing_sync.held_valid"]
+reason = "return-to-zero request and its valid flag, each through sync_2ff into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_timing_sync.acknowledge"]
+reason = "acknowledge of the request, through sync_2ff back into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_timing_sync.held_data"]
+reason = "held while the request is high and loaded only on its synchronized rising edge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan mode takes every reset straight from its pin, which the tester holds high while shifting"

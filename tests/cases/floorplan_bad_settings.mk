@@ -1,0 +1,47 @@
+export DESIGN_NAME = nfc_channel
+export PLATFORM = ihp-sg13g2
+
+NFC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export NFC_ROOT
+
+# the kit's own SRAM views: the platform's copy gives A_DOUT a maximum
+# capacitance of 6.4e-14 pF, which stops the resizer (RSZ-0169)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# synthesis
+export VERILOG_FILES = $(addprefix $(NFC_ROOT)/rtl/common/,clock_gate.v reset_sync.v sync_2ff.v sync_bus.v sram_512x64.v) \
+                       $(sort $(wildcard $(NFC_ROOT)/rtl/nfc_channel/*.v))
+export VERILOG_INCLUDE_DIRS = $(NFC_ROOT)/rtl
+export SDC_FILE = $(NFC_ROOT)/flow/nfc_channel/synth.sdc
+export SYNTH_HDL_FRONTEND = slang
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# map at the slow corner, where setup binds, against the real period
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+
+# the delay script gave slower logic than the area script on this kit
+export ABC_AREA = 1
+
+# timing corners of the own stages, macros in each
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# floorplan: 3,460 sites by 212 rows of core, two rows of SRAM each side of
+# a 91.84 um gap; the margin holds the pins and the edge of the grid
+export DIE_AREA = 0 0 1660.8 824.04
+export CORE_AREA = 9.6 11.34 1670.4 812.7
+export MACRO_HALO_X = 5.0
+export MACRO_HALO_Y = 10.0
+export PIN_LAYER = Metal4
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# scan: clock of each scan_in/scan_out bit
+export SCAN_CHAINS = clk clk ring_clk ring_clk

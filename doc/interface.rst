@@ -414,7 +414,8 @@ Rules at the port, each counted in rising edges at which the port is sampled:
   E0h of a change-read-column. The first ``phy_dout_valid`` after a ``phy_rd_req`` waits ``t_rhw``
   edges after the last read byte has arrived.
 - After the last command byte of a busy operation (30h, 10h, D0h, FFh, the last parameter of EFh),
-  R/B# is not sampled for ``t_wb`` edges.
+  sampled at edge E, the die may keep R/B# high up to edge E + ``t_wb`` - 1; the sequencer does not
+  take R/B# high as ready before edge E + ``t_wb`` + 1.
 - ``phy_ddr`` changes only while every ``phy_ce_n`` is high.
 
 In SDR mode 0 (bring-up), fixed values are used in place of the ring's: ``t_ca`` 12, ``t_whr`` 15,
@@ -476,7 +477,8 @@ page buffer is free. Another operation for the same die waits behind that data-o
 forces it. When the bus is free, the scheduler takes, in this order:
 
 #. a status read;
-#. the head data-out, if it has waited ``window`` cycles since it could have started;
+#. the head data-out, if it has been passed over for ``window`` cycles in which it could have
+   started and the bus was free;
 #. an array read (lowest die first);
 #. an erase;
 #. the data phase of a program whose page has been fetched;

@@ -192,7 +192,7 @@ module chan_sched (
     // data-out of the queue head once its die is ready
     wire out_go = (out_first & idle) != 4'h0 && free != 2'b00;
 
-    // window timer: a head data-out kept waiting this long goes before array reads
+    // window timer: a head data-out passed over this long goes before array reads
     reg [19:0] out_wait;
     reg        out_due;
 
@@ -366,9 +366,10 @@ module chan_sched (
 
             prescale <= prescale + 8'd1;
 
+            // the window counts only cycles of free bus that the head lost
             if (!out_go || grant_out)
                 out_wait <= 20'd0;
-            else if (out_wait != 20'hFFFFF)
+            else if (!bus_busy && out_wait != 20'hFFFFF)
                 out_wait <= out_wait + 20'd1;
             out_due <= out_go && !grant_out && out_wait >= window;
 

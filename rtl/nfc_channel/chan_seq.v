@@ -254,7 +254,7 @@ module chan_seq (
     // spacing counters, each loaded with the edges still to wait
     reg [7:0]  command_wait;
     reg [7:0]  select_wait;
-    reg [7:0]  turnaround_wait;
+    reg [7:0]  since_read;
     reg [10:0] pace;
     reg        pace_ok;
     reg [9:0]  pace_gain;
@@ -262,7 +262,9 @@ module chan_seq (
 
     wire command_ok    = command_wait[7:1] == 7'd0;
     wire select_ok     = select_wait[7:1] == 7'd0;
-    wire turnaround_ok = turnaround_wait[7:1] == 7'd0;
+    // counted up from the last read byte, so an sdr operation after an nv-ddr
+    // one is held to the sdr t_rhw
+    wire turnaround_ok = {1'b0, since_read} + 9'd1 >= {1'b0, cur_rhw};
     wire last_data     = remaining == 13'd0;
     wire program_data  = op == OP_PROGRAM;
 
@@ -371,7 +373,7 @@ module chan_seq (
             // keeps the sdr spacing from whatever was on the bus
             command_wait    <= SDR_CA;
             select_wait     <= 8'd0;
-            turnaround_wait <= SDR_RHW;
+            since_read      <= 8'd0;
             pace            <= 11'd0;
             pace_ok         <= 1'b0;
             pace_gain       <= SDR_STEP;
@@ -389,9 +391,9 @@ module chan_seq (
                 select_wait <= select_wait - 8'd1;
 
             if (arrival)
-                turnaround_wait <= cur_rhw;
-            else if (turnaround_wait != 8'd0)
-                turnaround_wait <= turnaround_wait - 8'd1;
+                since_read <= 8'd0;
+            else if (since_read != 8'hFF)
+                since_read <= since_read + 8'd1;
 
             // the credit stops growing at 1000 to avoid a burst after a pause.
             // It restarts with each operation, because credit earned at the
@@ -433,22 +435,24 @@ module chan_seq (
         end
     end
 
-    // ready/busy of each die, masked for t_wb after its busy command
-    reg [7:0] busy_wait [0:3];
+    // ready/busy of each die, masked for t_wb after its busy command; two
+    // more cycles cover the output register and the R/B# input register, so
+    // the first sample comes after edge t_wb of the die's own count
+    reg [8:0] busy_wait [0:3];
     integer   d;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (d = 0; d < 4; d = d + 1)
-                busy_wait[d] <= 8'd0;
+                busy_wait[d] <= 9'd0;
             die_ready <= 4'h0;
         end else begin
             for (d = 0; d < 4; d = d + 1) begin
                 if (busy_mark && die == d[1:0])
-                    busy_wait[d] <= cur_wb;
-                else if (busy_wait[d] != 8'd0)
-                    busy_wait[d] <= busy_wait[d] - 8'd1;
-                die_ready[d] <= rb[d] && busy_wait[d] == 8'd0;
+                    busy_wait[d] <= {1'b0, cur_wb} + 9'd2;
+                else if (busy_wait[d] != 9'd0)
+                    busy_wait[d] <= busy_wait[d] - 9'd1;
+                die_ready[d] <= rb[d] && busy_wait[d] == 9'd0;
             end
         end
     end

@@ -1,0 +1,117 @@
+Design review
+=============
+
+Each row is a fault found in the plan, shown by a concrete failing case. The fix is in the
+specification (``doc/plan.rst``) or the interface specification, and the last column names the test
+or run that covers it. Rows DR-1 to DR-11 come from the review of the first plan. Rows R2-1 to R2-4
+come from the review of the scheduler and reset rules that followed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With one descriptor FIFO and die queues of depth 2, four reads in a row to one die block the
+       head for about 8,240 cycles while the other channels idle (8,316 cycles per page).
+     - high
+     - ``u_desc_ram`` holds 16 FIFOs of 16 entries, one per die, and dispatch is round-robin among
+       dies that have a credit.
+     - top bench ``workload`` and ``runs_of_four``, ``tests/throughput_depths.sh`` at depths 2, 4
+       and 8
+   * - DR-2
+     - ``rd_*`` had no back-pressure, so a 40-cycle WREADY hold in mid-burst lost about 38 beats.
+     - high
+     - Per-beat credits on ``rd_*``, a shared skid FIFO in ``nfc_axi_wr`` and a drain that stalls
+       without losing or repeating a beat.
+     - top bench ``stalls``
+   * - DR-3
+     - R0 and R1 issue and their data-outs wait, then programs P0 and P1 take both buffers. D0 has
+       no buffer and P0 cannot go before D0.
+     - high
+     - Any operation to a die forces its data-out. A program takes a buffer only when its die owes
+       no data-out, and never the last free one while the data-out FIFO is not empty.
+     - channel bench ``dr3``, ``sched_pipeline`` model
+   * - DR-4
+     - After a change of die, t_cs pushed the first command byte to edge 7.
+     - medium
+     - ``phy_ce_n`` is driven from the grant register.
+     - channel bench ``latency``
+   * - DR-5
+     - A die that holds R/B# low stops its channel and, through credits, all four. A reset waited
+       for R/B# and could not recover.
+     - high
+     - Busy timeout with a ``TIMEOUT`` completion and a RESET of the die, RESET after ``rst_n``
+       without waiting for R/B#, a timeout on read data.
+     - channel bench ``dr5``, top bench ``dr5``, ``messages`` model
+   * - DR-6
+     - No die ever reached NV-DDR, because dies power up in SDR mode 0, RESET returns them to it,
+       and nothing selected the mode at the PHY.
+     - high
+     - ``phy_ddr`` output, bring-up with RESET in SDR mode 0 then SET FEATURES to NV-DDR timing
+       mode 2. The latched timing stays after ``ring_rst_n`` until the next commit.
+     - channel bench ``resets``, top bench ``resets``, ``messages`` model
+   * - DR-7
+     - Multi-bit ring registers crossed into ``clk`` through two-flop synchronizers, so t_whr moving
+       from 15 to 16 could be read as 0.
+     - medium
+     - ``sync_bus`` with held data and a handshake, listed as a qualified crossing.
+     - channel bench ``dr7``, sign-off crossings
+   * - DR-8
+     - A ring packet starting right after the release of ``ring_rst_n`` lost its first bytes, and a
+       data byte was taken as a hop count.
+     - medium
+     - A node starts parsing only after it has seen ``ring_in_valid`` low.
+     - channel bench ``resets``, top bench ``resets``
+   * - DR-9
+     - SRAM hold at the slow corner is about 1.0 ns against 0.26 ns of padding from a repair at the
+       fast corner only, about 730 failing endpoints.
+     - high
+     - Hold repaired at all three corners, about 0.7 ns of input delay at slow, SRAM read data
+       registered at the pins.
+     - sign-off timing at both levels
+   * - DR-10
+     - Top SRAMs near the centre of the strip left about 800 tracks where 470 to 600 channel wires
+       converge.
+     - medium
+     - Top SRAMs at the outer ends of the strip.
+     - global route of the top
+   * - DR-11
+     - Top PHY ports were wired straight to partition pins with no buffer, and the 10 um band below
+       the partitions had no powered rows.
+     - medium
+     - A 30 um south band with rows and grid, and a buffer under every PHY pin.
+     - top sign-off port buffer and grid checks, CI floorplan check
+   * - R2-1
+     - A program reads buffer X after a read of the same die into X. Its AR bursts overtake the
+       read's write bursts, and the program writes the old contents of X to the flash.
+     - high
+     - Fetch ordering. ``wr_req_valid`` waits until every beat of the die's earlier reads has been
+       sent, and the top issues the AR bursts only after the write responses of every burst sent
+       before the request.
+     - channel bench ``program_order``, top bench ``program``, ``messages`` model
+   * - R2-2
+     - Sustained reads on other dies keep the data-out FIFO busy and at most one buffer free, so a
+       program never gets a buffer.
+     - medium
+     - Once a program has waited ``program_wait`` cycles, no new array read starts until it has its
+       buffer.
+     - ``sched_pipeline`` model (bound after ``program_wait``), channel bench ``program_erase``
+   * - R2-3
+     - A reset of one domain during a commit leaves the timing handshake half done, so the ``clk``
+       domain loads a partial value or loses its timing.
+     - high
+     - ``sync_bus`` keeps its held data through ``ring_rst_n``, loads only on the rising edge of the
+       request, and reloads the held data after ``rst_n``.
+     - channel bench ``resets`` and ``dr7``, top bench ``resets``
+   * - R2-4
+     - A die that never becomes ready during bring-up holds the channel in bring-up, so it grants no
+       credits and the descriptor port stalls.
+     - high
+     - The busy timeout applies in bring-up. The die is marked failed, the credits are granted for
+       it too, and its descriptors complete with ``DIE_FAILED``.
+     - channel bench ``dr5``, top bench ``dr5``, ``messages`` model

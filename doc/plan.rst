@@ -1,0 +1,660 @@
+Specification
+=============
+
+The subsystem ``nfc`` is the four-channel NAND flash controller of an industrial SSD controller,
+built in IHP SG13G2 with the kit's standard cells and single-port SRAMs. Firmware hands it 64-bit
+command descriptors. It runs them on four independent ONFI NV-DDR channels of four SLC dies each,
+moves page data between the flash and the buffer DRAM over one 64-bit AXI4 master, and posts one
+32-bit completion for every descriptor.
+
+The design has two levels. The top ``nfc`` holds the descriptor and completion queues, the AXI4
+master and the ring node of the top, about 12,000 cells and two SRAMs. The channel partition
+``nfc_channel`` is hardened once and placed four times as ``u_chan0`` to ``u_chan3``, west to east.
+Each holds about 17,000 cells and two page-buffer SRAMs. Ports, formats and every rule that is
+visible at a port are given in the interface specification (``doc/interface.rst``), and the port
+budgets in the port budgets document (``doc/budgets.rst``). This document describes how the design
+meets them.
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core clock ``clk``
+     - 117.5 MHz (8.51 ns) at the slow corner, 1.08 V, 125 C
+   * - ring clock ``ring_clk``
+     - 25 MHz (40 ns), asynchronous to ``clk``
+   * - modes
+     - ``func``, and ``shift`` with both clocks at 40 ns
+   * - flash bus
+     - ONFI NV-DDR timing mode 2, 100 MT/s, one byte per 1.175 cycles
+   * - page
+     - 4,320 bytes on the flash, 4,096 bytes in DRAM
+   * - read throughput
+     - one page per channel every 5,300 cycles or less, all four channels at once
+   * - command latency
+     - at most 6 cycles from ``cmd_valid`` to the first command byte at the PHY port
+   * - per-die queue depth
+     - ``NFC_DIE_QUEUE_DEPTH``, 4 planned, 2 to 8 accepted
+
+Data flow
+---------
+
+A descriptor enters at ``desc_*`` and is written into the descriptor SRAM of the top, which is
+organized as 16 FIFOs of 16 entries, one for each die of the subsystem. The dispatcher holds one
+credit counter for each die and sends, round-robin, the head of every die FIFO for which it holds a
+credit. A busy die therefore never blocks another die, and order is kept for each die only.
+
+In the channel the descriptor waits in its die's queue. The scheduler splits a read into its array
+read and its data-out, following "Efficient Flash Memory Read Request Handling Based on Split
+Transactions", sections 4 and 4.1. It issues array reads as early as possible and keeps the pending
+data-outs in one in-order FIFO, so that the array read time of one die is hidden behind the
+transfers of the others. The page arrives from the PHY at up to one byte per 10 ns. Its bytes pass
+the syndrome unit as they arrive and are packed into one of two ping-pong page buffers. The key
+equation solver and the Chien search find at most four error locations per sector while the next
+sector arrives. When the page has been decoded it drains north, 64 bits a cycle. The error
+locations are applied by XOR on the way, and the corrected words leave on ``rd_*`` against per-beat
+credits.
+
+The top merges the ``rd_*`` streams of the four channels onto the AXI4 write channels in whole
+bursts, through one shared skid FIFO, so that AWREADY or WREADY stalls only slow the drains. A
+read's completion is held in the top until every write response of its page has returned.
+
+A program runs the other way. The channel takes a page buffer and requests the page on ``wr_*``.
+The top fetches it with eight AXI4 read bursts and returns the data, the buffer fills, and the
+sequencer streams it to the flash through the BCH encoder, which appends the parity after each
+sector's data. An erase needs no buffer.
+
+Channel partition
+-----------------
+
+.. list-table:: Units of ``nfc_channel``
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - command intake
+     - ``chan_cmd``
+     - port registers, decode, per-die credit return
+   * - die queues
+     - ``chan_die_queue`` (x4)
+     - ``DIE_QUEUE_DEPTH`` entries of 64 bits each
+   * - read scheduler
+     - ``chan_sched``
+     - split transactions, data-out FIFO, window timer, program and erase ordering, page-buffer
+       allocation, bring-up, busy timeout
+   * - NV-DDR sequencer
+     - ``chan_seq``
+     - command, address and data cycles, every timing counter at the PHY port, 100 MT/s pacing,
+       status reads
+   * - BCH encoder
+     - ``chan_bch_enc``
+     - 8-bit parallel, parity after each sector's data
+   * - syndromes
+     - ``chan_bch_syn``
+     - 8-bit parallel, S1 to S8, ready after the last parity byte
+   * - key equation
+     - ``chan_bch_kes``
+     - inversion-free Berlekamp-Massey for t = 4
+   * - Chien search
+     - ``chan_bch_chien``
+     - 8 positions a cycle over 4,148 positions, up to four locations per sector
+   * - page buffers
+     - ``chan_page_buf``
+     - ping-pong control of ``u_page0`` and ``u_page1`` (``sram_512x64``), error tables, read
+       completion words
+   * - drain
+     - ``chan_drain``
+     - buffer read, correction by XOR, ``rd_*`` port registers
+   * - program fill
+     - ``chan_fill``
+     - ``wr_*`` request and data intake
+   * - completions
+     - ``chan_cpl``
+     - completion words, ``cpl_*`` port registers and credits
+   * - ring node
+     - ``chan_ring``
+     - ``ring_clk`` registers, hop-count addressing, ``sync_bus`` crossing of the committed values
+
+Command path
+~~~~~~~~~~~~
+
+The command path is laid out for the command latency. Each stage below is one register, and the
+chip enable of the selected die is driven from the grant register, so that t_cs is covered by the
+two cycles that follow the grant. The first command byte therefore reaches the PHY port at edge 5,
+one cycle inside the specification's 6, for a change of die as well.
+
+.. list-table:: Command latency (edges as counted in the interface specification)
+   :header-rows: 1
+
+   * - edge
+     - register loaded
+     - unit
+   * - 0
+     - command port register
+     - ``chan_cmd``
+   * - 1
+     - die queue entry, or the head register directly when the queue is empty
+     - ``chan_die_queue``
+   * - 2
+     - grant register and the die's ``phy_ce_n``
+     - ``chan_sched``
+   * - 3
+     - sequencer state with the first byte (00h) selected
+     - ``chan_seq``
+   * - 4
+     - PHY output register (``phy_dout_valid``, ``phy_cle``, ``phy_dout`` 00h)
+     - ``chan_seq``
+   * - 5
+     - first edge at which the PHY port shows the byte
+     -
+
+Scheduler
+~~~~~~~~~
+
+The scheduling rules are those of the interface specification (section "Scheduling"). The
+scheduler applies them in one grant stage that reads its tables and makes at most one grant per
+cycle. Its tables are the die queues, the state of each die (idle, owing a data-out, in a data-out,
+program fetching or filled, program or erase busy, reset, failed), the data-out FIFO of up to four
+entries, the state of each page buffer, the window timer of the FIFO head and one ``program_wait``
+counter for each die. A grant is one of the following, in this order of priority:
+
+1. the status read of a die whose program or erase has ended,
+2. an array read, lowest die first,
+3. the data-out at the head of the FIFO,
+4. the data phase of a program whose buffer is filled,
+5. an erase,
+6. a page buffer for the program at the head of a die queue.
+
+The first five use the bus and are granted only while it is free. Giving array reads priority over
+the data-out keeps every die's array read time overlapped with transfers. The data-out at the head
+still goes within a bounded time. Each array read leaves its die owing a data-out, and at most
+three can pass it.
+
+Three hazards of the pipeline are closed by the scheduler itself.
+
+- A buffer granted in one cycle shows as taken in ``pb_free`` only two cycles later, because
+  ``chan_page_buf`` registers the grant. The scheduler keeps its own mark on the buffer from the
+  grant until ``pb_free`` falls. Without the mark the pipeline model gives one buffer to two
+  programs in consecutive cycles.
+- A die's R/B# is ignored for t_wb cycles after the last command byte of a busy operation, as the
+  interface specification requires. Without this the pipeline model starts a data-out on the
+  stale R/B# of a die that has not yet begun its array read.
+- ``wr_req_valid`` for a program is held while ``pb_die_draining`` shows a read page of the same die
+  in a buffer. The top counts the write bursts it has taken from the channel before the request
+  and issues the program's AR bursts only after their write responses. The ``rd_*``, ``cpl_*`` and
+  ``wr_req_*`` ports cross ``nfc_slice`` in the same number of register stages. The top therefore
+  sees them in the order the channel sent them, which the count relies on.
+
+Completions of one die must leave in descriptor order. Read completions come from
+``chan_page_buf`` after the last beat of the page, while every other completion of a die (program,
+erase, ``TIMEOUT``, ``DIE_FAILED``, ``BAD_OPCODE``) comes from the control side. ``chan_cpl``
+therefore holds a control-side completion of die d while a read page of die d is in a buffer or its
+completion is still waiting to be posted, and the page buffers drain in the order in which their
+data-outs ended. A descriptor with opcode 3 passes through its die queue like any other and
+completes when it reaches the head.
+
+Once a program has waited ``program_wait`` cycles for a buffer, no new array read starts. The FIFO
+then empties, at most three data-outs of one page each, and the buffers drain. The program has a
+buffer within about 18,000 cycles after ``program_wait`` has run out (an estimate: three transfers
+of 5,200 cycles and one drain of 2,100 cycles with all four channels draining at once).
+
+Read data path
+~~~~~~~~~~~~~~
+
+``chan_seq`` requests the 4,320 bytes of a data-out and passes each arriving byte to
+``chan_page_buf`` with its position. The 512 data bytes and the 7 parity bytes of a sector go to
+``chan_bch_syn``. The data bytes are packed into 64-bit words and written to the buffer once every 8
+bytes. The 21 reserved bytes are dropped. When a sector's syndromes are ready they are latched for
+``chan_bch_kes``, and the Chien search of that sector runs while the next sector arrives. Its error
+locations go into the error table of the buffer, up to four entries of word and 64-bit mask for
+each sector. A location in the parity bytes is counted in ``corrected`` but needs no change in the
+buffer.
+
+``chan_drain`` starts on a buffer when its page has arrived and the last sector's Chien search has
+finished. The SRAM's read data (6.4 ns from the clock at the slow corner) goes straight into a
+register placed at the macro's pins. The next stage applies the error mask by XOR, and the third is
+the ``rd_*`` port register. Each burst is a header beat and 64 data beats, sent only against
+``rd_credit``. The drain stalls cleanly and never loses or repeats a beat. After the last beat of
+the page the buffer is free and the read completion, with the corrected-bit count and the failed
+sector mask, goes to ``chan_cpl``.
+
+Program path
+~~~~~~~~~~~~
+
+A program takes a free buffer under the rules of the interface specification. ``chan_fill`` raises
+``wr_req_valid`` with the DRAM buffer address, takes the 512 beats of ``wr_*`` into the buffer and
+reports it filled. The scheduler then grants the data phase. For each sector ``chan_page_buf``
+streams the 512 data bytes through ``chan_bch_enc``, then its 7 parity bytes, then 21 bytes of FFh,
+one byte a cycle as the sequencer takes them. The buffer is free after the 4,320th byte. The die's
+status is read when R/B# rises and the completion carries ``OK`` or ``PROGRAM_FAIL``.
+
+Ring node
+~~~~~~~~~
+
+``chan_ring`` is hop 1 to 4 of the register ring and holds the channel registers of the interface
+specification in the ``ring_clk`` domain. A commit copies registers 01h to 06h into the ``clk``
+domain through one ``sync_bus``.
+
+Top
+---
+
+.. list-table:: Units of ``nfc``
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - descriptor queue
+     - ``nfc_desc_q``
+     - ``desc_*`` port, 16 die FIFOs of 16 entries in ``u_desc_ram`` (``sram_256x64``)
+   * - dispatcher
+     - ``nfc_dispatch``
+     - 16 credit counters, round-robin among dies with a credit and a descriptor
+   * - channel slices
+     - ``nfc_slice`` (x4)
+     - a register on every partition port, placed over the partition
+   * - AXI write merge
+     - ``nfc_axi_wr``
+     - ``rd_*`` credits, shared skid FIFO, whole-burst arbitration onto AW and W, write responses
+       counted per channel
+   * - AXI read
+     - ``nfc_axi_rd``
+     - program fetches on AR and R, routed to ``wr_*`` by ID
+   * - completion queue
+     - ``nfc_cpl_q``
+     - ``cpl_*`` credits, hold until the write responses, merge into ``u_cpl_ram``
+       (``sram_256x32``), ``cpl_*`` port
+   * - ring node
+     - ``nfc_ring``
+     - hop 0, the top's registers, ring routing to ``u_chan0`` and back out
+
+The descriptor SRAM is addressed by die and entry, ``{channel, die, entry}``, with a read and a
+write pointer for each die in registers. The SRAM's read data (about 5 ns at the slow corner) is
+registered at the pins before the dispatcher uses it. The top grants its initial ``rd_*`` and
+``cpl_*`` credits as the interface specification gives them. The skid FIFO of ``nfc_axi_wr`` has
+room for every beat for which it has granted a credit, and a WREADY stall never drops a beat. A
+burst's AW is sent once its header has been taken and never after its first W beat. Every
+completion from a channel waits in ``nfc_cpl_q`` until the write responses of all bursts that the
+channel sent before it have returned. Completions of different channels are then merged in arrival
+order.
+
+The outer channels' buses run one partition width farther to the AXI4 units than the inner ones.
+That length lies between the slice registers and the AXI4 units, register to register inside the
+top, and gets one more register stage if the flat run needs it. The partition pins therefore see
+the same budgets in all four positions.
+
+Page layout and BCH
+-------------------
+
+A page on the flash is eight sectors of 540 bytes. Only the 4 KB data area is kept in a page buffer.
+The code and its bit order are defined in the interface specification (section "ONFI operations").
+
+.. list-table:: Sector layout
+   :header-rows: 1
+
+   * - bytes
+     - content
+   * - 0 to 511
+     - data, 4,096 bits
+   * - 512 to 518
+     - BCH parity, 52 bits, then four ones in parity byte 6 bits 3 to 0
+   * - 519 to 539
+     - reserved, programmed as FFh, dropped on a read
+
+The code is binary BCH over GF(2^13) with t = 4, shortened from length 8,191 to 4,148 bits. Word w
+of a page buffer (0 to 511) holds sector w/64, data bytes 8(w mod 64) to 8(w mod 64)+7, byte k in
+bits 8(k mod 8)+7 to 8(k mod 8). This is also the order of the data beats on ``rd_*`` and ``wr_*``.
+
+The decoder must keep pace with the bus. At 100 MT/s and 8.51 ns a byte takes 1.175 cycles, and a
+sector takes 635 cycles to arrive. Each sector's decode runs while the next one arrives.
+
+.. list-table:: Decoder timing for one sector
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - arrival of 540 bytes
+     - 635
+   * - syndromes after the 519th byte
+     - at most 4
+   * - key equation
+     - at most 60
+   * - Chien search, 4,148 positions at 8 a cycle
+     - 519, at most 530 from start to done
+   * - decode after the last parity byte
+     - at most 594, below the 635 of the next sector
+
+The last sector is decoded about 570 cycles after the page's last byte. The drain of a page then
+takes 520 beats, or up to about 2,080 cycles when all four channels share the AXI4 write channel.
+Both fit well inside the 5,076 cycles in which the other buffer receives the next page.
+
+Throughput
+----------
+
+With reads spread over the four dies of a channel, every page costs the bus one array read (of
+some other die) and one data-out. The data-out is 4,320 bytes at 0.851 byte a cycle, 5,076 cycles.
+The rest is command bytes and turnaround at the default NV-DDR timing.
+
+.. list-table:: Bus cycles per page in a sustained read
+   :header-rows: 1
+
+   * - item
+     - cycles
+   * - array read: 00h, two column bytes, three row bytes, 30h, at t_ca = 3
+     - 21
+   * - data-out: 05h, two column bytes, E0h, then t_ccs = 59 to the first read byte
+     - 68
+   * - 4,320 read bytes
+     - 5,076
+   * - return of the last byte from the PHY
+     - 2 to 8
+   * - t_rhw before the next command byte
+     - 12
+   * - grant, sequencer start and chip-enable change, two operations
+     - 0 to 8
+   * - total
+     - 5,179 to 5,193
+
+The command and turnaround overhead is 103 to 117 cycles, and a page takes at most 5,193 cycles
+against the 5,300 required, a margin of about 2%.
+
+The array read time of 25 us is 2,938 cycles. In the sustained read a die's array read starts
+right after its own data-out, and its next data-out follows the data-outs of the three other dies,
+at least 15,500 cycles later. The array read is therefore hidden with room to spare, and would stay
+hidden behind a single other data-out. The die queue needs to hold only the next read of its die
+when the die becomes idle. The credit of that entry was returned when the previous read's array
+read started, about 15,500 cycles before, while the top answers a credit within a few tens of
+cycles. This holds at every depth from 2 to 8, and a deeper queue only lets firmware queue more.
+The four channels together write 2,048 beats to the AXI4 write channel per 5,193 cycles, about 40%
+of its rate.
+
+Die bring-up and busy timeout
+-----------------------------
+
+After ``rst_n`` is released each channel runs the bring-up of the interface specification. It sends
+RESET to dies 0 to 3 without waiting for R/B#, because a die accepts RESET while busy and RESET also
+returns a die in NV-DDR to SDR mode 0. It waits for each die, sends SET FEATURES 01h with 12h to
+each die that is ready and waits again, all with ``phy_ddr`` low and the fixed SDR mode 0 timing. It
+then raises ``phy_ddr``, loads the committed timing and grants the command credits of all four dies,
+failed ones included. A die still busy after ``busy_timeout`` x 256 cycles in either wait is marked
+failed. A die that never becomes ready thus costs one timeout (8.9 ms at the default 4096) and never
+holds the channel. Every descriptor for a failed die completes with ``DIE_FAILED`` without touching
+the bus.
+
+In operation the same timeout runs whenever the scheduler waits for R/B#. On expiry the operation
+completes with ``TIMEOUT``, a pending data-out of that die leaves the FIFO, and the die is sent
+RESET. Because RESET leaves the die in SDR mode 0, the die then gets SET FEATURES 01h with 12h,
+sent with ``phy_ddr`` low for that operation only, before it is used again. If it is still busy a
+timeout after the RESET, it is marked failed. A data-out that waits 64 cycles for a requested byte
+stops, sends nothing on ``rd_*``, frees its buffer and completes with ``TIMEOUT``.
+
+Resets
+------
+
+Each domain has its own reset, synchronized inside each level by ``reset_sync``. What a reset does
+at the ports is given in the interface specification (section "Resets"). Inside, the domains behave
+as follows.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - state
+     - ``rst_n`` alone
+     - ``ring_rst_n`` alone
+   * - top queues, dispatcher credits, AXI4 units, slices
+     - cleared, AXI4 valids low, credits granted again after release
+     - kept
+   * - channel queues, scheduler, sequencer, page buffers, BCH, completions
+     - cleared, bring-up after release
+     - kept
+   * - ring registers and packet parsing
+     - kept
+     - defaults, partial packet dropped
+   * - ``sync_bus`` held data (``ring_clk`` side)
+     - kept
+     - kept, it has no reset
+   * - committed timing and attributes (``clk`` side)
+     - reloaded from the held data after release, defaults if nothing was committed
+     - kept until the next commit
+
+``sync_bus`` loads its destination only on the rising edge of the synchronized request. A
+``ring_rst_n`` that drops a request in flight therefore never loads a partial value, and the clk
+domain keeps the timing it runs with. After ``rst_n`` the destination reloads the held data once
+its valid flag has passed the synchronizer. The valid flag is cleared by ``ring_rst_n``, and after
+``ring_rst_n`` alone a following ``rst_n`` therefore brings the clk domain up with the defaults.
+
+Clocking
+--------
+
+``clk`` enters at the north centre of the top. The top's tree drives the top's registers and the
+four partition clock pins, balanced against the insertion delay in the partition's timing view.
+``ring_clk`` follows the same route with a small tree. Clock gates (``clock_gate``) sit at the root
+of each register bank that loads rarely, such as the die queue entries and the ring registers, with
+their test enable on ``scan_en``. The only crossings between the
+clocks are the ``sync_bus`` of each ring node and the reset synchronizers. R/B# reaches the port
+already synchronized by the PHY. The constraints for the crossings are in the port budgets document.
+
+Power
+-----
+
+The partition has Metal1 followpins, Metal5 straps across the whole partition, which also cross the
+Metal4 supply pins of the SRAMs, and TopMetal1 straps that are the partition's supply pins. The top
+has the same grid in the strip and in the south band, and TopMetal2 straps over the whole die that
+connect to every partition's TopMetal1 pins. Signals stay on Metal1 to Metal5 at both levels. The
+static IR-drop limit of 3% per rail is split into 2% inside the partition and 1% in the top grid,
+because the drops of the two levels add. The strap pitches are set by the grid scripts to meet
+these limits.
+
+Floorplan
+---------
+
+All sizes in this section are estimates until RTL freeze, when the partition outline is fixed from
+52% utilization. Utilization is counted as the standard cells of the scan-inserted netlist plus the
+macros, over the core area.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The two page buffers sit side by side along the south edge, flush with the west, east and south
+core edges, mirrored (MX) so that their pins face north into the logic. The gap between them
+carries the PHY signals from the PHY pins, at the centre of the south edge, to the sequencer. North
+of the buffers, the decoder and the page-buffer control sit next to the SRAM pins, the scheduler
+and sequencer in the middle, and the port registers along the north edge. All wide pins are on the
+north edge in groups (``cmd``, ``wr``, ``rd``, ``cpl``, ``ring``, test) with ``clk`` at the centre.
+The corrected read path therefore runs north through the logic band and never around a buffer.
+
+.. list-table:: Partition sizes
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - page buffer
+     - 784.48 x 191.34 um
+     - kit macro 512x64
+   * - core
+     - 1,660 x 800 um
+     - two buffers and their gap wide, about twice as wide as tall
+   * - gap between the buffers
+     - 91 um
+     - 1,660 - 2 x 784.48
+   * - logic band
+     - 609 um tall
+     - 800 - 191.34
+   * - outline
+     - 1,680 x 820 um
+     - 10 um core margin on each side
+   * - macro area
+     - 300,205 um2
+     - two buffers
+   * - standard cells at 52%
+     - 390,000 um2
+     - 0.52 x 1,328,000 - 300,205
+   * - standard cells expected
+     - 365,500 um2 and about 7% for clock gates, hold and repair buffers
+     - 3,400 scan flops of about 63.5 um2, 13,600 gates of about 11 um2
+   * - pins
+     - 288 north, 31 south
+     - the port list
+
+Top die
+~~~~~~~
+
+The four partitions sit in a row in orientation R0, 20 um apart. Below them a south band has its
+own rows and grid and holds the buffer of every PHY port right under its pin. The top strip runs
+along the north over all four partitions. The AXI4 pins are at the centre of the north edge with the
+write merge and read router under them. The centre of the strip carries the converging channel
+buses on Metal3 and Metal5, and the SRAMs are kept out of it. ``u_desc_ram`` and the descriptor pins
+are at the west end, ``u_cpl_ram`` and the completion pins at the east end, each SRAM with its pins
+facing south. Every ``nfc_slice`` is placed directly above its partition's north pins, and every top
+port has a buffer or register of the top next to its pin.
+
+.. list-table:: Top sizes
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - die
+     - 6,820 x 1,160 um
+     - the two rows below
+   * - width
+     - 6,820 um
+     - 20 + 4 x 1,680 + 3 x 20 + 20 (edge margins, partitions, channels)
+   * - height
+     - 1,160 um
+     - 15 + 30 + 820 + 20 + 260 + 15 (margin, south band, partitions, channel, strip, margin)
+   * - channels between partitions and below the strip
+     - 20 um, at most 25 um
+     - power straps only
+   * - south band
+     - 30 um
+     - seven rows of 3.78 um and the grid, 31 buffers under each partition
+   * - top strip
+     - 260 um
+     - about 600 channel wires converge at the centre, 619 Metal3 and 619 Metal5 horizontal tracks
+       at 0.42 um, and room beside the 118.78 um tall SRAMs
+   * - ``u_desc_ram``
+     - 784.48 x 118.78 um
+     - kit macro 256x64, west end
+   * - ``u_cpl_ram``
+     - 416.64 x 118.78 um
+     - kit macro 256x32, east end
+   * - strip utilization
+     - about 22%
+     - about 250,000 um2 of cells and 142,669 um2 of macros over 6,780 x 260 um
+
+The strip's height is set by routing and not by area, which is why its utilization is low.
+
+Design for test
+---------------
+
+Every flop of both levels is scanned. Chains are stitched by placement, one clock domain per chain,
+and none ends on the first stage of a synchronizer. The partition has four chains, 0 to 2 on
+``clk`` (about 1,000 flops each) and 3 on ``ring_clk`` (about 350 flops), all estimates. At the
+top, ``scan_in[3:0]`` carry the ``clk`` chains and ``scan_in[7:4]`` the ``ring_clk`` chains, each
+passing through the chains of one partition on the same clock and a share of the top's own flops.
+Clock gates take ``scan_en`` as test enable, and ``scan_mode`` takes the reset synchronizers out of
+the reset path. Shift runs at 25 MHz on both clocks. A scan shift simulation flushes every chain of
+both levels.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocol and the scheduler pipeline at the smallest size at which
+requests collide: two dies, two page buffers and a die queue depth of 2. ``make model`` builds and
+runs both with rumur.
+
+``model/murphi/messages.m`` has the descriptor, credit, array read, data-out, program fill, page
+buffer, write response and completion messages between firmware, the top, the channel, the page
+buffers, the dies and the DRAM. A message that its receiver does not expect in its state is an
+error. Each die has its own DRAM buffer, and firmware may refill it while none of the die's
+descriptors is outstanding. The model checks one owner for each page buffer, that a die's page
+register is read only by the data-out of the read that loaded it and is never overwritten before,
+that the page written to DRAM is the page read, that a program after a read of the same buffer on
+the same die sends that read's data, that a read completes only after its page is in DRAM, and the
+order of completions of each die. Runs of two descriptors per die repeat without end, and a run must
+complete before the next starts. A deadlock therefore shows as a state that no rule can leave. One
+die may stick busy once, anywhere, including during bring-up.
+
+``model/murphi/sched_pipeline.m`` has the scheduler one ``clk`` cycle per step, with the port
+register, the die queues, the die table, the data-out FIFO, the buffer table with its marks, the
+``program_wait`` counters, the grant register, the bus, the page buffers and the dies. It has only
+the stalls and bypasses of this document. Operation lengths are shrunk (array read 2 cycles, data
+phases 2, drains up to 7, fetches up to 2) and the window may run out in any cycle, which covers
+every setting of the window register, the large window of DR-3 included. It checks buffer
+ownership, the page register of each die, that a program gets a buffer within 16 cycles once
+``program_wait`` has run out, and that all work completes once descriptors stop arriving.
+
+.. list-table:: Model runs (rumur with 4 threads)
+   :header-rows: 1
+
+   * - model
+     - states
+     - time
+     - result
+   * - ``messages``
+     - 10,267,997
+     - 64 s
+     - no error
+   * - ``sched_pipeline``
+     - 2,902,696
+     - 35 s
+     - no error
+
+The first two findings below are rules that the interface specification does not state, and both
+are given in this document. Setting ``HOLD_BEHIND_READS`` or ``FEATURES_AFTER_RESET`` to false in
+``messages.m`` leaves that rule out and reproduces its counterexample. The other two are hazards of
+the pipeline that the scheduler closes.
+
+.. list-table:: Findings of the models
+   :header-rows: 1
+
+   * - finding
+     - counterexample
+     - fix
+     - test
+   * - completions of one die out of order
+     - die 0 gets reads R0 and R1. R0's page is still draining when R1's array read sticks, and the
+       busy timeout posts R1's ``TIMEOUT`` ahead of R0's completion
+     - control-side completions of a die wait for its read completions (section "Scheduler")
+     - channel bench ``dr5`` and ``program_order`` with ``rd_credit`` held back
+   * - die used in the wrong interface mode
+     - die 0 sticks in an array read, times out and recovers after RESET in SDR mode 0, and the
+       next array read is sent in NV-DDR
+     - SET FEATURES after the RESET of a timeout (section "Die bring-up and busy timeout")
+     - channel bench ``dr5`` with a die that recovers after its RESET
+   * - buffer given twice
+     - two programs ask for buffers in consecutive cycles and both see buffer 0 free in ``pb_free``
+     - the scheduler's mark from grant until ``pb_free`` falls
+     - channel bench ``program_erase``
+   * - data-out on stale R/B#
+     - without the t_wb rule the data-out of die 0 is granted the cycle after its array read command
+     - R/B# ignored for t_wb (interface specification)
+     - channel bench ``latency`` and the die model's t_wb check
+
+Removing a rule confirms that the models see what it prevents. Without both program rules of DR-3
+the pipeline model deadlocks on R0, R1, P0, P1 with both buffers held by programs. Without the
+``program_wait`` rule it finds a program starved by the reads of the other die. Each time a buffer
+comes free, that die's next array read wins the grant, and the program may not take the last free
+buffer while the data-out FIFO is not empty. Without either half of the fetch ordering the message
+model fetches a program's page from DRAM before the earlier read's write. Either program rule of
+DR-3 alone already prevents the deadlock, and the forcing of a data-out by another operation to its
+die is a latency measure that the free window of the model subsumes.
+
+.. list-table:: What the models leave out
+   :header-rows: 1
+
+   * - model
+     - left out
+   * - ``messages``
+     - erase (its completion path is that of a program), the other three channels, resets of either
+       domain, the read-data timeout, status failures, the top's descriptor queue, and beat-level
+       credits (``rd_*`` credits are a bound of two pages at the top, ``cpl_*`` credits one entry).
+       Bus operations are atomic, and a page moves as one message.
+   * - ``sched_pipeline``
+     - data values, completions and the top, erase, bring-up, timeouts and failed dies, and more
+       than two dies. Real cycle counts are shrunk. It checks order and ownership but measures no
+       throughput or latency.

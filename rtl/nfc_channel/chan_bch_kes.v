@@ -137,13 +137,26 @@ module chan_bch_kes (
             gamma <= 13'h0001;
             length <= 3'd0;
         end else if (busy && phase == UPDATE) begin
-            locator[13 * step +: 13] <= updated_term;
+            // fixed slices, since a part-select written at a computed offset was
+            // read differently by the synthesis front end
             case (step)
-                3'd4: correction[51:39] <= exchange ? locator[38:26] : correction[25:13];
-                3'd3: correction[38:26] <= exchange ? locator[25:13] : correction[12:0];
-                3'd2: correction[25:13] <= exchange ? locator[12:0] : 13'h0000;
-                3'd1: correction[12:0] <= 13'h0000;
-                default: ;
+                3'd4: begin
+                    locator[64:52] <= updated_term;
+                    correction[51:39] <= exchange ? locator[38:26] : correction[25:13];
+                end
+                3'd3: begin
+                    locator[51:39] <= updated_term;
+                    correction[38:26] <= exchange ? locator[25:13] : correction[12:0];
+                end
+                3'd2: begin
+                    locator[38:26] <= updated_term;
+                    correction[25:13] <= exchange ? locator[12:0] : 13'h0000;
+                end
+                3'd1: begin
+                    locator[25:13] <= updated_term;
+                    correction[12:0] <= 13'h0000;
+                end
+                default: locator[12:0] <= updated_term;
             endcase
             if (last_step && exchange) begin
                 gamma <= delta;

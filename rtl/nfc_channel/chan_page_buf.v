@@ -522,15 +522,20 @@ module chan_page_buf (
         .root_count (root_count)
     );
 
-    // error table, a location with several bits takes one slot per bit
+    // error table, a location with several bits takes one slot per bit; each
+    // bit goes to the slot given by the count of set bits below it
+    reg [2:0] rank [0:7];
+
     always @* begin
-        split_count = 3'd0;
-        for (b = 0; b < 4; b = b + 1)
-            split_bit[b] = 3'd0;
-        for (b = 0; b < 8; b = b + 1) begin
-            if (loc_mask[b]) begin
-                split_bit[split_count[1:0]] = b[2:0];
-                split_count = split_count + 3'd1;
+        rank[0] = 3'd0;
+        for (b = 1; b < 8; b = b + 1)
+            rank[b] = rank[b - 1] + {2'd0, loc_mask[b - 1]};
+        split_count = rank[7] + {2'd0, loc_mask[7]};
+        for (k = 0; k < 4; k = k + 1) begin
+            split_bit[k] = 3'd0;
+            for (b = 0; b < 8; b = b + 1) begin
+                if (loc_mask[b] && rank[b] == k[2:0])
+                    split_bit[k] = b[2:0];
             end
         end
     end

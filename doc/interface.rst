@@ -3,8 +3,9 @@ Interface
 
 The subsystem ``nfc`` has one core clock ``clk`` (117.5 MHz, 8.51 ns) and one ring clock ``ring_clk``
 (25 MHz), asynchronous to each other. Every port below is synchronous to ``clk`` unless its table says
-otherwise. All outputs of both levels come straight from flip-flops, and every input is captured in a
-flip-flop before it reaches any logic, so no combinational path runs from an input to an output.
+otherwise. All outputs of both levels come straight from flip-flops, and no combinational path runs
+from an input to an output. Data inputs go straight into a flip-flop; a few control inputs (the AXI4
+and completion ready inputs at the top, the ring inputs of each node) pass a few gates first.
 
 Firmware talks to the subsystem through three interfaces: descriptors in, completions out, and the
 register ring. Page data moves over the AXI4 master. Each of the four channel partitions

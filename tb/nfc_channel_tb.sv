@@ -29,6 +29,8 @@ module nfc_channel_tb;
     localparam timing_t TIMING_DEFAULT = '{3, 10, 12, 9, 59, 12, 2, 851};
     localparam timing_t TIMING_SLOW = '{4, 15, 15, 15, 63, 15, 3, 800};
     localparam timing_t TIMING_TURN = '{5, 16, 16, 16, 64, 16, 3, 780};
+    // t_ca from 16 and t_wb from 126 use the upper bits of their counters
+    localparam timing_t TIMING_WIDE = '{19, 42, 37, 51, 160, 140, 11, 682};
 
     // clocks and resets
     real  clk_half = 4.255;
@@ -221,6 +223,49 @@ module nfc_channel_tb;
         endcase
     endfunction
 
+    function automatic void die_hold_busy(int d, bit on);
+        case (d)
+            0: u_die0.hold_busy(on);
+            1: u_die1.hold_busy(on);
+            2: u_die2.hold_busy(on);
+            default: u_die3.hold_busy(on);
+        endcase
+    endfunction
+
+    function automatic bit die_is_reading(int d);
+        case (d)
+            0: return u_die0.is_reading();
+            1: return u_die1.is_reading();
+            2: return u_die2.is_reading();
+            default: return u_die3.is_reading();
+        endcase
+    endfunction
+
+    function automatic int die_resets_while_busy(int d);
+        case (d)
+            0: return u_die0.resets_while_busy;
+            1: return u_die1.resets_while_busy;
+            2: return u_die2.resets_while_busy;
+            default: return u_die3.resets_while_busy;
+        endcase
+    endfunction
+
+    function automatic int die_commands(int d);
+        case (d)
+            0: return u_die0.commands;
+            1: return u_die1.commands;
+            2: return u_die2.commands;
+            default: return u_die3.commands;
+        endcase
+    endfunction
+
+    function automatic void dies_set_busy_times(real read, real write, real erase, real reset, real feature);
+        u_die0.set_busy_times(read, write, erase, reset, feature);
+        u_die1.set_busy_times(read, write, erase, reset, feature);
+        u_die2.set_busy_times(read, write, erase, reset, feature);
+        u_die3.set_busy_times(read, write, erase, reset, feature);
+    endfunction
+
     function automatic void die_set_timing(timing_t t);
         u_die0.set_timing(t[0], t[1], t[2], t[3], t[4], t[5], t[6], t[7]);
         u_die1.set_timing(t[0], t[1], t[2], t[3], t[4], t[5], t[6], t[7]);
@@ -297,6 +342,7 @@ module nfc_channel_tb;
     int     completed = 0;
     int     completed_by_die [4];
     int     status_count [8];
+    int     status_by_die [4][8];
 
     data_t  read_expect [int];
     int     read_beats [int];
@@ -435,6 +481,10 @@ module nfc_channel_tb;
     int     cpl_return_pending = 0;
     int     rd_delay_max = 4;
     int     cpl_delay_max = 4;
+    bit     cpl_hold = 0;
+    int     cpl_held = 0;
+    longint release_cycle_held = -1;
+    longint send_not_before = 0;
     longint release_cycle = 0;
     bit     in_reset = 0;
     bit     in_burst = 0;
@@ -508,6 +558,8 @@ module nfc_channel_tb;
         cpl_returns.delete();
         rd_return_pending = 0;
         cpl_return_pending = 0;
+        cpl_held = 0;
+        release_cycle_held = -1;
         in_burst = 0;
         fetch_queue.delete();
         fetching = 0;
@@ -622,7 +674,10 @@ module nfc_channel_tb;
         if (cpl_credits == 0)
             fail("cpl_valid without a completion credit");
         cpl_credits--;
-        cpl_returns[cycle + 1 + $urandom_range(cpl_delay_max)]++;
+        if (cpl_hold)
+            cpl_held++;
+        else
+            cpl_returns[cycle + 1 + $urandom_range(cpl_delay_max)]++;
 
         tag = int'(cpl_data[31:24]);
         d = int'(cpl_data[21:20]);
@@ -646,6 +701,7 @@ module nfc_channel_tb;
         completed++;
         completed_by_die[d]++;
         status_count[status]++;
+        status_by_die[d][status]++;
 
         if (op.kind == OP_READ && status <= ST_UNCORRECTABLE) begin
             if (corrected != op.corrected || failed != op.failed)
@@ -742,6 +798,10 @@ module nfc_channel_tb;
                 cpl_return_pending += cpl_returns[cycle];
                 cpl_returns.delete(cycle);
             end
+            if (cycle == release_cycle_held && cpl_held > 0) begin
+                cpl_return_pending++;
+                cpl_held--;
+            end
             rd_credit <= rd_return_pending > 0;
             if (rd_return_pending > 0) begin
                 rd_return_pending--;
@@ -759,7 +819,7 @@ module nfc_channel_tb;
                 int d;
 
                 d = (round_robin + i) % 4;
-                if (waiting[d].size() > 0 && cmd_credits[d] > 0) begin
+                if (waiting[d].size() > 0 && cmd_credits[d] > 0 && cycle >= send_not_before) begin
                     op_t op;
 
                     op = waiting[d].pop_front();
@@ -931,6 +991,12 @@ module nfc_channel_tb;
         return t;
     endfunction
 
+    task automatic release_completions();
+        cpl_hold = 0;
+        cpl_return_pending += cpl_held;
+        cpl_held = 0;
+    endtask
+
     // waits
     task automatic wait_cycles(int count);
         repeat (count) @(posedge clk);
@@ -1100,8 +1166,9 @@ module nfc_channel_tb;
             queue_read_expecting(p, 16'h300 + p, new_buffer(), data, corrected, failed);
         end
 
-        // random errors in data and parity, one to four a sector
-        for (int round = 0; round < 2; round++) begin
+        // random errors in data and parity, one to four a sector. In the last round each sector also has
+        // one or two errors in the code bits of parity byte 6, the last location searched.
+        for (int round = 0; round < 3; round++) begin
             int row;
 
             row = 16'h380 + round;
@@ -1114,12 +1181,17 @@ module nfc_channel_tb;
                 int chosen [$];
 
                 count = round == 0 ? 1 + s % 4 : 4;
+                if (round == 2) begin
+                    chosen.push_back($urandom_range(1, 3));
+                    if (s % 2 == 1)
+                        chosen.push_back(0);
+                end
                 while (chosen.size() < count) begin
                     int position;
 
                     bit repeated;
 
-                    position = $urandom_range(4147);
+                    position = round == 2 ? $urandom_range(52, 4147) : $urandom_range(4147);
                     repeated = 0;
                     foreach (chosen[i])
                         if (chosen[i] == position)
@@ -1177,6 +1249,18 @@ module nfc_channel_tb;
         if (u_die1.commands != commands)
             fail($sformatf("the reserved opcode sent %0d commands to die 1", u_die1.commands - commands));
 
+        // completions kept waiting for credits leave unchanged
+        cpl_hold = 1;
+        queue_op(OP_ERASE, 2, 16'h0540, 0, 1 << ST_OK);
+        for (int i = 0; i < 7; i++)
+            queue_op(OP_BAD, i % 4, 16'h0520 + i, 0, 1 << ST_BAD_OPCODE);
+        queue_program(3, 16'h0701, new_buffer());
+        wait_cycles(5000);
+        if (cpl_credits != 0)
+            fail($sformatf("completions held back, but the channel still holds %0d credits", cpl_credits));
+        release_completions();
+        wait_done();
+
         // read back through the decoder
         queue_read(0, 16'h0401, new_buffer());
         queue_read(3, 16'h0700, new_buffer());
@@ -1200,8 +1284,8 @@ module nfc_channel_tb;
         wait_done();
         $display("program_erase: %0d operations, program fail %0d, erase fail %0d, bad opcode %0d", completed,
                  status_count[ST_PROGRAM_FAIL], status_count[ST_ERASE_FAIL], status_count[ST_BAD_OPCODE]);
-        if (status_count[ST_PROGRAM_FAIL] != 1 || status_count[ST_ERASE_FAIL] != 1 || status_count[ST_BAD_OPCODE] != 1)
-            fail("program_erase: the failure statuses were not each seen once");
+        if (status_count[ST_PROGRAM_FAIL] != 1 || status_count[ST_ERASE_FAIL] != 1 || status_count[ST_BAD_OPCODE] != 8)
+            fail("program_erase: expected one PROGRAM_FAIL, one ERASE_FAIL and eight BAD_OPCODE completions");
     endtask
 
     task automatic run_program_order();
@@ -1236,6 +1320,44 @@ module nfc_channel_tb;
             queue_read_expecting(i, 16'h0a00 + i, new_buffer(), source, 0, 0);
         end
         wait_done();
+
+        // two programs taking both buffers a cycle apart
+        for (int lead = 0; lead < 3; lead++)
+            fetch_pair(lead, 16'h0c00 + 8 * lead);
+    endtask
+
+    // Both buffers hold read pages whose completions wait for credits. One credit, released just
+    // before the programs' descriptors, frees buffer 0 ahead of them and buffer 1 two cycles later,
+    // so with a lead of one cycle the buffers are taken in consecutive cycles, buffer 0 first.
+    task automatic fetch_pair(int lead, int row);
+        int first;
+        int second;
+
+        wait_cycles(40);
+        cpl_hold = 1;
+        for (int i = 0; i < CPL_CREDITS; i++)
+            queue_op(OP_BAD, 3, row, 0, 1 << ST_BAD_OPCODE);
+        while (cpl_credits != 0)
+            @(posedge clk);
+
+        first = new_buffer();
+        second = new_buffer();
+        queue_read(2, row, first);
+        queue_read(3, row + 1, second);
+        while (read_beats[first] != 520 || read_beats[second] != 520)
+            @(posedge clk);
+        wait_cycles(20);
+
+        @(negedge clk);
+        release_cycle_held = cycle + 2;
+        send_not_before = cycle + 2 + lead;
+        queue_program(0, row + 2, new_buffer());
+        queue_program(1, row + 3, new_buffer());
+        while (active[0].size() == 0 || active[1].size() == 0 || !active[0][0].fetched || !active[1][0].fetched)
+            @(posedge clk);
+        release_completions();
+        wait_done();
+        $display("program_order: fetch pair with a credit lead of %0d done at cycle %0d", lead, cycle);
     endtask
 
     task automatic run_dr3();
@@ -1266,58 +1388,71 @@ module nfc_channel_tb;
         wait_done();
     endtask
 
+    function automatic void check_recovery(int d, int resets_before, int features_before, string cause);
+        if (die_resets(d) != resets_before + 1 || die_features(d) != features_before + 1 || !die_mode_ddr(d))
+            fail($sformatf("die %0d after %s: %0d RESET and %0d SET FEATURES, %s mode; expected one each and NV-DDR", d,
+                           cause, die_resets(d) - resets_before, die_features(d) - features_before,
+                           die_mode_ddr(d) ? "NV-DDR" : "SDR"));
+    endfunction
+
+    task automatic wait_reset_sent(int d, int resets_before, string cause);
+        longint start;
+
+        start = cycle;
+        while (die_resets(d) == resets_before && cycle - start < 3 * 4096)
+            @(posedge clk);
+        if (die_resets(d) == resets_before)
+            fail($sformatf("die %0d was not sent RESET after %s", d, cause));
+    endtask
+
     task automatic run_dr5();
         int earlier [4];
         int failed_die;
         int resets_before;
+        int features_before;
+        int timeouts_before;
         longint held;
         int commands;
 
-        failed_die = 2;
+        failed_die = 0;
         stall_limit = 1200000;
         cycle_limit = 2000000;
         bring_up_limit = 1100000;
+        // every busy time inside the committed timeout of 16 x 256 cycles
+        dies_set_busy_times(25000.0, 20000.0, 15000.0, 5000.0, 1000.0);
         ring_write(8'h05, 32'd16);
         commit();
 
-        // traffic, then die 2 stays busy in the middle of an array read
-        for (int i = 0; i < 12; i++)
-            queue_read(i % 4, 16'h0e00 + i, new_buffer());
-        while (!u_die2.is_reading())
-            @(posedge clk);
-        u_die2.hold_busy(1);
-        resets_before = u_die2.resets;
-        held = cycle;
-        for (int d = 0; d < 4; d++)
-            earlier[d] = completed_by_die[d];
-        foreach (active[failed_die][i])
-            active[failed_die][i].statuses = (1 << ST_TIMEOUT) | (1 << ST_DIE_FAILED) | active[failed_die][i].statuses;
-        foreach (waiting[failed_die][i])
-            waiting[failed_die][i].statuses = (1 << ST_TIMEOUT) | (1 << ST_DIE_FAILED);
+        // status byte of an erase that never arrives, a program queued right behind it
+        resets_before = u_die0.resets;
+        features_before = u_die0.features;
+        u_die0.drop_read_data(1);
+        queue_op(OP_ERASE, 0, 16'h0d40, 0, 1 << ST_TIMEOUT);
+        queue_program(0, 16'h0d81, new_buffer());
+        queue_read(1, 16'h0d01, new_buffer());
+        queue_read(2, 16'h0d02, new_buffer());
+        wait_reset_sent(0, resets_before, "a status read that timed out");
+        u_die0.drop_read_data(0);
+        wait_done();
+        check_recovery(0, resets_before, features_before, "a status read that timed out");
+        queue_read(0, 16'h0d81, new_buffer());
+        queue_read(3, 16'h0d03, new_buffer());
+        wait_done();
 
-        // the committed timeout is 4096 cycles
-        while (u_die2.resets == resets_before && cycle - held < 3 * 4096)
-            @(posedge clk);
-        if (u_die2.resets == resets_before)
-            fail($sformatf("die 2 held R/B# low for %0d cycles without being sent RESET, BUSY_TIMEOUT is 16 x 256 cycles",
-                           cycle - held));
+        // read data that stops arriving on die 1
+        resets_before = u_die1.resets;
+        features_before = u_die1.features;
+        u_die1.drop_read_data(1);
+        queue_op(OP_READ, 1, 16'h0f80, new_buffer(), 1 << ST_TIMEOUT);
+        queue_read(2, 16'h0f81, new_buffer());
+        queue_read(3, 16'h0f82, new_buffer());
+        wait_reset_sent(1, resets_before, "a data-out that timed out");
+        u_die1.drop_read_data(0);
         wait_done();
-        for (int i = 0; i < 8; i++) begin
-            if (i % 4 == failed_die)
-                queue_op(OP_READ, failed_die, 16'h0f00 + i, new_buffer(), (1 << ST_TIMEOUT) | (1 << ST_DIE_FAILED));
-            else
-                queue_read(i % 4, 16'h0f00 + i, new_buffer());
-        end
+        check_recovery(1, resets_before, features_before, "a data-out that timed out");
+        queue_read(1, 16'h0f83, new_buffer());
+        queue_read(0, 16'h0f84, new_buffer());
         wait_done();
-        if (u_die2.resets == resets_before)
-            fail("die 2 timed out but was never sent RESET");
-        if (status_count[ST_TIMEOUT] == 0)
-            fail("no TIMEOUT completion for the stuck die");
-        for (int d = 0; d < 4; d++)
-            if (d != failed_die && completed_by_die[d] - earlier[d] < 3)
-                fail($sformatf("die %0d completed %0d reads while die 2 was stuck", d, completed_by_die[d] - earlier[d]));
-        $display("dr5 stuck die: TIMEOUT %0d, DIE_FAILED %0d, RESET sent %0d", status_count[ST_TIMEOUT],
-                 status_count[ST_DIE_FAILED], u_die2.resets - resets_before);
 
         // die 3 times out once, then comes back through RESET and SET FEATURES
         queue_read(3, 16'h0f40, new_buffer());
@@ -1329,43 +1464,68 @@ module nfc_channel_tb;
         foreach (active[3][i])
             active[3][i].statuses = active[3][i].statuses | (1 << ST_TIMEOUT);
         resets_before = u_die3.resets;
-        held = cycle;
-        while (u_die3.resets == resets_before && cycle - held < 3 * 4096)
-            @(posedge clk);
-        if (u_die3.resets == resets_before)
-            fail("die 3 held R/B# low past the busy timeout without being sent RESET");
+        features_before = u_die3.features;
+        wait_reset_sent(3, resets_before, "its busy timeout");
         u_die3.hold_busy(0);
         wait_done();
-        if (!u_die3.mode_ddr || u_die3.features != 2)
-            fail($sformatf("die 3 after its timeout: %s mode, %0d SET FEATURES", u_die3.mode_name(u_die3.mode_ddr),
-                           u_die3.features));
+        check_recovery(3, resets_before, features_before, "its busy timeout");
         queue_read(3, 16'h0f43, new_buffer());
         queue_read(1, 16'h0f44, new_buffer());
         wait_done();
 
-        // read data that stops arriving on die 1
-        u_die1.drop_read_data(1);
-        queue_op(OP_READ, 1, 16'h0f80, new_buffer(), 1 << ST_TIMEOUT);
-        queue_read(0, 16'h0f81, new_buffer());
-        queue_read(3, 16'h0f82, new_buffer());
-        wait_done();
-        u_die1.drop_read_data(0);
-        queue_read(1, 16'h0f83, new_buffer());
-        queue_read(0, 16'h0f84, new_buffer());
+        // traffic, then the failed die stays busy in the middle of an array read
+        for (int i = 0; i < 12; i++)
+            queue_read(i % 4, 16'h0e00 + i, new_buffer());
+        while (!die_is_reading(failed_die))
+            @(posedge clk);
+        die_hold_busy(failed_die, 1);
+        resets_before = die_resets(failed_die);
+        timeouts_before = status_by_die[failed_die][ST_TIMEOUT];
+        held = cycle;
+        for (int d = 0; d < 4; d++)
+            earlier[d] = completed_by_die[d];
+        foreach (active[failed_die][i])
+            active[failed_die][i].statuses = (1 << ST_TIMEOUT) | (1 << ST_DIE_FAILED) | active[failed_die][i].statuses;
+        foreach (waiting[failed_die][i])
+            waiting[failed_die][i].statuses = (1 << ST_TIMEOUT) | (1 << ST_DIE_FAILED);
+
+        while (die_resets(failed_die) == resets_before && cycle - held < 3 * 4096)
+            @(posedge clk);
+        if (die_resets(failed_die) == resets_before)
+            fail($sformatf("die %0d held R/B# low for %0d cycles without being sent RESET, BUSY_TIMEOUT is 16 x 256 cycles",
+                           failed_die, cycle - held));
         wait_done();
 
-        // rst_n with die 2 still holding R/B# low, in the middle of reads on the others
-        resets_before = u_die2.resets_while_busy;
-        queue_read(0, 16'h0f90, new_buffer());
-        queue_read(1, 16'h0f91, new_buffer());
+        // still busy after the recovery RESET, the die is failed without a second TIMEOUT
+        for (int i = 0; i < 8; i++) begin
+            if (i % 4 == failed_die)
+                queue_op(OP_READ, failed_die, 16'h0f00 + i, new_buffer(), 1 << ST_DIE_FAILED);
+            else
+                queue_read(i % 4, 16'h0f00 + i, new_buffer());
+        end
+        wait_done();
+        if (status_by_die[failed_die][ST_TIMEOUT] != timeouts_before + 1)
+            fail($sformatf("die %0d stuck busy: %0d TIMEOUT completions, expected one for the operation in progress",
+                           failed_die, status_by_die[failed_die][ST_TIMEOUT] - timeouts_before));
+        for (int d = 0; d < 4; d++)
+            if (d != failed_die && completed_by_die[d] - earlier[d] < 3)
+                fail($sformatf("die %0d completed %0d reads while die %0d was stuck", d, completed_by_die[d] - earlier[d],
+                               failed_die));
+        $display("dr5 stuck die: TIMEOUT %0d, DIE_FAILED %0d, RESET sent %0d", status_count[ST_TIMEOUT],
+                 status_count[ST_DIE_FAILED], die_resets(failed_die) - resets_before);
+
+        // rst_n with the failed die still holding R/B# low, in the middle of reads on the others
+        resets_before = die_resets_while_busy(failed_die);
+        queue_read(1, 16'h0f90, new_buffer());
+        queue_read(2, 16'h0f92, new_buffer());
         queue_read(3, 16'h0f93, new_buffer());
         wait_cycles(3000);
         @(negedge clk);
         rst_n = 1'b0;
         wait_cycles(5);
         release_reset();
-        if (u_die2.resets_while_busy == resets_before)
-            fail("die 2 was not sent RESET after rst_n while it held R/B# low");
+        if (die_resets_while_busy(failed_die) == resets_before)
+            fail($sformatf("die %0d was not sent RESET after rst_n while it held R/B# low", failed_die));
         for (int d = 0; d < 4; d++)
             if (d != failed_die && !die_mode_ddr(d))
                 fail($sformatf("die %0d is not in NV-DDR mode after bring-up", d));
@@ -1376,11 +1536,11 @@ module nfc_channel_tb;
                 queue_read(i % 4, 16'h0fa0 + i, new_buffer());
         end
         queue_op(OP_ERASE, failed_die, 16'h0fc0, 0, 1 << ST_DIE_FAILED);
-        commands = u_die2.commands;
+        commands = die_commands(failed_die);
         wait_done();
-        if (u_die2.commands != commands)
-            fail($sformatf("the failed die was sent %0d commands for its descriptors", u_die2.commands - commands));
-        u_die2.hold_busy(0);
+        if (die_commands(failed_die) != commands)
+            fail($sformatf("the failed die was sent %0d commands for its descriptors", die_commands(failed_die) - commands));
+        die_hold_busy(failed_die, 0);
     endtask
 
     task automatic run_dr7();
@@ -1433,6 +1593,24 @@ module nfc_channel_tb;
         ring_expect(8'h01, {8'(now[3]), 8'(now[2]), 8'(now[1]), 8'(now[0])});
         ring_expect(8'h02, {8'h00, 8'(now[6]), 8'(now[5]), 8'(now[4])});
         ring_expect(8'h03, 32'(now[7]));
+
+        // wide timing on an idle bus, then every kind of operation under it
+        write_timing(TIMING_WIDE);
+        die_set_timing(lower(now, TIMING_WIDE));
+        commit();
+        now = TIMING_WIDE;
+        die_set_timing(now);
+        die_clear_observed();
+        queue_reads(4, 16'h1180);
+        queue_program(1, 16'h1240, new_buffer());
+        queue_op(OP_ERASE, 3, 16'h1280, 0, 1 << ST_OK);
+        queue_reads(4, 16'h1190);
+        wait_done();
+        $display("dr7 wide timing: t_ca %0s, t_whr %0s, t_rhw %0s, t_adl %0s, t_ccs %0s, t_cs %0s, 21 bytes in %0s",
+                 seen(0), seen(1), seen(2), seen(3), seen(4), seen(6), seen(7));
+        for (int field = 0; field < 8; field++)
+            if (field != 5 && observed(field) == (1 << 30))
+                fail($sformatf("wide timing: no gap of kind %0d was seen at the dies", field));
 
         // a packet for a node further on passes through untaken
         begin
@@ -1612,6 +1790,8 @@ module nfc_channel_tb;
         end
         foreach (status_count[i])
             status_count[i] = 0;
+        foreach (status_by_die[d, i])
+            status_by_die[d][i] = 0;
         $display("run %s, die queue depth %0d", test_name, DEPTH);
 
         power_on(test_name == "resets" ? 4 : 0);

@@ -100,6 +100,54 @@ nfc_channel-abstract: nfc_channel-place
 	    $(call stage,nfc_channel,abstract,3_2_detail.odb,abstract_$$corner.odb,ABSTRACT_CORNER=$$corner) || exit 1; \
 	  done)
 
+# clock tree, routing, the final database with its netlist and GDS, and the
+# routed views for the top
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS_nfc_channel := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# the GDS is streamed from the final DEF with the kit's cell and SRAM
+# layouts, and the technology file names its LEFs relative to the DEF's
+# folder, since KLayout drops the vias of a LEF that it can't find
+gds = cd $(BUILD)/$(1) && \
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output klayout.lyt --reference-dir . --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACROS_$(1):%=$(KIT_SRAM)/lef/%.lef) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map && \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=$(1) -rd in_def=6_final.def -rd seal_file= -rd layer_map= \
+	  -rd in_files="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(MACROS_$(1):%=$(KIT_SRAM)/gds/%.gds)" \
+	  -rd out_file=6_final.gds -rd tech_file=klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee logs/gds.log
+
+define backend
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-views
+
+$(1)-cts: $(1)-place
+	$$(call hashed,$$(BUILD)/$(1)/cts.stamp,$$(BUILD)/$(1)/detail.stamp $$(S)/cts.tcl,\
+	  $$(call stage,$(1),cts,3_2_detail.odb,4_cts.odb))
+
+$(1)-route: $(1)-cts
+	$$(call hashed,$$(BUILD)/$(1)/global_route.stamp,$$(BUILD)/$(1)/cts.stamp $$(S)/global_route.tcl,\
+	  $$(call stage,$(1),global_route,4_cts.odb,5_1_global_route.odb))
+	$$(call hashed,$$(BUILD)/$(1)/route.stamp,$$(BUILD)/$(1)/global_route.stamp $$(S)/detail_route.tcl,\
+	  $$(call stage,$(1),detail_route,5_1_global_route.odb,5_2_route.odb))
+
+$(1)-final: $(1)-route
+	$$(call hashed,$$(BUILD)/$(1)/final.stamp,$$(BUILD)/$(1)/route.stamp $$(S)/final.tcl,\
+	  $$(call stage,$(1),final,5_2_route.odb,6_final.odb))
+	$$(call hashed,$$(BUILD)/$(1)/gds.stamp,$$(BUILD)/$(1)/final.stamp,\
+	  mkdir -p $$(BUILD)/$(1)/logs && $$(call gds,$(1)))
+
+# views from the routed block, one corner a session
+$(1)-views: $(1)-final
+	$$(call hashed,$$(BUILD)/$(1)/views.stamp,$$(BUILD)/$(1)/gds.stamp $$(S)/views.tcl,\
+	  for corner in slow typ fast; do \
+	    $$(call stage,$(1),views,6_final.odb,views_$$$$corner.odb,VIEW_CORNER=$$$$corner) || exit 1; \
+	  done)
+endef
+$(eval $(call backend,nfc_channel))
+
 # protocol models, outside CI
 MODELS := messages sched_pipeline
 model: $(addprefix model-,$(MODELS))
@@ -118,9 +166,37 @@ check:
 	signoff run signoff/nfc.toml --early $(BUILD)/nfc/1_2_yosys.v
 	LEVEL=nfc_channel openroad -no_init -exit tests/floorplan_check.tcl
 
-signoff:
-	@echo "make signoff: routing, sign-off views and the signoff runs are not in the flow yet" >&2
-	@exit 1
+# whole sign-off runs, each level from its final database and GDS
+.PHONY: signoff-nfc_channel
+signoff: signoff-nfc_channel
+signoff-nfc_channel: nfc_channel-views
+	signoff run signoff/nfc_channel.toml --out $(BUILD)/signoff/nfc_channel
 
 clean:
 	rm -rf $(BUILD)/nfc_channel $(BUILD)/nfc $(BUILD)/model
+
+# top back end after placement: clock tree, routing and final views, each a
+# script of flow/nfc on the stage before it
+top_stage = $(call orfs,nfc,LEVEL=nfc STAGE_DIR=$(BUILD)/nfc STAGE_IN=$(2) STAGE_OUT=$(3)) \
+	run RUN_SCRIPT=$(ROOT)/flow/nfc/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(3))
+
+.PHONY: nfc-cts nfc-route nfc-final
+nfc-cts: nfc-place
+	$(call hashed,$(BUILD)/nfc/cts.stamp,$(BUILD)/nfc/detail.stamp flow/nfc/load.tcl flow/nfc/cts.tcl,\
+	  $(call top_stage,cts,3_2_detail.odb,4_1_cts.odb))
+	$(call hashed,$(BUILD)/nfc/cts_repair.stamp,$(BUILD)/nfc/cts.stamp flow/nfc/cts_repair.tcl,\
+	  $(call top_stage,cts_repair,4_1_cts.odb,4_2_cts_repair.odb))
+
+nfc-route: nfc-cts
+	$(call hashed,$(BUILD)/nfc/grt.stamp,$(BUILD)/nfc/cts_repair.stamp flow/nfc/route.tcl,\
+	  $(call top_stage,route,4_2_cts_repair.odb,5_1_grt.odb))
+	$(call hashed,$(BUILD)/nfc/drt.stamp,$(BUILD)/nfc/grt.stamp flow/nfc/detail_route.tcl,\
+	  $(call top_stage,detail_route,5_1_grt.odb,5_2_route.odb))
+
+# the GDS merges the SRAMs' and the partitions' own
+nfc-final: nfc-route
+	$(call hashed,$(BUILD)/nfc/final.stamp,$(BUILD)/nfc/drt.stamp flow/nfc/final.tcl,\
+	  $(call top_stage,final,5_2_route.odb,6_final.odb) && \
+	  cp $(BUILD)/nfc/6_final.def $(call results,nfc)/6_final.def && \
+	  $(call orfs,nfc) do-gds && \
+	  cp $(call results,nfc)/6_final.gds $(BUILD)/nfc/6_final.gds)

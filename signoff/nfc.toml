@@ -51,9 +51,9 @@ load_ff = 50
 
 [[macro]]
 name = "nfc_channel"
-lef = "build/nfc_channel/abstract/nfc_channel.lef"
+lef = "build/nfc_channel/views/nfc_channel.lef"
 gds = "build/nfc_channel/6_final.gds"
-lib = { slow = "build/nfc_channel/abstract/nfc_channel_slow.lib", typical = "build/nfc_channel/abstract/nfc_channel_typ.lib", fast = "build/nfc_channel/abstract/nfc_channel_fast.lib" }
+lib = { slow = "build/nfc_channel/views/nfc_channel_slow.lib", typical = "build/nfc_channel/views/nfc_channel_typ.lib", fast = "build/nfc_channel/views/nfc_channel_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1,10 +1,16 @@
 include = "signoff/nfc_channel.limits.toml"
 design = "designs/nfc_channel.json"
 
+# the routed block takes about an hour of decks and proofs
+patience = 3
+
+[vars]
+build = "build/nfc_channel"
+
 [files]
-synth = "build/nfc_channel/1_2_yosys.v"
-odb = "build/nfc_channel/6_final.odb"
-gds = "build/nfc_channel/6_final.gds"
+synth = "$build/1_2_yosys.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"

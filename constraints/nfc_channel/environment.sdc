@@ -4,15 +4,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# drivers and loads
-set clock_ports [get_ports {clk ring_clk}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-
-# clock ports get the same driver, except while the partition's timing view
-# is written, because a driving cell on a clock port is counted into every
-# arc of that view
+# drivers and loads. The partition's timing view is written with no driving
+# cell, because write_timing_model counts one into every arc of the view and
+# the top drives each pin with its own cells.
 if {![info exists ::nfc_timing_view]} {
-    set_driving_cell -lib_cell sg13g2_buf_4 -pin X $clock_ports
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 
 # a port drives up to 250 um of the top's wire to the register above it

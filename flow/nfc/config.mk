@@ -9,8 +9,9 @@ export NFC_ROOT
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
-# the partition as a hard block, from its placed database
-ABSTRACT = $(NFC_ROOT)/build/nfc_channel/abstract
+# the partition as a hard block: the views of its routed database once its
+# back end has written them, until then the abstract of its placed database
+ABSTRACT = $(firstword $(wildcard $(NFC_ROOT)/build/nfc_channel/views) $(NFC_ROOT)/build/nfc_channel/abstract)
 
 # synthesis, with the partition's Liberty view in place of its RTL
 export VERILOG_FILES = $(addprefix $(NFC_ROOT)/rtl/common/,clock_gate.v reset_sync.v sync_2ff.v sync_bus.v sram_256x64.v sram_256x32.v) \
@@ -50,14 +51,32 @@ export PIN_LAYER = Metal4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# placement, less dense because the strip has room to spread the slices, and
-# not timing driven, because its repair of the buses across the die took over
-# 20 minutes a round; the top is repaired once, after placement
+# placement, less dense because the strip has room to spread the slices.
+# Timing driven, because a placement by wire length alone spread the write
+# merge's skid entries over 3.2 mm between the slices and the AXI4 pins, and
+# repair after it left -0.85 ns.
 export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 
 # scan, the clock of each scan_in and scan_out bit, and the partitions' own
 # chains that join them with the length of each
 export SCAN_CHAINS = clk clk clk clk clk clk ring_clk ring_clk
 export BLOCK_SCAN_CHAINS = clk clk clk ring_clk
 export BLOCK_SCAN_WEIGHT = 1340
+
+# clock tree: leaves of at most eight sinks, because the kit's fanout limit
+# binds clocks too, and a buffer every 100 um of trunk
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+
+# hold, repaired at all three corners
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing, with a diode cell for the partitions' pins, and fill without
+# decap cells, which break M1.b
+export DIODE_CELL = sg13g2_antennanp
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# the GDS merges the SRAMs' and the routed partition's own
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(NFC_ROOT)/build/nfc_channel/6_final.gds

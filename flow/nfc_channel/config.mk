@@ -49,3 +49,21 @@ export GPL_TIMING_DRIVEN = 1
 
 # scan, the clock of each scan_in and scan_out bit
 export SCAN_CHAINS = clk clk clk ring_clk
+
+# clock tree, with clusters of at most the Liberty fanout limit of 8
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF = sg13g2_buf_16
+
+# repair margins, hold at the slow, typical and fast corners. Extraction at
+# the fast corner's low capacitance took up to 0.12 ns of hold from the
+# routed estimate.
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.15
+
+# routing
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_DIODE = sg13g2_antennanp
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,6 +1,6 @@
-proc load_stage {{scan_free 1}} {
-    define_corners slow fast
-    foreach corner {slow fast} {
+proc load_stage {{scan_free 1} {corners {slow fast}}} {
+    define_corners {*}$corners
+    foreach corner $corners {
         foreach lib $::env([string toupper $corner]_LIB_FILES) {
             read_liberty -corner $corner $lib
         }
@@ -34,4 +34,21 @@ proc save_stage {} {
 proc stage_report {name} {
     file mkdir $::env(STAGE_DIR)/reports
     return $::env(STAGE_DIR)/reports/$name
+}
+
+# setup and hold at each corner, in the log and in the stage's reports
+proc stage_summary {name corners} {
+    set lines {}
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            lappend lines [format "%-5s %-4s WNS %8.3f ns  TNS %9.3f ns" $check $corner \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+        }
+    }
+    set summary [open [stage_report ${name}_summary.rpt] w]
+    puts $summary [join $lines \n]
+    close $summary
+    puts [join $lines \n]
 }

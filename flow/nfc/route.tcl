@@ -1,0 +1,73 @@
+source $::env(NFC_ROOT)/flow/nfc/load.tcl
+set ::clock_tree_built 1
+load_corners
+
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+
+# The partition's abstract states no antenna area, so the router cannot see
+# the gates and wires behind its pins. A diode goes beside every partition
+# input and beside every gate that a partition output drives.
+proc place_diode {net x y} {
+    global block diode_master diodes
+    set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+}
+
+set diodes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] : [$box yMin] - [$diode_master getHeight]}]
+            place_diode $net $x $y
+            continue
+        }
+        foreach load [$net getITerms] {
+            set load_inst [$load getInst]
+            if {[$load isInputSignal] && ![[$load_inst getMaster] isBlock]} {
+                lassign [$load_inst getLocation] x y
+                place_diode $net $x $y
+            }
+        }
+    }
+}
+puts "route: $diodes diodes at partition pins"
+global_connect
+detailed_placement
+
+# routing resources, with Metal2 and Metal3 kept freer for pin access
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file [stage_report congestion.rpt] -verbose
+
+# repair against the routes' parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [stage_report congestion_repaired.rpt]
+
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# fill before detailed routing, which then routes around it
+filler_placement $::env(FILL_CELLS)
+check_placement
+
+save_stage

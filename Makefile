@@ -159,8 +159,8 @@ model-%:
 
 # the CI subset
 check:
-	signoff run signoff/nfc_channel.toml --only lock,design,bench
-	signoff run signoff/nfc.toml --only lock,design,bench
+	signoff run signoff/nfc_channel.toml --only lock,design,bench,mutants
+	signoff run signoff/nfc.toml --only lock,design,bench,mutants
 	$(MAKE) nfc_channel-place nfc-synth THREADS=$(THREADS)
 	signoff run signoff/nfc_channel.toml --early $(BUILD)/nfc_channel/3_2_detail.odb
 	signoff run signoff/nfc.toml --early $(BUILD)/nfc/1_2_yosys.v

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 class axi_write_burst;
     logic [3:0]  id = 4'd0;
     logic [31:0] address = 32'd0;
@@ -72,14 +74,11 @@ module axi_mem (
     // results
     int     errors           = 0;
     longint aw_count         = 0;
-    longint w_beat_count     = 0;
     longint b_count          = 0;
     longint ar_count         = 0;
-    longint r_beat_count     = 0;
     longint aw_stall_cycles  = 0;
     longint w_stall_cycles   = 0;
     int     most_writes_open = 0;
-    int     most_reads_open  = 0;
 
     // byte-exact image, one 64-bit word per key (address / 8)
     logic [63:0] image [longint];
@@ -298,7 +297,6 @@ module axi_mem (
                 if (wstrb !== 8'hFF)
                     report($sformatf("wstrb %02h, not all ones", wstrb));
                 w_current.data[w_beat] = wdata;
-                w_beat_count++;
                 if (wlast !== (w_beat == 63))
                     report($sformatf("wlast %b on beat %0d of 64", wlast, w_beat));
                 if (wlast || w_beat == 63) begin
@@ -369,8 +367,6 @@ module axi_mem (
                 open_reads.push_back(burst);
                 ar_count++;
             end
-            if (open_reads.size() > most_reads_open)
-                most_reads_open = open_reads.size();
 
             // read data, interleaved between ids beat by beat
             next_rvalid = rvalid;
@@ -378,7 +374,6 @@ module axi_mem (
             next_rdata = rdata;
             next_rlast = rlast;
             if (rvalid && rready) begin
-                r_beat_count++;
                 if (open_reads[r_index].beat == 63)
                     open_reads.delete(r_index);
                 else

@@ -37,7 +37,7 @@
     "inc": ["rtl"],
     "data": ["tests/cases/bch_pages.hex"],
     "timescale": "1ns/1ps",
-    "seconds": 10,
+    "seconds": 12,
     "plusargs": [
       "+test=latency",
       "+test=workload",
@@ -47,7 +47,8 @@
       "+test=resets",
       "+test=dr3",
       "+test=dr5",
-      "+test=dr7"
+      "+test=dr7",
+      "+test=starvation"
     ]
   },
   "spec": "doc/interface.rst",

@@ -515,6 +515,11 @@ module nfc_channel_tb;
     // data-outs leave in the order of their array reads
     int array_order [$];
 
+    // edges of array-read starts, program descriptors and page requests
+    longint read_starts [$];
+    longint program_sent = -1;
+    longint wr_req_cycle = -1;
+
     function automatic void watch_command();
         int selected;
 
@@ -525,6 +530,7 @@ module nfc_channel_tb;
         if (selected < 0)
             return;
         case (phy_dout)
+            8'h00: read_starts.push_back(cycle);
             8'h30: array_order.push_back(selected);
             8'he0: begin
                 if (array_order.size() > 0 && array_order[0] != selected)
@@ -775,8 +781,10 @@ module nfc_channel_tb;
                 take_rd_beat();
             if (cpl_valid)
                 take_completion();
-            if (wr_req_valid)
+            if (wr_req_valid) begin
                 take_wr_request();
+                wr_req_cycle = cycle;
+            end
             if (phy_dout_valid && phy_cle)
                 watch_command();
             if (latency_armed && latency_start >= 0 && phy_dout_valid && phy_cle && phy_dout == 8'h00
@@ -825,6 +833,8 @@ module nfc_channel_tb;
                     op = waiting[d].pop_front();
                     if (latency_armed && latency_start < 0 && d == latency_die)
                         latency_start = cycle + 1;
+                    if (op.kind == OP_PROGRAM)
+                        program_sent = cycle + 1;
                     cmd_credits[d]--;
                     cmd_valid <= 1'b1;
                     cmd_data <= {2'(op.kind), 2'(CHANNEL), 2'(d), 8'(op.tag), 6'($urandom), 24'(op.row), 20'(op.buffer)};
@@ -1647,6 +1657,132 @@ module nfc_channel_tb;
         end
     endtask
 
+    // reads on dies 0 to 2 kept topped up in the background
+    bit keep_reads = 0;
+    int refill_row [3];
+
+    task automatic keep_queues_full();
+        while (keep_reads) begin
+            for (int d = 0; d < 3; d++)
+                if (waiting[d].size() == 0) begin
+                    queue_read(d, 16'h2000 + 16'h0200 * d + refill_row[d], new_buffer());
+                    refill_row[d]++;
+                end
+            @(posedge clk);
+        end
+    endtask
+
+    task automatic run_starvation();
+        int     program_wait;
+        timing_t t;
+        int     paced;
+        int     data_out;
+        int     program_op;
+        int     program_busy;
+        int     status_read;
+        int     buffer;
+        longint stall_from;
+        longint buffer_bound;
+        longint fetched_at;
+        longint done_at;
+        longint bound;
+        longint last_before;
+        longint first_after;
+
+        program_wait = 2000;
+        t = TIMING_DEFAULT;
+        dies_set_busy_times(25000.0, 20000.0, 30000.0, 5000.0, 1000.0);
+        ring_write(8'h06, 32'(program_wait));
+        commit();
+        ring_expect(8'h06, 32'(program_wait));
+
+        // bus operations at the committed timing
+        paced = (PAGE_BYTES * 1000 + t[7] - 1) / t[7];
+        data_out = t[6] + 3 * t[0] + t[4] + paced + 8 + t[2];
+        program_op = t[6] + 6 * t[0] + t[3] + paced + t[0] + t[5];
+        program_busy = int'(20000.0 / (2.0 * clk_half)) + 1;
+        status_read = t[6] + t[1] + 8 + t[2];
+
+        // the program arrives once data-outs run back to back
+        foreach (refill_row[d])
+            refill_row[d] = 0;
+        keep_reads = 1;
+        fork
+            keep_queues_full();
+        join_none
+        while (pages_seen < 2)
+            @(posedge clk);
+        buffer = new_buffer();
+        program_sent = -1;
+        wr_req_cycle = -1;
+        queue_program(3, 16'h2700, buffer);
+        while (program_sent < 0)
+            @(posedge clk);
+
+        // The descriptor reaches the scheduler, and a granted array read its first byte at the port,
+        // within the 6 edges of the command latency. Edges after stall_from must show no 00h.
+        stall_from = program_sent + program_wait + 6;
+
+        // at most one data-out per read die is owed or on the bus when array reads stop
+        buffer_bound = stall_from + 3 * (data_out + 64);
+        while (wr_req_cycle < 0 && cycle < buffer_bound)
+            @(posedge clk);
+        if (wr_req_cycle < 0) begin
+            fail($sformatf("no wr_req for the program %0d cycles after its descriptor, bound %0d", cycle - program_sent,
+                           buffer_bound - program_sent));
+            keep_reads = 0;
+            return;
+        end
+        if (wr_req_cycle < program_sent + program_wait)
+            fail($sformatf("the program got a buffer %0d cycles after its descriptor, before program_wait %0d ran out",
+                           wr_req_cycle - program_sent, program_wait));
+        while (fetching || fetch_queue.size() > 0)
+            @(posedge clk);
+        fetched_at = cycle;
+
+        // The fetch is the bench memory's own time. A data-out that takes the bus during tPROG
+        // holds off the status read, since no operation is preempted.
+        bound = buffer_bound + (fetched_at - wr_req_cycle) + 3 * 30 + program_op + program_busy + data_out + status_read
+                + 3 * 64;
+        while (completed_by_die[3] == 0 && cycle < bound)
+            @(posedge clk);
+        done_at = cycle;
+        if (completed_by_die[3] == 0)
+            fail($sformatf("the program did not complete within %0d cycles of its descriptor", bound - program_sent));
+        else if (status_by_die[3][ST_OK] != 1)
+            fail("the program did not complete with OK");
+        for (int d = 0; d < 3; d++)
+            if (active[d].size() == 0)
+                fail($sformatf("die %0d had no read queued when the program completed", d));
+
+        // no array read from program_wait until the buffer
+        last_before = -1;
+        first_after = -1;
+        foreach (read_starts[i]) begin
+            if (read_starts[i] > stall_from && read_starts[i] <= wr_req_cycle)
+                fail($sformatf("array read started at edge %0d, %0d after the program's descriptor, before its buffer at %0d",
+                               read_starts[i], read_starts[i] - program_sent, wr_req_cycle - program_sent));
+            if (read_starts[i] <= stall_from)
+                last_before = read_starts[i];
+            if (read_starts[i] > wr_req_cycle && first_after < 0)
+                first_after = read_starts[i];
+        end
+        if (first_after < 0)
+            fail("no array read after the program got its buffer");
+        $display("starvation: after the descriptor, last array read at %0d, wr_req at %0d (bound %0d), next array read at %0d",
+                 last_before - program_sent, wr_req_cycle - program_sent, buffer_bound - program_sent, first_after - program_sent);
+        $display("starvation: fetch %0d cycles, completion at %0d (bound %0d)", fetched_at - wr_req_cycle,
+                 done_at - program_sent, bound - program_sent);
+
+        keep_reads = 0;
+        wait_done();
+        for (int d = 0; d < 3; d++)
+            if (status_by_die[d][ST_OK] != completed_by_die[d])
+                fail($sformatf("die %0d: %0d of %0d reads completed with OK", d, status_by_die[d][ST_OK], completed_by_die[d]));
+        $display("starvation: %0d reads on dies 0 to 2, program on die 3 OK", completed_by_die[0] + completed_by_die[1]
+                 + completed_by_die[2]);
+    endtask
+
     task automatic ring_reset_then_packet(int start, logic [31:0] value);
         logic [7:0] bytes [6];
 
@@ -1805,6 +1941,7 @@ module nfc_channel_tb;
             "dr3": run_dr3();
             "dr5": run_dr5();
             "dr7": run_dr7();
+            "starvation": run_starvation();
             default: fail($sformatf("unknown run %s", test_name));
         endcase
         wait_done();

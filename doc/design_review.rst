@@ -100,7 +100,7 @@ come from the review of the scheduler and reset rules that followed it.
      - medium
      - Once a program has waited ``program_wait`` cycles, no new array read starts until it has its
        buffer.
-     - ``sched_pipeline`` model (bound after ``program_wait``), channel bench ``program_erase``
+     - ``sched_pipeline`` model (bound after ``program_wait``), channel bench ``starvation``
    * - R2-3
      - A reset of one domain during a commit leaves the timing handshake half done, so the ``clk``
        domain loads a partial value or loses its timing.

@@ -200,3 +200,10 @@ nfc-final: nfc-route
 	  cp $(BUILD)/nfc/6_final.def $(call results,nfc)/6_final.def && \
 	  $(call orfs,nfc) do-gds && \
 	  cp $(call results,nfc)/6_final.gds $(BUILD)/nfc/6_final.gds)
+
+# the top's sign-off after the partition's, whose routed views and run it
+# takes
+.PHONY: signoff-nfc
+signoff: signoff-nfc
+signoff-nfc: signoff-nfc_channel nfc-final
+	signoff run signoff/nfc.toml -j $(THREADS) --out $(BUILD)/signoff/nfc

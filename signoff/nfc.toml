@@ -1,5 +1,7 @@
 include = "signoff/nfc.limits.toml"
 design = "designs/nfc.json"
+# a top of four partitions over 7.9 mm2 takes longer in every tool
+patience = 3
 
 [files]
 synth = "build/nfc/1_2_yosys.v"
@@ -67,6 +69,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[timing.macro_pin]]
 name = ["u_desc_ram.u_macro/A_DOUT*", "u_cpl_ram.u_macro/A_DOUT*"]
 reason = "the platform's Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, a unit slip for the 64 fF of the kit's own copy, which the flow reads"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp", "m_axi_rresp", "m_axi_rlast", "m_axi_bid[2]", "m_axi_bid[3]", "m_axi_rid[2]", "m_axi_rid[3]"]
+reason = "every burst is 64 beats counted by the top, responses other than OKAY are not reported, and the IDs' upper bits are always zero because awid and arid are {2'b00, channel}"
 
 [[inserted]]
 hold = { scan_en = 0 }

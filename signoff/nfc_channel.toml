@@ -53,6 +53,17 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = ["u_page0.u_macro/A_DOUT*", "u_page1.u_macro/A_DOUT*"]
 reason = "the platform's Liberty gives A_DOUT a maximum capacitance of 6.4e-14 pF, a unit slip for the 64 fF of the kit's own copy, which the flow reads"
 
+# reserved bits of the descriptor and of the completion word
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]"]
+reason = "descriptor bits 49:44 are reserved and ignored by the channel"
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[14]", "cpl_data[15]", "cpl_data[19]"]
+reason = "the completion's corrected count is at most 32 and its status code at most 7, so bits 15:14 and 19 of the word are always zero"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

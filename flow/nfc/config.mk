@@ -70,8 +70,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
 
-# hold, repaired at all three corners
-export HOLD_SLACK_MARGIN = 0.05
+# repair after the clock tree and at global routing: hold at all three
+# corners, and setup and slew held tighter than the estimate needs, since
+# the extracted routes read slower (see flow/nfc/route.tcl)
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.3
+export REPAIR_MAX_SLEW = 0.6
 
 # routing, with a diode cell for the partitions' pins, and fill without
 # decap cells, which break M1.b

@@ -51,11 +51,10 @@ foreach inst [$block getInsts] {
     set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
     for {set first 0} {$first < [llength $keyed]} {incr first 8} {
         if {$first > 0} {
-            set name [$inst getName]_$first
-            set tie [odb::dbInst_create $block [$inst getMaster] $name]
-            set tie_net [odb::dbNet_create $block $name]
-            [$tie findITerm [dict get $tie_pins $master]] connect $tie_net
             incr ties
+            set tie [odb::dbInst_create $block [$inst getMaster] tie_$ties]
+            set tie_net [odb::dbNet_create $block constant_$ties]
+            [$tie findITerm [dict get $tie_pins $master]] connect $tie_net
         } else {
             set tie $inst
             set tie_net $net

@@ -24,6 +24,13 @@ foreach corner {slow typ fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_report final_electrical.rpt]
 
+# the tree, with the partitions' insertion delay from their views
+utl::redirectFileBegin [stage_report final_clock.rpt]
+foreach corner {slow typ fast} {
+    report_clock_latency -scene $corner -include_internal_latency
+}
+utl::redirectFileEnd
+
 set summary [open [stage_report final_summary.rpt] w]
 puts $summary [format "setup WNS slow   %.3f ns" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
 puts $summary [format "setup TNS slow   %.3f ns" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]]

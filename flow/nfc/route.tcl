@@ -54,16 +54,20 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file [stage_report congestion.rpt] -verbose
 
-# repair against the routes' parasitics
+# Repair against the routes' parasitics, with slews held to 0.6 ns and a
+# setup margin, because the extraction after routing found about 1.4 times
+# the wire capacitance of this estimate over the long nets of the strip, and
+# twice as much on a tenth of them.
+set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 200
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_report congestion_repaired.rpt]
 
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 20
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 40
 check_placement -verbose
 
 # fill before detailed routing, which then routes around it

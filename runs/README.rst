@@ -1,0 +1,75 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ns at the slow corner for setup and at the
+worst of the three corners for hold; the stage column says whether it is a placement estimate, a
+global-route estimate or extracted. Area is cell area without fill, and utilization counts cells and
+macros over the core. Each folder holds the run's record, pictures and report excerpts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area, utilization
+   * - (first placement)
+     - ``nfc_channel``
+     - c22a993
+     - detailed placement, ideal clocks
+     - +0.788
+     - 0
+     - -0.205 (not repaired)
+     - 
+     - 
+     - 53.3%
+   * - ``nfc_channel-first-route``
+     - ``nfc_channel``
+     - 7161296 RTL, flow before 4331e55
+     - GDS, whole sign-off run, extracted
+     - +0.803
+     - 0
+     - -0.038 (fast)
+     - 0
+     - 0
+     - 463,720 um2, 57%
+   * - ``nfc_channel-hold-margin``
+     - ``nfc_channel``
+     - 4331e55
+     - GDS, whole sign-off run, extracted
+     - +0.804
+     - 0
+     - +0.021 (fast)
+     - 0
+     - 0
+     - 471,100 um2, 58%
+   * - ``nfc-place``
+     - ``nfc``
+     - 4331e55
+     - detailed placement, partition abstract
+     - +0.337
+     - 0
+     - -0.143 (not repaired)
+     - 
+     - 
+     - 607,864 um2, 82.9%
+   * - ``nfc-route-first``
+     - ``nfc``
+     - 4331e55, with earlier versions of the top's route stages
+     - detailed route, extracted
+     - -1.009
+     - -3.69
+     - -0.070 (slow)
+     - 0
+     - 6 antenna nets
+     - 
+
+Records without a row in the table: ``nfc_channel-frontend-read`` (a simulation and synthesis mismatch
+in the key-equation solver, found by the mutant check) and ``nfc_channel-grid-metal5`` (Metal5 straps
+across the partition).

@@ -546,6 +546,27 @@ module nfc_tb;
         flash_flips[key] = (flash_flips.exists(key) ? flash_flips[key] : 0) + count;
     endfunction
 
+    // four errors on one bit of the corrected word, in four different words of a sector's data
+    function automatic void inject_word_bit_flips(input int channel, input int die, input int row, input int sector,
+                                                  input int word_bit);
+        int index;
+        int key;
+        bit used [int];
+        index = 4 * channel + die;
+        key = flash_key(channel, die, row);
+        for (int flip = 0; flip < 4; flip++) begin
+            int word;
+            do
+                word = random_below(64);
+            while (used.exists(word));
+            used[word] = 1'b1;
+            die_flip_rows[index].push_back(row);
+            die_flip_index[index].push_back(540 * sector + 8 * word + word_bit / 8);
+            die_flip_bits[index].push_back(8'(word_bit % 8));
+        end
+        flash_flips[key] = (flash_flips.exists(key) ? flash_flips[key] : 0) + 4;
+    endfunction
+
     // descriptor driver
     int     desc_gap_percent = 0;
     longint desc_stall_run = 0;
@@ -1037,8 +1058,10 @@ module nfc_tb;
         return ((index << 16) | (choice << 7) | (37 * choice + index)) & 32'hFF_FFFF;
     endfunction
 
+    // every die reads its four rows in turn, so a stream of four reads a die reaches each of them
     function automatic void queue_read_stream(input int per_die, input bit runs_of_four, input bit [15:0] dies);
         int order [$];
+        int turn [16];
         if (runs_of_four) begin
             int groups [$];
             for (int index = 0; index < 16; index++)
@@ -1056,18 +1079,32 @@ module nfc_tb;
                         order.push_back(index);
             shuffle(order);
         end
-        foreach (order[position])
-            void'(queue_read(order[position] / 4, order[position] % 4, stream_row(order[position], random_below(4))));
+        foreach (turn[index])
+            turn[index] = index;
+        foreach (order[position]) begin
+            int index;
+            index = order[position];
+            void'(queue_read(index / 4, index % 4, stream_row(index, turn[index] % 4)));
+            turn[index]++;
+        end
     endfunction
 
-    // three of the four rows of each die get up to four errors in each sector
+    // three of the four rows of each die get up to four errors in each sector; on every channel the first 64 of
+    // these sectors carry four errors on one bit of the word, stepping through all 64 bits of the correction
     function automatic void inject_stream_flips(input bit [15:0] dies);
         for (int index = 0; index < 16; index++)
             if (dies[index])
                 for (int choice = 1; choice < 4; choice++)
-                    for (int sector = 0; sector < 8; sector++)
-                        inject_flips(index / 4, index % 4, stream_row(index, choice), sector,
-                                     random_below(8) < 3 ? 0 : 1 + random_below(4));
+                    for (int sector = 0; sector < 8; sector++) begin
+                        int slot;
+                        slot = 24 * (index % 4) + 8 * (choice - 1) + sector;
+                        if (slot < 64)
+                            inject_word_bit_flips(index / 4, index % 4, stream_row(index, choice), sector,
+                                                  (slot + 8 * (index / 4)) % 64);
+                        else
+                            inject_flips(index / 4, index % 4, stream_row(index, choice), sector,
+                                         random_below(8) < 3 ? 0 : 1 + random_below(4));
+                    end
     endfunction
 
     // runs
@@ -1091,6 +1128,14 @@ module nfc_tb;
         $display("AW stalled %0d cycles, W stalled %0d cycles, %0d writes open at most",
                  memory.aw_stall_cycles, memory.w_stall_cycles, memory.most_writes_open);
     endtask
+
+    // AXI_ATTR layout: awcache 3:0, arcache 7:4, awprot 10:8, arprot 14:12
+    function automatic void expect_attributes(input logic [31:0] value);
+        memory.awcache_expected = value[3:0];
+        memory.arcache_expected = value[7:4];
+        memory.awprot_expected = value[10:8];
+        memory.arprot_expected = value[14:12];
+    endfunction
 
     task automatic run_program();
         int buffers [8];
@@ -1120,14 +1165,16 @@ module nfc_tb;
             void'(queue_erase(channel, 3 - channel, 32'h00_0400 + 64 * channel));
             void'(queue_program(channel, 3 - channel, 32'h00_0401 + 64 * channel, buffer));
         end
+
+        // an erase on every other die, next to the programs
+        for (int index = 0; index < 16; index++)
+            if (index % 4 != 3 - index / 4)
+                void'(queue_erase(index / 4, index % 4, 32'h00_0800 + 64 * index));
         wait_all_done();
 
         // committed attributes on every burst from here on
         ring_commit(0);
-        memory.awcache_expected = 4'hF;
-        memory.arcache_expected = 4'h7;
-        memory.awprot_expected = 3'h2;
-        memory.arprot_expected = 3'h1;
+        expect_attributes(32'h0000_127F);
 
         // programmed pages read back, and erased pages read as uncorrectable
         for (int index = 0; index < 8; index++)
@@ -1211,12 +1258,16 @@ module nfc_tb;
 
     task automatic run_resets();
         int power_on_ca;
+        int program_buffer;
         configure_memory(10, 10, 16, 16, 5);
         cpl_stall_percent = 10;
         desc_gap_percent = 10;
         start_up();
         for (int hop = 0; hop <= 4; hop++)
             ring_write(hop, 8, 32'h5C00_0000 + hop);
+        ring_write(0, 1, 32'h0000_2156);
+        ring_commit(0);
+        expect_attributes(32'h0000_2156);
 
         // default timing first, as a baseline for the return to defaults
         queue_read_stream(1, 1'b0, 16'h1111);
@@ -1241,7 +1292,8 @@ module nfc_tb;
         expected_t_ca = 5;
         clear_die_observed();
 
-        // rst_n alone in the middle of page transfers
+        // rst_n alone in the middle of page transfers, with an attribute write not yet committed
+        ring_write(0, 1, 32'h0000_329C);
         queue_read_stream(1, 1'b0, 16'hFFFF);
         while (completed_total < 8 + 2)
             @(posedge clk);
@@ -1253,9 +1305,13 @@ module nfc_tb;
         check_dies_ddr("after rst_n alone");
         for (int hop = 0; hop <= 4; hop++)
             ring_expect(hop, 8, 32'h5C00_0000 + hop);
+        ring_expect(0, 1, 32'h0000_329C);
         $display("after rst_n alone: smallest t_ca seen %0d", smallest_ca());
 
-        // ring_rst_n alone in the middle of reads, four times with a packet right after release
+        // ring_rst_n alone in the middle of reads and a program, four times with a packet right after release
+        program_buffer = fresh_buffer();
+        fill_buffer(program_buffer, 32'h5E75_0000);
+        void'(queue_program(1, 2, 32'h00_0C00, program_buffer));
         queue_read_stream(1, 1'b0, 16'hFFFF);
         wait_cycles(3000 + random_below(3000));
         for (int start = 1; start <= 4; start++)
@@ -1263,6 +1319,7 @@ module nfc_tb;
         for (int hop = 0; hop <= 4; hop++)
             ring_expect(hop, 8, 32'd0);
         ring_expect(1, 1, 32'h090C_0A03);
+        ring_expect(0, 1, 32'h0000_0033);
         ring_identify();
         wait_all_done();
         check_dies_ddr("after ring_rst_n alone");
@@ -1271,7 +1328,10 @@ module nfc_tb;
         // rst_n alone after ring_rst_n alone brings the defaults back
         expected_t_ca = 3;
         core_reset(20);
+        expect_attributes(32'h0000_0033);
         clear_die_observed();
+        void'(queue_read(1, 2, 32'h00_0C00));
+        void'(queue_program(2, 1, 32'h00_0C40, program_buffer));
         queue_read_stream(1, 1'b0, 16'h8421);
         wait_all_done();
         check_dies_ddr("after rst_n following ring_rst_n");
@@ -1367,6 +1427,22 @@ module nfc_tb;
             fail($sformatf("the port stalled with %0d descriptors of one die, the queues hold %0d", capacity,
                            16 + `NFC_DIE_QUEUE_DEPTH));
         wait_all_done();
+
+        // deep queues on every die: short operations in a shuffled order, so that pops meet credit-paced pushes at
+        // every occupancy of the die queues
+        begin
+            int order [$];
+            for (int index = 0; index < 16; index++)
+                for (int count = 0; count < 12; count++)
+                    order.push_back(index);
+            shuffle(order);
+            taken_before = completed_total;
+            foreach (order[position])
+                void'(queue_bad(order[position] / 4, order[position] % 4));
+            wait_all_done();
+            if (completed_total - taken_before != 192)
+                fail($sformatf("%0d completions for 192 descriptors on deep queues", completed_total - taken_before));
+        end
 
         // the completion queue: hold cpl_ready low while short operations complete
         cpl_hold_low = 1'b1;

@@ -15,6 +15,13 @@ visible at a port are given in the interface specification (``doc/interface.rst`
 budgets in the port budgets document (``doc/budgets.rst``). This document describes how the design
 meets them.
 
+The sizes above are the requirements' estimates. The first full builds counted more: 20,921 logic
+cells in the partition at a die-queue depth of 4 (23,024 with buffers and ties after synthesis, 26,277
+placed), and 17,790 placed cells of the top's own without buffers and ties (24,139 with them). The
+partition's BCH decoder with its error table and the top's write-merge skid storage (16 beats for each
+channel) take most of the difference. At depth 2 the partition would lose about 1,300 cells, still far
+from 17,000, so the planned sizes are taken as these counts.
+
 .. list-table:: Main figures
    :header-rows: 1
 

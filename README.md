@@ -35,7 +35,12 @@ Open (each in `signoff/pending` with its figure):
 - the cell counts are above the plan (partition 20,921 logic cells against about 17,000, top about
   17,800 against about 12,000), and the locked planned sizes (34,000 and 24,000) are twice the
   requirements' figures
-- the top bench leaves four mutants that it does not catch
+- the top bench leaves one catchable mutant (a die-queue push in the same cycle as a pop with two
+  entries held); two more change nothing at the ports
+- `DIE_QUEUE_DEPTH` is still 4; the rule of coming nearest the planned size asks for 2. At depth 2 the
+  channel bench, coverage and mutant checks pass (5,185 cycles a page), checked outside the
+  repository's build; the change waits for the next partition build, so that every figure keeps one
+  RTL
 
 ## Targets and results
 
@@ -56,7 +61,7 @@ Open (each in `signoff/pending` with its figure):
 | channels between partitions | <= 25 um | 20 um | top floorplan (`nfc-place`) |
 | partition size | about 17,000 cells | 20,921 logic cells, 26,277 placed | `nfc_channel-hold-margin` |
 | top size | about 12,000 cells | 17,790 placed without buffers, 24,139 with | `nfc-place` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | channel 27 / 20, top 26 / 18 | `signoff run --only mutants` (468200d, f94b8fd) |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | channel 27 / 20, top 28 / 19 | `signoff run --only mutants` (468200d, 591a3eb) |
 | coverage, lines / branches | 90% / 90% | channel 99.1% / 98.4%; top not run | (468200d) |
 | partition power, workload | | 26.8 mW | `nfc_channel-hold-margin` |
 

@@ -70,6 +70,9 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 6 antenna nets
      - 
 
+The database of ``nfc_channel-hold-margin`` gave SIGNOFF PASS in a whole ``signoff run --record``
+whose every input equals commit 05efa48; its figures are in ``signoff.csv``.
+
 Records without a row in the table: ``nfc_channel-frontend-read`` (a simulation and synthesis mismatch
 in the key-equation solver, found by the mutant check) and ``nfc_channel-grid-metal5`` (Metal5 straps
 across the partition).

@@ -8,11 +8,11 @@ channel logic is one hardened partition, `nfc_channel`, placed four times under 
 
 ![routed channel partition](runs/nfc_channel-hold-margin/layout_small.png)
 
-The design is **not signed off**. The channel partition has been taken to GDS and its whole
-`signoff run` passed every check but `structure` (since answered by listing the reserved port bits)
-and `record` (no recorded row yet). The top has been placed and routed once, with setup still failing
-after extraction, and has no GDS or whole sign-off run yet. Figures below come from the commits named
-in the table; `runs/README.rst` lists every run.
+The design is **not signed off**: the channel partition is, the top is not. The partition's whole
+`signoff run signoff/nfc_channel.toml --record` gives **SIGNOFF PASS** on its routed database, with
+every input file equal to this repository's (recorded in `runs/signoff.csv`). The top has been placed
+and routed once, with setup still failing after extraction, and has no GDS or whole sign-off run yet.
+Figures below come from the runs and commits named in the table; `runs/README.rst` lists every run.
 
 Closed:
 - specification (`doc/plan.rst`), interface specification, port budgets, integration notes, and the
@@ -22,12 +22,15 @@ Closed:
 - self-checking benches of both levels pass all runs (10 at the channel, 7 at the top), including
   every design-review case and the throughput sweep over die-queue depths 2, 4 and 8
 - mutant check at both levels, coverage at the channel (99.1% of lines, 98.4% of branches)
-- constraints by mode with written reasons, flow through GDS for the partition, through detailed
-  route for the top; scan chains flushed at both levels; four-state reset check at both levels
+- constraints by mode with written reasons, flow through GDS and views for the partition, through
+  detailed route for the top; scan chains flushed at both levels; four-state reset check at both
+  levels
+- the partition's sign-off: SIGNOFF PASS, both modes, three corners, DRC, LVS, IR drop, power,
+  equivalence, gate simulation, crossings
 
 Open (each in `signoff/pending` with its figure):
-- the top's timing after extraction (-1.009 ns setup, -0.070 ns hold), its antennas, GDS and whole
-  sign-off run; the partition's recorded run
+- the top's timing after extraction (-1.009 ns setup, -0.070 ns hold), its antennas, GDS, hand-off
+  views and whole sign-off run
 - flat timing and the budget table on extracted views, the rebudget and its freeze; the first table on
   placed netlists has the PHY outputs 0.14 ns over their budget
 - RTL freeze is not declared; the partition outline is still the plan's estimate (1,660.8 x 801.4 um
@@ -46,7 +49,7 @@ Open (each in `signoff/pending` with its figure):
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock, partition setup at slow, extracted | 8.51 ns, slack >= 0 | +0.804 ns | `nfc_channel-hold-margin` (4331e55) |
+| core clock, partition setup at slow, extracted | 8.51 ns, slack >= 0 | +0.804 ns | `nfc_channel-hold-margin` (4331e55), sign-off PASS at 05efa48 |
 | partition hold, slow / typ / fast, extracted | >= 0 | +0.283 / +0.115 / +0.021 ns | `nfc_channel-hold-margin` (4331e55) |
 | partition shift mode, setup / hold | >= 0 | +4.544 / +0.021 ns | `nfc_channel-hold-margin` (4331e55) |
 | top setup at slow, extracted | >= 0 | -1.009 ns (open) | `nfc-route-first` (4331e55) |

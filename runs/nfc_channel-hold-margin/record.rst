@@ -43,7 +43,7 @@ the 0.15 ns margin leaves 21 ps.
      - 0
      - 0, after 5 passes and one antenna round
    * - antenna violations after routing
-     - 0 (17 diodes)
+     - 0 (17 diodes, 11 jumpers)
      - 0 (21 diodes, 11 jumpers)
    * - largest tie fanout
      - 2560

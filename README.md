@@ -38,6 +38,9 @@ Open (each in `signoff/pending` with its figure):
 - the cell counts are above the plan (partition 20,921 logic cells against about 17,000, top about
   17,800 against about 12,000), and the locked planned sizes (34,000 and 24,000) are twice the
   requirements' figures
+- the partition's fast-corner hold passes by 21 ps only, because extraction takes about 0.13 ns from
+  the routed estimate; the next partition build raises the hold margin from 0.15 to 0.2 ns. Metal
+  density and the stricter antenna deck of the closing notes have not been run on its GDS
 - the top bench leaves one catchable mutant (a die-queue push in the same cycle as a pop with two
   entries held); two more change nothing at the ports
 - `DIE_QUEUE_DEPTH` is still 4; the rule of coming nearest the planned size asks for 2. At depth 2 the

@@ -159,8 +159,8 @@ model-%:
 
 # the CI subset
 check:
-	signoff run signoff/nfc_channel.toml --only lock,design,bench,mutants
-	signoff run signoff/nfc.toml --only lock,design,bench,mutants
+	signoff run signoff/nfc_channel.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/nfc.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) nfc_channel-place nfc-synth THREADS=$(THREADS)
 	signoff run signoff/nfc_channel.toml --early $(BUILD)/nfc_channel/3_2_detail.odb
 	signoff run signoff/nfc.toml --early $(BUILD)/nfc/1_2_yosys.v
@@ -181,8 +181,9 @@ top_stage = $(call orfs,nfc,LEVEL=nfc STAGE_DIR=$(BUILD)/nfc STAGE_IN=$(2) STAGE
 	run RUN_SCRIPT=$(ROOT)/flow/nfc/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(3))
 
 .PHONY: nfc-cts nfc-route nfc-final
-nfc-cts: nfc-place
-	$(call hashed,$(BUILD)/nfc/cts.stamp,$(BUILD)/nfc/detail.stamp flow/nfc/load.tcl flow/nfc/cts.tcl,\
+# the tree and everything after it time the partitions by their routed views
+nfc-cts: nfc-place nfc_channel-views
+	$(call hashed,$(BUILD)/nfc/cts.stamp,$(BUILD)/nfc/detail.stamp $(BUILD)/nfc_channel/views.stamp flow/nfc/load.tcl flow/nfc/cts.tcl,\
 	  $(call top_stage,cts,3_2_detail.odb,4_1_cts.odb))
 	$(call hashed,$(BUILD)/nfc/cts_repair.stamp,$(BUILD)/nfc/cts.stamp flow/nfc/cts_repair.tcl,\
 	  $(call top_stage,cts_repair,4_1_cts.odb,4_2_cts_repair.odb))
@@ -207,3 +208,20 @@ nfc-final: nfc-route
 signoff: signoff-nfc
 signoff-nfc: signoff-nfc_channel nfc-final
 	signoff run signoff/nfc.toml -j $(THREADS) --out $(BUILD)/signoff/nfc
+
+# the project's own checks of what sign-off does not measure, every one run
+# even after a failure
+OWN_CHECKS := \
+	"LEVEL=nfc_channel openroad -no_init -exit tests/floorplan_check.tcl" \
+	"LEVEL=nfc DATABASE=$(BUILD)/nfc/3_2_detail.odb openroad -no_init -exit tests/floorplan_check.tcl" \
+	"tests/scan_flush/run.sh nfc_channel" \
+	"tests/scan_flush/run.sh nfc" \
+	"tests/reset_x/run.sh nfc_channel nfc" \
+	"tests/flat_sta/run.sh" \
+	"tests/budget_table/run.sh"
+.PHONY: owncheck
+signoff: owncheck
+owncheck: signoff-nfc
+	@failed=0; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; bash -c "$$check" || { echo "OWN CHECK FAILED: $$check"; failed=1; }; \
+	done; exit $$failed

@@ -471,7 +471,7 @@ RESET.
 Scheduling
 ----------
 
-Each die has a queue of ``DIE_QUEUE_DEPTH`` descriptors (4; 2 to 8 accepted). The scheduler starts an
+Each die has a queue of ``DIE_QUEUE_DEPTH`` descriptors (2; 2 to 8 accepted). The scheduler starts an
 array read for the read at the head of a die's queue as soon as that die is idle, owes no data-out,
 and the bus is free. The data-out of a read waits in one in-order FIFO until its die is ready and a
 page buffer is free. Another operation for the same die waits behind that data-out, which is what

@@ -16,11 +16,12 @@ budgets in the port budgets document (``doc/budgets.rst``). This document descri
 meets them.
 
 The sizes above are the requirements' estimates. The first full builds counted more: 20,921 logic
-cells in the partition at a die-queue depth of 4 (23,024 with buffers and ties after synthesis, 26,277
-placed), and 17,790 placed cells of the top's own without buffers and ties (24,139 with them). The
-partition's BCH decoder with its error table and the top's write-merge skid storage (16 beats for each
-channel) take most of the difference. At depth 2 the partition would lose about 1,300 cells, still far
-from 17,000, so the planned sizes are taken as these counts.
+cells in the partition at a die-queue depth of 4 (23,024 with buffers and ties after synthesis), and
+17,790 placed cells of the top's own without buffers and ties (24,139 with them). The partition's BCH
+decoder with its error table and the top's write-merge skid storage (16 beats for each channel) take
+most of the difference. The die-queue depth is therefore set to 2, the smallest accepted and the
+nearest to the estimate, which gives 19,619 logic cells (21,541 with buffers and ties, 3,538
+registers). The planned sizes are taken as these counts.
 
 .. list-table:: Main figures
    :header-rows: 1
@@ -42,7 +43,7 @@ from 17,000, so the planned sizes are taken as these counts.
    * - command latency
      - at most 6 cycles from ``cmd_valid`` to the first command byte at the PHY port
    * - per-die queue depth
-     - ``NFC_DIE_QUEUE_DEPTH``, 4 planned, 2 to 8 accepted
+     - ``NFC_DIE_QUEUE_DEPTH``, 2 planned, 2 to 8 accepted
 
 Data flow
 ---------
@@ -457,9 +458,8 @@ these limits.
 Floorplan
 ---------
 
-All sizes in this section are estimates until RTL freeze, when the partition outline is fixed from
-52% utilization. Utilization is counted as the standard cells of the scan-inserted netlist plus the
-macros, over the core area.
+The partition outline is fixed at RTL freeze from 52% utilization, counted as the standard cells of
+the scan-inserted netlist plus the macros, over the core area. The top's die follows from it.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -481,27 +481,25 @@ The corrected read path therefore runs north through the logic band and never ar
    * - page buffer
      - 784.48 x 191.34 um
      - kit macro 512x64
-   * - core
-     - 1,660 x 800 um
-     - two buffers and their gap wide, about twice as wide as tall
-   * - gap between the buffers
-     - 91 um
-     - 1,660 - 2 x 784.48
-   * - logic band
-     - 609 um tall
-     - 800 - 191.34
-   * - outline
-     - 1,680 x 820 um
-     - 10 um core margin on each side
+   * - standard cells of the scan netlist
+     - 372,382 um2, 19,622 cells
+     - synthesis at a die-queue depth of 2 with the scan flops in place
    * - macro area
      - 300,205 um2
      - two buffers
-   * - standard cells at 52%
-     - 390,000 um2
-     - 0.52 x 1,328,000 - 300,205
-   * - standard cells expected
-     - 365,500 um2 and about 7% for clock gates, hold and repair buffers
-     - 3,400 scan flops of about 63.5 um2, 13,600 gates of about 11 um2
+   * - core
+     - 1,660.8 x 778.68 um, 1,293,232 um2
+     - two buffers and their gap wide (3,460 sites), and 206 rows of 3.78 um, the fewest that keep
+       utilization at 52% or less: (372,382 + 300,205) / 1,293,232 = 52.0%
+   * - gap between the buffers
+     - 91.84 um
+     - 1,660.8 - 2 x 784.48
+   * - logic band
+     - 587.34 um tall
+     - 778.68 - 191.34
+   * - outline
+     - 1,680 x 801.36 um
+     - 9.6 um core margin west and east, three rows (11.34 um) south and north for the pins
    * - pins
      - 288 north, 31 south
      - the port list
@@ -525,23 +523,24 @@ port has a buffer or register of the top next to its pin.
      - size
      - derivation
    * - die
-     - 6,820 x 1,160 um
+     - 6,820.32 x 1,134 um
      - the two rows below
    * - width
-     - 6,820 um
-     - 20 + 4 x 1,680 + 3 x 20 + 20 (edge margins, partitions, channels)
+     - 6,820.32 um
+     - 20.16 + 4 x 1,680 + 3 x 20 + 20.16 (edge margins, partitions, channels)
    * - height
-     - 1,160 um
-     - 15 + 30 + 820 + 20 + 260 + 15 (margin, south band, partitions, channel, strip, margin)
+     - 1,134 um
+     - 18.9 + 30.24 + 801.36 + 264.6 + 18.9 (margin, south band of 8 rows, partitions, channel and
+       strip, margin)
    * - channels between partitions and below the strip
      - 20 um, at most 25 um
      - power straps only
    * - south band
-     - 30 um
-     - seven rows of 3.78 um and the grid, 31 buffers under each partition
+     - 30.24 um
+     - eight rows of 3.78 um and the grid, 31 buffers under each partition
    * - top strip
-     - 260 um
-     - about 600 channel wires converge at the centre, 619 Metal3 and 619 Metal5 horizontal tracks
+     - 244.6 um above the 20 um channel
+     - about 600 channel wires converge at the centre, 582 Metal3 and 582 Metal5 horizontal tracks
        at 0.42 um, and room beside the 118.78 um tall SRAMs
    * - ``u_desc_ram``
      - 784.48 x 118.78 um
@@ -551,7 +550,7 @@ port has a buffer or register of the top next to its pin.
      - kit macro 256x32, east end
    * - strip utilization
      - about 22%
-     - about 250,000 um2 of cells and 142,669 um2 of macros over 6,780 x 260 um
+     - about 250,000 um2 of cells and 142,669 um2 of macros over 6,780 x 244.6 um
 
 The strip's height is set by routing and not by area, which is why its utilization is low.
 

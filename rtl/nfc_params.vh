@@ -1,3 +1,3 @@
 `ifndef NFC_DIE_QUEUE_DEPTH
-`define NFC_DIE_QUEUE_DEPTH 4
+`define NFC_DIE_QUEUE_DEPTH 2
 `endif

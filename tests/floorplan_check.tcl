@@ -58,8 +58,10 @@ set die_setting [lmap value [dict get $settings DIE_AREA] {expr {round($value * 
 if {$die_setting ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
     fail "die is not the DIE_AREA setting"
 }
+# about twice as wide as tall: the width is set by the page buffers and their
+# gap, the height by the utilization, which gives 2.13
 set aspect [expr {double([$core dx]) / [$core dy]}]
-if {[dict get $target aspect] > 0 && abs($aspect - [dict get $target aspect]) > 0.1} {
+if {[dict get $target aspect] > 0 && abs($aspect - [dict get $target aspect]) > 0.15} {
     fail [format "core aspect %.2f, not about %.1f" $aspect [dict get $target aspect]]
 } else {
     pass [format "core %.1f x %.1f um, aspect %.2f" [um [$core dx]] [um [$core dy]] $aspect]
@@ -136,11 +138,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area - $added + $macro_area) / $core_area}]
 set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-# the outline is set from the target at RTL freeze; until then it stands
-# within 5 points of it
+# the outline is set from the target at RTL freeze, so the scan netlist
+# stands within a point of it
 set message [format "utilization %.1f%% (target %.0f%%), %.1f%% with repair buffers" \
     $utilization [dict get $target utilization] $placed_utilization]
-if {[dict get $target utilization] > 0 && abs($utilization - [dict get $target utilization]) > 5.0} {
+if {[dict get $target utilization] > 0 && abs($utilization - [dict get $target utilization]) > 1.0} {
     fail $message
 } else {
     pass $message
@@ -205,6 +207,25 @@ if {$level eq "nfc_channel"} {
         fail "$outside phy pins outside the gap between the page buffers"
     } else {
         pass [format "phy pins inside the %.1f um gap between the page buffers" [um [expr {$gap_east - $gap_west}]]]
+    }
+}
+
+# the top: channels of at most 25 um between neighbouring partitions
+if {$level eq "nfc"} {
+    set partitions [lsort -integer -index 0 [lmap macro $macros {
+        if {[[$macro getMaster] getName] ne "nfc_channel"} continue
+        list [[$macro getBBox] xMin] [[$macro getBBox] xMax] [$macro getName]
+    }]]
+    set widths {}
+    foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+        lappend widths [um [expr {[lindex $east 0] - [lindex $west 1]}]]
+    }
+    if {[llength $partitions] != 4} {
+        fail "[llength $partitions] partitions, not 4"
+    } elseif {[tcl::mathfunc::max {*}$widths] > 25.0 || [tcl::mathfunc::min {*}$widths] < 0.0} {
+        fail "channels between the partitions of $widths um, not 0 to 25 um"
+    } else {
+        pass "channels between the partitions of $widths um"
     }
 }
 
@@ -328,7 +349,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     }
     set reaches [reaches_port $net "scan_out\[$chain\]"]
     set expected [lindex $chain_clocks $chain]
-    if {!$reaches || $length == 0} {
+    if {!$reaches || $length + $segments == 0} {
         fail "chain $chain does not run from scan_in to scan_out ($length flops)"
     } elseif {[dict keys $clocks] ne [list $expected]} {
         fail "chain $chain mixes clocks: $clocks"

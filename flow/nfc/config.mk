@@ -41,8 +41,8 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 # floorplan of four partitions of 1,680 um with 20 um between them, a south
 # band of 8 rows under them and a strip of 70 rows over them, and a keep-out
 # around each SRAM
-export DIE_AREA = 0 0 6820.32 1156.68
-export CORE_AREA = 20.16 18.9 6800.16 1137.78
+export DIE_AREA = 0 0 6820.32 1134.0
+export CORE_AREA = 20.16 18.9 6800.16 1115.1
 export PARTITION_GAP = 20.0
 export SOUTH_BAND_ROWS = 8
 export MACRO_HALO_X = 5.0

@@ -2,17 +2,28 @@ source $::env(NFC_ROOT)/flow/nfc/load.tcl
 set ::clock_tree_built 1
 load_corners
 
+# supplies of every cell that repair, diodes and fill added
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file [stage_report final_$net.rpt]
+}
+
 save_stage
 write_def $::env(STAGE_DIR)/6_final.def
-write_verilog $::env(STAGE_DIR)/6_final.v
+write_verilog -remove_cells $::env(FILL_CELLS) $::env(STAGE_DIR)/6_final.v
 
-# parasitics from the routed wires, read for each corner on its own, since a
-# single read leaves the fast corner's hold a few ps off
+# parasitics from the routed wires, a file for each corner with the
+# capacitance scaled as sign-off scales it (12% up at slow, 12% down at fast),
+# each read on its own, since a single read leaves fast-corner hold a few ps off
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_DIR)/6_final.spef
-foreach corner {slow typ fast} {
-    read_spef -corner $corner $::env(STAGE_DIR)/6_final.spef
+set nominal [read [open $::env(STAGE_DIR)/6_final.spef]]
+foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+    set spef [open $::env(STAGE_DIR)/6_final_$corner.spef w]
+    puts -nonewline $spef [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+    close $spef
+    read_spef -corner $corner $::env(STAGE_DIR)/6_final_$corner.spef
 }
 
 # setup at slow, hold at every corner

@@ -31,11 +31,12 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
-# floorplan of 3,460 sites by 212 rows of core, which holds both page buffers
+# floorplan of 3,460 sites by 206 rows of core, 52% utilization of the scan
+# netlist and the macros (see the plan's floorplan), which holds both page buffers
 # side by side with a 91.84 um gap between them, a margin of 9.6 um and 3 rows
 # for the pins, and a keep-out around each page buffer
-export DIE_AREA = 0 0 1680.0 824.04
-export CORE_AREA = 9.6 11.34 1670.4 812.7
+export DIE_AREA = 0 0 1680.0 801.36
+export CORE_AREA = 9.6 11.34 1670.4 790.02
 export MACRO_HALO_X = 5.0
 export MACRO_HALO_Y = 10.0
 export PIN_LAYER = Metal4
@@ -59,9 +60,9 @@ export CTS_ROOT_BUF = sg13g2_buf_16
 
 # repair margins, hold at the slow, typical and fast corners. Extraction at
 # the fast corner's low capacitance took up to 0.12 ns of hold from the
-# routed estimate.
+# routed estimate, and a margin of 0.15 ns left 21 ps at sign-off.
 export SETUP_SLACK_MARGIN = 0.1
-export HOLD_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.2
 
 # routing
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

@@ -1,5 +1,5 @@
 module chan_cmd #(
-    parameter DIE_QUEUE_DEPTH = 4
+    parameter DIE_QUEUE_DEPTH = 2
 ) (
     input  wire        clk,
     input  wire        rst_n,

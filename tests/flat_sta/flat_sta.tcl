@@ -5,11 +5,10 @@ proc setting {name default} {
 
 # views, with CORNER in a SPEF's name for slow or fast, and "none" for a level
 # read without parasitics
-# the top's final stage writes one SPEF, not one scaled for each corner
 set channel_netlist [setting CHANNEL_NETLIST build/nfc_channel/6_final.v]
 set top_netlist [setting TOP_NETLIST build/nfc/6_final.v]
 set channel_spef [setting CHANNEL_SPEF build/nfc_channel/6_final_CORNER.spef]
-set top_spef [setting TOP_SPEF build/nfc/6_final.spef]
+set top_spef [setting TOP_SPEF build/nfc/6_final_CORNER.spef]
 set propagated [setting PROPAGATED 1]
 set mode [setting MODE func]
 set corner [setting CORNER slow]

@@ -49,6 +49,16 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0
      - 0
      - 471,100 um2, 58%
+   * - ``nfc_channel-freeze``
+     - ``nfc_channel``
+     - be34485
+     - GDS, whole sign-off run, extracted
+     - +0.570
+     - 0
+     - +0.097 (fast)
+     - 0
+     - 0
+     - 463,019 um2, 59%
    * - ``nfc-place``
      - ``nfc``
      - 4331e55
@@ -70,8 +80,9 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 6 antenna nets
      - 
 
-The database of ``nfc_channel-hold-margin`` gave SIGNOFF PASS in a whole ``signoff run --record``
-whose every input equals commit 05efa48; its figures are in ``signoff.csv``.
+The database of ``nfc_channel-freeze`` gave SIGNOFF PASS in a whole ``signoff run --record`` from a
+clean checkout of commit be34485; its figures are in ``signoff.csv``. The earlier PASS of
+``nfc_channel-hold-margin`` (commit 05efa48, die-queue depth 4) is superseded.
 
 Records without a row in the table: ``nfc_channel-frontend-read`` (a simulation and synthesis mismatch
 in the key-equation solver, found by the mutant check) and ``nfc_channel-grid-metal5`` (Metal5 straps

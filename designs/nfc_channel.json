@@ -48,7 +48,8 @@
       "+test=dr3",
       "+test=dr5",
       "+test=dr7",
-      "+test=starvation"
+      "+test=starvation",
+      "+test=reset_release"
     ]
   },
   "spec": "doc/interface.rst",

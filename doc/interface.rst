@@ -683,6 +683,9 @@ domain up with the defaults.
    * - ``cpl_*``
      - no completion until a descriptor has completed
      - unaffected
+   * - partition ``rd_credit``, ``cpl_credit``
+     - a credit in cycle 3 after release or later is counted; cycles 1 and 2 drop it
+     - unaffected
    * - ``ring_in_*``
      - unaffected
      - a packet that starts in ring cycle 4 after release or later is taken; cycles 1 to 3 drop it whole

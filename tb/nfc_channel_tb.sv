@@ -10,6 +10,10 @@ module nfc_channel_tb;
     localparam int RD_CREDITS = 16;
     localparam int CPL_CREDITS = 4;
 
+    // rst_n passes two edges of reset synchronization, as ring_rst_n does, so an input
+    // sampled at edge 1 or 2 after rst_n rises meets logic still in reset
+    localparam int FIRST_EDGE = 3;
+
     localparam int OP_READ = 0;
     localparam int OP_PROGRAM = 1;
     localparam int OP_ERASE = 2;
@@ -483,6 +487,11 @@ module nfc_channel_tb;
     int     cpl_delay_max = 4;
     bit     cpl_hold = 0;
     int     cpl_held = 0;
+    bit     rd_hold = 0;
+    int     rd_held = 0;
+    int     initial_rd = RD_CREDITS;
+    int     initial_cpl = CPL_CREDITS;
+    int     early_credits = 0;
     longint release_cycle_held = -1;
     longint send_not_before = 0;
     longint release_cycle = 0;
@@ -565,6 +574,7 @@ module nfc_channel_tb;
         rd_return_pending = 0;
         cpl_return_pending = 0;
         cpl_held = 0;
+        rd_held = 0;
         release_cycle_held = -1;
         in_burst = 0;
         fetch_queue.delete();
@@ -590,7 +600,10 @@ module nfc_channel_tb;
         if (rd_credits == 0)
             fail("rd_valid without an rd_* credit");
         rd_credits--;
-        rd_returns[cycle + 1 + $urandom_range(rd_delay_max)]++;
+        if (rd_hold)
+            rd_held++;
+        else
+            rd_returns[cycle + 1 + $urandom_range(rd_delay_max)]++;
 
         if (rd_header) begin
             if (in_burst)
@@ -739,7 +752,7 @@ module nfc_channel_tb;
                     end
             end
         end
-        if (op.kind == OP_PROGRAM && status >= ST_TIMEOUT && op.fetched)
+        if (op.kind == OP_PROGRAM && status == ST_DIE_FAILED && op.fetched)
             fail($sformatf("program of die %0d row %0h fetched its page and ended with status %0d", d, op.row, status));
         if (op.kind == OP_PROGRAM)
             program_expect.delete(op.buffer);
@@ -759,10 +772,12 @@ module nfc_channel_tb;
                 check_idle_in_reset();
             cmd_valid <= 1'b0;
             wr_valid <= 1'b0;
-            rd_credit <= 1'b0;
-            cpl_credit <= 1'b0;
+            rd_credit <= early_credits > 0;
+            cpl_credit <= early_credits > 0;
             release_cycle = cycle;
         end else begin
+            bit early;
+
             in_reset = 0;
 
             // inputs from the channel
@@ -795,9 +810,9 @@ module nfc_channel_tb;
 
             // initial credits of the top, in the 20 cycles from 8 after release
             if (cycle - release_cycle == 8)
-                rd_return_pending += RD_CREDITS;
+                rd_return_pending += initial_rd;
             if (cycle - release_cycle == 12)
-                cpl_return_pending += CPL_CREDITS;
+                cpl_return_pending += initial_cpl;
             if (rd_returns.exists(cycle)) begin
                 rd_return_pending += rd_returns[cycle];
                 rd_returns.delete(cycle);
@@ -810,16 +825,21 @@ module nfc_channel_tb;
                 cpl_return_pending++;
                 cpl_held--;
             end
-            rd_credit <= rd_return_pending > 0;
+
+            // credits offered from rst_n up to edge early_credits after release count from FIRST_EDGE
+            early = cycle - release_cycle + 1 <= early_credits;
+            rd_credit <= rd_return_pending > 0 || early;
             if (rd_return_pending > 0) begin
                 rd_return_pending--;
                 rd_credits++;
-            end
-            cpl_credit <= cpl_return_pending > 0;
+            end else if (early && cycle - release_cycle + 1 >= FIRST_EDGE)
+                rd_credits++;
+            cpl_credit <= cpl_return_pending > 0 || early;
             if (cpl_return_pending > 0) begin
                 cpl_return_pending--;
                 cpl_credits++;
-            end
+            end else if (early && cycle - release_cycle + 1 >= FIRST_EDGE)
+                cpl_credits++;
 
             // descriptors against credits
             cmd_valid <= 1'b0;
@@ -1483,6 +1503,41 @@ module nfc_channel_tb;
         queue_read(1, 16'h0f44, new_buffer());
         wait_done();
 
+        // die 2 stays busy through a program, then reads and programs again
+        resets_before = u_die2.resets;
+        features_before = u_die2.features;
+        queue_program(2, 16'h0d90, new_buffer());
+        waiting[2][waiting[2].size() - 1].statuses = 1 << ST_TIMEOUT;
+        queue_read(1, 16'h0d91, new_buffer());
+        while (!u_die2.busy)
+            @(posedge clk);
+        u_die2.hold_busy(1);
+        wait_reset_sent(2, resets_before, "a program that stayed busy");
+        u_die2.hold_busy(0);
+        queue_read(2, 16'h0d92, new_buffer());
+        queue_program(2, 16'h0d93, new_buffer());
+        queue_read(3, 16'h0d94, new_buffer());
+        wait_done();
+        check_recovery(2, resets_before, features_before, "a program that stayed busy");
+        queue_read(2, 16'h0d93, new_buffer());
+        wait_done();
+
+        // die 0 stays busy through an erase, then reads and erases again
+        resets_before = u_die0.resets;
+        features_before = u_die0.features;
+        queue_op(OP_ERASE, 0, 16'h0dc0, 0, 1 << ST_TIMEOUT);
+        while (!u_die0.busy)
+            @(posedge clk);
+        u_die0.hold_busy(1);
+        wait_reset_sent(0, resets_before, "an erase that stayed busy");
+        u_die0.hold_busy(0);
+        queue_read(0, 16'h0d95, new_buffer());
+        queue_op(OP_ERASE, 0, 16'h0e40, 0, 1 << ST_OK);
+        queue_read(1, 16'h0d96, new_buffer());
+        wait_done();
+        check_recovery(0, resets_before, features_before, "an erase that stayed busy");
+        $display("dr5: program and erase busy timeouts, dies 2 and 0 back in NV-DDR");
+
         // traffic, then the failed die stays busy in the middle of an array read
         for (int i = 0; i < 12; i++)
             queue_read(i % 4, 16'h0e00 + i, new_buffer());
@@ -1688,6 +1743,8 @@ module nfc_channel_tb;
         longint bound;
         longint last_before;
         longint first_after;
+        int     pages;
+        longint asked;
 
         program_wait = 2000;
         t = TIMING_DEFAULT;
@@ -1781,6 +1838,141 @@ module nfc_channel_tb;
                 fail($sformatf("die %0d: %0d of %0d reads completed with OK", d, status_by_die[d][ST_OK], completed_by_die[d]));
         $display("starvation: %0d reads on dies 0 to 2, program on die 3 OK", completed_by_die[0] + completed_by_die[1]
                  + completed_by_die[2]);
+
+        // rst_n alone while a second starved program holds array reads off
+        keep_reads = 1;
+        fork
+            keep_queues_full();
+        join_none
+        pages = pages_seen;
+        while (pages_seen < pages + 2)
+            @(posedge clk);
+        program_sent = -1;
+        wr_req_cycle = -1;
+        queue_program(3, 16'h2701, new_buffer());
+        while (program_sent < 0)
+            @(posedge clk);
+        stall_from = program_sent + program_wait + 6;
+        while (cycle < stall_from + 500)
+            @(posedge clk);
+        keep_reads = 0;
+        if (wr_req_cycle >= 0)
+            fail($sformatf("the second program had its buffer %0d cycles after its descriptor, before rst_n",
+                           wr_req_cycle - program_sent));
+        foreach (read_starts[i])
+            if (read_starts[i] > stall_from)
+                fail($sformatf("array read at edge %0d, %0d after the second program's descriptor, during its wait",
+                               read_starts[i], read_starts[i] - program_sent));
+        @(negedge clk);
+        rst_n = 1'b0;
+        wait_cycles(4);
+        @(negedge clk);
+        release_reset();
+        wait_dies_ddr();
+
+        // the first read after release starts within the command latency
+        latency_die = 1;
+        latency_start = -1;
+        latency_armed = 1;
+        queue_read(1, 16'h2780, new_buffer());
+        asked = cycle;
+        while (latency_armed && cycle - asked < 1000)
+            @(posedge clk);
+        if (latency_armed)
+            fail("no array read within 1000 cycles of the first read descriptor after rst_n during a program stall");
+        else if (latency_last > 6)
+            fail($sformatf("first read after rst_n during a program stall: command latency %0d edges, at most 6",
+                           latency_last));
+        wait_done();
+        queue_reads(6, 16'h2790);
+        queue_program(3, 16'h2702, new_buffer());
+        wait_done();
+        $display("starvation: rst_n during the stall, first read after it at edge %0d", latency_last);
+    endtask
+
+    // rst_n alone right after a single commit, with credits offered through its release
+    bit ring_across_done = 0;
+
+    task automatic ring_across_reset(logic [31:0] value);
+        ring_write(8'h08, value);
+        ring_across_done = 1;
+    endtask
+
+    task automatic run_reset_release();
+        int     completed_before;
+        int     buffer;
+        longint start;
+
+        queue_reads(8, 16'h1500);
+        while (u_die1.page_column() < 1000)
+            @(posedge clk);
+        die_set_timing(lower(TIMING_DEFAULT, TIMING_SLOW));
+        write_timing(TIMING_SLOW);
+        ring_write(8'h07, 32'h1);
+
+        // credit returns are held, so the channel spends exactly the credits it took
+        early_credits = FIRST_EDGE;
+        initial_rd = RD_CREDITS - 1;
+        initial_cpl = 0;
+        rd_hold = 1;
+        cpl_hold = 1;
+        ring_across_done = 0;
+        fork
+            ring_across_reset(32'h6c3d_0e17);
+        join_none
+        while (!ring_in_valid)
+            @(posedge clk);
+        wait_cycles(10);
+        @(negedge clk);
+        rst_n = 1'b0;
+        die_set_timing(TIMING_SLOW);
+        wait_cycles(4);
+        @(negedge clk);
+        for (int d = 0; d < 3; d++)
+            queue_op(OP_BAD, d, 16'h1580 + d, 0, 1 << ST_BAD_OPCODE);
+        completed_before = completed;
+        release_reset();
+        early_credits = 0;
+        wait_dies_ddr();
+        while (!ring_across_done)
+            @(posedge clk);
+        ring_expect(8'h08, 32'h6c3d_0e17);
+
+        // one completion credit, from edge FIRST_EDGE
+        wait_cycles(300);
+        if (completed - completed_before != 1)
+            fail($sformatf("%0d completions after rst_n against credits offered up to edge %0d, expected one",
+                           completed - completed_before, FIRST_EDGE));
+
+        // rd_* credits: the one of edge FIRST_EDGE and the top's own grant, one short
+        buffer = new_buffer();
+        queue_read(3, 16'h1590, buffer);
+        start = cycle;
+        while (rd_held < RD_CREDITS && cycle - start < 20000)
+            @(posedge clk);
+        wait_cycles(200);
+        if (rd_held != RD_CREDITS)
+            fail($sformatf("%0d rd_* beats against %0d credits, one of them offered at edge %0d after rst_n",
+                           rd_held, RD_CREDITS, FIRST_EDGE));
+        $display("reset_release: %0d completion and %0d rd_* beats against the credits counted after rst_n",
+                 completed - completed_before, rd_held);
+
+        // the rest of the grant, then traffic at the committed timing
+        rd_hold = 0;
+        rd_return_pending += rd_held;
+        rd_held = 0;
+        release_completions();
+        cpl_return_pending += CPL_CREDITS - 1;
+        initial_rd = RD_CREDITS;
+        initial_cpl = CPL_CREDITS;
+        die_clear_observed();
+        queue_reads(4, 16'h15a0);
+        wait_done();
+        if (observed(4) == (1 << 30) || observed(4) < TIMING_SLOW[4])
+            fail($sformatf("t_ccs of %0s edges after rst_n, the single commit before it gives %0d", seen(4),
+                           TIMING_SLOW[4]));
+        ring_expect(8'h01, {8'(TIMING_SLOW[3]), 8'(TIMING_SLOW[2]), 8'(TIMING_SLOW[1]), 8'(TIMING_SLOW[0])});
+        $display("reset_release: committed timing after rst_n, t_ccs seen %0d", observed(4));
     endtask
 
     task automatic ring_reset_then_packet(int start, logic [31:0] value);
@@ -1942,6 +2134,7 @@ module nfc_channel_tb;
             "dr5": run_dr5();
             "dr7": run_dr7();
             "starvation": run_starvation();
+            "reset_release": run_reset_release();
             default: fail($sformatf("unknown run %s", test_name));
         endcase
         wait_done();

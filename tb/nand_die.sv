@@ -30,8 +30,8 @@ package nand_page;
         return product;
     endfunction
 
-    // product of the minimal polynomials of alpha, alpha^3, alpha^5 and alpha^7
-    function automatic logic [52:0] generator();
+    // product of the minimal polynomials of alpha, alpha^3 and so on, one for each correctable error
+    function automatic logic [52:0] generator_of(int errors);
         /* verilator no_inline_task */
         int          minimal [14];
         int          next [14];
@@ -40,7 +40,7 @@ package nand_page;
         logic [52:0] shifted;
 
         product = 53'd1;
-        for (int j = 1; j <= 7; j += 2) begin
+        for (int j = 1; j <= 2 * errors - 1; j += 2) begin
             root = 1;
             for (int i = 0; i < j; i++)
                 root = gf_mul(root, 2);
@@ -60,6 +60,11 @@ package nand_page;
                     product = product ^ (shifted << i);
         end
         return product;
+    endfunction
+
+    function automatic logic [52:0] generator();
+        /* verilator no_inline_task */
+        return generator_of(4);
     endfunction
 
     // parity bytes 0 to 6 of one sector, byte 0 in bits 55:48
@@ -195,6 +200,8 @@ module nand_die #(
     // fault and behaviour knobs
     bit busy_held = 0;
     bit read_data_dropped = 0;
+    int drop_page_at = -1;
+    bit drop_status = 0;
     bit program_fails = 0;
     bit erase_fails = 0;
     int latency_low = 2;
@@ -246,6 +253,7 @@ module nand_die #(
     int          feature_count = 0;
     bit          last_fail = 0;
     bit          needs_reset = 1;
+    bit          silent = 0;
 
     op_t    pending_op = OP_NONE;
     op_t    running_op = OP_NONE;
@@ -642,6 +650,7 @@ module nand_die #(
                 if (die_busy())
                     resets_while_busy++;
                 needs_reset = 0;
+                silent = 0;
                 busy = 0;
                 running_op = OP_NONE;
                 mode_ddr = 0;
@@ -722,6 +731,16 @@ module nand_die #(
             violation("read request without a status or data-out command");
             return;
         end
+        // one-shot faults: the die stops answering reads until its next RESET
+        if (out_kind == OUT_STATUS && drop_status) begin
+            drop_status = 0;
+            silent = 1;
+        end
+        if (out_kind == OUT_PAGE && drop_page_at >= 0 && column >= drop_page_at) begin
+            drop_page_at = -1;
+            silent = 1;
+        end
+
         if (out_kind == OUT_STATUS) begin
             value = {1'b1, !die_busy(), !die_busy(), 4'b0000, last_fail};
         end else begin
@@ -735,7 +754,7 @@ module nand_die #(
                 data_outs++;
             end
         end
-        if (read_data_dropped) begin
+        if (read_data_dropped || silent) begin
             if (out_kind == OUT_PAGE)
                 page_dropped = 1;
             return;

@@ -55,6 +55,13 @@ class op_record;
     int          sectors_written = 0;
     int          sectors_acked = 0;
     int          sectors_fetched = 0;
+    int          raw_flips [$];
+    longint      accepted_cycle = 0;
+    longint      fetch_cycle = 0;
+endclass
+
+class flip_list;
+    int positions [$];
 endclass
 
 class ring_packet;
@@ -67,6 +74,8 @@ module nfc_tb;
     localparam int OK            = 0;
     localparam int CORRECTED     = 1;
     localparam int UNCORRECTABLE = 2;
+    localparam int PROGRAM_FAIL  = 3;
+    localparam int ERASE_FAIL    = 4;
     localparam int TIMEOUT       = 5;
     localparam int DIE_FAILED    = 6;
     localparam int BAD_OPCODE    = 7;
@@ -90,6 +99,7 @@ module nfc_tb;
     logic ring_clk = 1'b0;
     logic rst_n = 1'b0;
     logic ring_rst_n = 1'b0;
+    logic scan_mode = 1'b0;
 
     initial begin
         if (!$value$plusargs("period_ns=%f", period_ns))
@@ -174,7 +184,7 @@ module nfc_tb;
         .ring_clk        (ring_clk),
         .ring_rst_n      (ring_rst_n),
         .scan_en         (1'b0),
-        .scan_mode       (1'b0),
+        .scan_mode       (scan_mode),
         .scan_in         (8'd0),
         .scan_out        (scan_out),
         .desc_valid      (desc_valid),
@@ -307,6 +317,15 @@ module nfc_tb;
     // nand dies, four on each channel
     bit         busy_hold [16];
     int         expected_t_ca = 3;
+    int         expected_t_ccs [4] = '{59, 59, 59, 59};
+    int         expected_t_wb [4] = '{12, 12, 12, 12};
+    int         expected_t_cs [4] = '{2, 2, 2, 2};
+    int         expected_step [4] = '{851, 851, 851, 851};
+    bit         program_fail [16];
+    bit         erase_fail [16];
+    int         drop_page_request [16];
+    bit         drop_status_request [16];
+    int         die_resets [16];
     int         die_errors [16];
     bit         die_ddr [16];
     int         die_observed_ca [16];
@@ -349,6 +368,20 @@ module nfc_tb;
             always @(posedge clk) begin
                 model.busy_held = busy_hold[INDEX];
                 model.nv_ca = expected_t_ca;
+                model.nv_ccs = expected_t_ccs[channel];
+                model.nv_wb = expected_t_wb[channel];
+                model.nv_cs = expected_t_cs[channel];
+                model.nv_step = expected_step[channel];
+                model.program_fails = program_fail[INDEX];
+                model.erase_fails = erase_fail[INDEX];
+                if (drop_page_request[INDEX] >= 0) begin
+                    model.drop_page_at = drop_page_request[INDEX];
+                    drop_page_request[INDEX] = -1;
+                end
+                if (drop_status_request[INDEX]) begin
+                    model.drop_status = 1'b1;
+                    drop_status_request[INDEX] = 1'b0;
+                end
                 if (observed_clear)
                     model.clear_observed();
                 while (die_flip_rows[INDEX].size() > 0)
@@ -356,6 +389,7 @@ module nfc_tb;
                                    int'(die_flip_bits[INDEX].pop_front()));
                 die_errors[INDEX] = model.errors;
                 die_ddr[INDEX] = model.mode_ddr;
+                die_resets[INDEX] = model.resets;
                 die_observed_ca[INDEX] = model.observed_ca;
             end
         end
@@ -396,6 +430,8 @@ module nfc_tb;
     op_record    write_order [4][$];
     page_content flash [int];
     int          flash_flips [int];
+    int          flash_failed [int];
+    flip_list    flash_raw [int];
     page_content buffer_view [int];
     logic [7:0]  next_tag [16];
     int          next_buffer = 32'h100;
@@ -447,6 +483,12 @@ module nfc_tb;
         return next_buffer++;
     endfunction
 
+    function automatic void forget_flips(input int key);
+        flash_flips.delete(key);
+        flash_failed.delete(key);
+        flash_raw.delete(key);
+    endfunction
+
     // a read of a page into a buffer of its own
     function automatic op_record queue_read(input int channel, input int die, input int row);
         op_record op;
@@ -457,6 +499,10 @@ module nfc_tb;
         op.corrected = flips;
         if (op.content.erased) begin
             op.failed_sectors = 8'hFF;
+            op.allowed[UNCORRECTABLE] = 1'b1;
+        end else if (flash_failed.exists(flash_key(channel, die, row))) begin
+            op.failed_sectors = flash_failed[flash_key(channel, die, row)];
+            op.raw_flips = flash_raw[flash_key(channel, die, row)].positions;
             op.allowed[UNCORRECTABLE] = 1'b1;
         end else begin
             op.allowed[flips == 0 ? OK : CORRECTED] = 1'b1;
@@ -484,7 +530,7 @@ module nfc_tb;
         op.content = buffer_view[buffer];
         op.allowed[OK] = 1'b1;
         flash[flash_key(channel, die, row)] = op.content;
-        flash_flips.delete(flash_key(channel, die, row));
+        forget_flips(flash_key(channel, die, row));
         send_queue.push_back(op);
         return op;
     endfunction
@@ -499,8 +545,19 @@ module nfc_tb;
         content.erased = 1'b1;
         for (int page = row & ~63; page < (row & ~63) + 64; page++) begin
             flash[flash_key(channel, die, page)] = content;
-            flash_flips.delete(flash_key(channel, die, page));
+            forget_flips(flash_key(channel, die, page));
         end
+        send_queue.push_back(op);
+        return op;
+    endfunction
+
+    // a program or erase that must end with the given status and leaves the flash as it was
+    function automatic op_record queue_unchanged(input int opcode, input int channel, input int die, input int row,
+                                                 input int buffer, input int status);
+        op_record op;
+        op = new_op(opcode, channel, die, row, buffer);
+        op.allowed[status] = 1'b1;
+        op.may_fail = 1'b1;
         send_queue.push_back(op);
         return op;
     endfunction
@@ -567,6 +624,57 @@ module nfc_tb;
         flash_flips[key] = (flash_flips.exists(key) ? flash_flips[key] : 0) + 4;
     endfunction
 
+    // more than four errors in the data bytes of one sector, which then reaches DRAM as read. Positions are data
+    // bits of the sector, 8 * byte + bit.
+    function automatic void inject_failing(input int channel, input int die, input int row, input int sector,
+                                           input int positions [$]);
+        int index;
+        int key;
+        index = 4 * channel + die;
+        key = flash_key(channel, die, row);
+        if (!flash_raw.exists(key))
+            flash_raw[key] = new;
+        foreach (positions[flip]) begin
+            die_flip_rows[index].push_back(row);
+            die_flip_index[index].push_back(540 * sector + positions[flip] / 8);
+            die_flip_bits[index].push_back(8'(positions[flip] % 8));
+            flash_raw[key].positions.push_back(8 * 512 * sector + positions[flip]);
+        end
+        flash_failed[key] = (flash_failed.exists(key) ? flash_failed[key] : 0) | (1 << sector);
+    endfunction
+
+    function automatic void inject_uncorrectable(input int channel, input int die, input int row, input int sector,
+                                                 input int count);
+        int positions [$];
+        bit used [int];
+        for (int flip = 0; flip < count; flip++) begin
+            int position;
+            do
+                position = random_below(8 * 512);
+            while (used.exists(position));
+            used[position] = 1'b1;
+            positions.push_back(position);
+        end
+        inject_failing(channel, die, row, sector, positions);
+    endfunction
+
+    // an error polynomial that is a multiple of the minimal polynomials of alpha and alpha^3 leaves S1 and S3 zero,
+    // so the key equation finds a locator of more than four errors. Data bit 8k + b is the coefficient of
+    // x^(4147 - 8k - (7 - b)).
+    function automatic void inject_zero_syndromes(input int channel, input int die, input int row, input int sector,
+                                                  input int shift);
+        logic [52:0] pattern;
+        int positions [$];
+        pattern = nand_page::generator_of(2);
+        for (int power = 0; power <= 26; power++)
+            if (pattern[power]) begin
+                int from_top;
+                from_top = 4147 - (shift + power);
+                positions.push_back(8 * (from_top / 8) + 7 - from_top % 8);
+            end
+        inject_failing(channel, die, row, sector, positions);
+    endfunction
+
     // descriptor driver
     int     desc_gap_percent = 0;
     longint desc_stall_run = 0;
@@ -579,6 +687,7 @@ module nfc_tb;
             if (op.word !== desc_data)
                 fail("bench: descriptor on the port is not the head of the send queue");
             pending[4 * op.channel + op.die].push_back(op);
+            op.accepted_cycle = cycle;
             if (op.opcode == OP_READ)
                 read_into[op.buffer] = op;
             if (op.opcode == OP_PROGRAM)
@@ -609,6 +718,7 @@ module nfc_tb;
     // completion checker
     int          cpl_stall_percent = 0;
     bit          cpl_hold_low = 1'b0;
+    bit          cpl_take_one = 1'b0;
     logic        cpl_waiting = 1'b0;
     logic [31:0] cpl_held;
 
@@ -622,6 +732,9 @@ module nfc_tb;
             logic [63:0] expected;
             seen = memory.read_word(base + 32'(8 * index));
             expected = op.content.word(index);
+            foreach (op.raw_flips[flip])
+                if (op.raw_flips[flip] / 64 == index)
+                    expected[op.raw_flips[flip] % 64] = ~expected[op.raw_flips[flip] % 64];
             if (seen !== expected) begin
                 if (wrong == 0)
                     fail($sformatf("read tag %02h ch%0d die%0d row %06h: DRAM word %0d at %08h is %016h, expected %016h (%s)",
@@ -677,7 +790,7 @@ module nfc_tb;
                 fail($sformatf("read tag %02h with status %0d wrote %0d sectors to DRAM", op.tag, status,
                                op.sectors_written));
         end
-        if (op.opcode == OP_PROGRAM && status == OK && op.sectors_fetched != 8)
+        if (op.opcode == OP_PROGRAM && (status == OK || status == PROGRAM_FAIL) && op.sectors_fetched != 8)
             fail($sformatf("program tag %02h completed after fetching %0d of 8 bursts", op.tag, op.sectors_fetched));
         if (op.opcode == OP_READ && read_into.exists(op.buffer) && read_into[op.buffer] == op)
             read_into.delete(op.buffer);
@@ -696,7 +809,8 @@ module nfc_tb;
             cpl_waiting <= 1'b0;
         end
         cpl_held <= cpl_data;
-        cpl_ready <= !cpl_hold_low && random_below(100) >= cpl_stall_percent;
+        cpl_ready <= (!cpl_hold_low || cpl_take_one) && random_below(100) >= cpl_stall_percent;
+        cpl_take_one = 1'b0;
     end
 
     // no transfer while the core is in reset
@@ -767,6 +881,8 @@ module nfc_tb;
                     if (sector != op.sectors_fetched)
                         fail($sformatf("AR from %08h: sector %0d, expected sector %0d", m_axi_araddr, sector,
                                        op.sectors_fetched));
+                    if (op.sectors_fetched == 0)
+                        op.fetch_cycle = cycle;
                     op.sectors_fetched++;
 
                     // earlier reads of the same die must have every write response back
@@ -790,6 +906,17 @@ module nfc_tb;
     logic [3:0] rb_previous [4];
     longint     last_read_request [4];
 
+    // array reads, data-outs, programs and set features in bus order, as {command, die}, with their cycles
+    logic [9:0] command_log [4][$];
+    longint     command_cycle [4][$];
+
+    function automatic logic [1:0] selected_die(input logic [3:0] ce_n);
+        for (int die = 0; die < 4; die++)
+            if (!ce_n[die])
+                return 2'(die);
+        return 2'd0;
+    endfunction
+
     always @(posedge clk) begin
         if (rst_n) begin
             for (int channel = 0; channel < 4; channel++) begin
@@ -805,6 +932,12 @@ module nfc_tb;
                     last_read_request[channel] = cycle;
                 if (phy_dout_valid[channel] && phy_cle[channel] && phy_dout[channel] == 8'h05)
                     data_out_cycles[channel].push_back(cycle);
+                if (phy_dout_valid[channel] && phy_cle[channel] &&
+                    (phy_dout[channel] == 8'h00 || phy_dout[channel] == 8'h05 || phy_dout[channel] == 8'h80 ||
+                     phy_dout[channel] == 8'hEF)) begin
+                    command_log[channel].push_back({phy_dout[channel], selected_die(phy_ce_n[channel])});
+                    command_cycle[channel].push_back(cycle);
+                end
             end
         end
     end
@@ -992,7 +1125,13 @@ module nfc_tb;
         program_from.delete();
         foreach (write_order[channel])
             write_order[channel].delete();
+
+        // scan mode takes the synchronizers out of the reset path, so the core stays in reset
+        wait_cycles(2);
+        scan_mode = 1'b1;
         wait_cycles(cycles);
+        scan_mode = 1'b0;
+        wait_cycles(2);
         index = random_below(16);
         first = queue_read(index / 4, index % 4, stream_row(index, 0));
         void'(send_queue.pop_back());
@@ -1467,6 +1606,315 @@ module nfc_tb;
         wait_all_done();
         if (completed_total - taken_before != 350)
             fail($sformatf("%0d completions for 350 descriptors", completed_total - taken_before));
+
+        // completions held at the port and then taken one at a time at a fixed period: each returns one credit to
+        // the channel, so the die's head leaves at that period, while its next descriptor arrives a fixed time after
+        // the one before left. Stepping the period makes the two meet.
+        cpl_stall_percent = 0;
+        desc_gap_percent = 0;
+        for (int index = 0; index < 16; index++) begin
+            taken_before = completed_total;
+            cpl_hold_low = 1'b1;
+            for (int count = 0; count < 380; count++)
+                void'(queue_bad(index / 4, index % 4));
+            while (desc_stall_run < 200 && send_queue.size() > 0)
+                @(posedge clk);
+            if (send_queue.size() == 0)
+                fail($sformatf("the port never stalled on ch%0d die%0d with cpl_ready low", index / 4, index % 4));
+            for (int period = 2; period <= 24; period++)
+                repeat (4) begin
+                    wait_cycles(period - 1);
+                    cpl_take_one = 1'b1;
+                    @(posedge clk);
+                end
+            cpl_hold_low = 1'b0;
+            wait_all_done();
+            if (completed_total - taken_before != 380)
+                fail($sformatf("%0d completions for 380 descriptors on ch%0d die%0d", completed_total - taken_before,
+                               index / 4, index % 4));
+        end
+    endtask
+
+    // first command of a kind in a channel's log from a position on, or -1
+    function automatic int find_command(input int channel, input int from, input logic [7:0] command);
+        for (int position = from; position < command_log[channel].size(); position++)
+            if (command_log[channel][position][9:2] == command)
+                return position;
+        return -1;
+    endfunction
+
+    task automatic wait_command(input int channel, input int from, input logic [7:0] command, output int position);
+        longint start;
+        start = cycle;
+        position = find_command(channel, from, command);
+        while (position < 0 && cycle - start < 20000) begin
+            @(posedge clk);
+            position = find_command(channel, from, command);
+        end
+        if (position < 0)
+            fail($sformatf("channel %0d: no %02hh command within 20000 cycles", channel, command));
+    endtask
+
+    function automatic string bus_order(input int channel, input int from, input int count);
+        string text;
+        text = "";
+        for (int position = from; position < from + count && position < command_log[channel].size(); position++) begin
+            if (position > from)
+                text = {text, " "};
+            text = {text, $sformatf("%02hh/d%0d", command_log[channel][position][9:2], command_log[channel][position][1:0])};
+        end
+        return text;
+    endfunction
+
+    task automatic run_scheduling();
+        int          start [4];
+        int          position;
+        int          buffer;
+        int          stalled_reads;
+        int          later_reads;
+        longint      stall_from;
+        op_record    waiting_program;
+        string       seen;
+        string       expected;
+        configure_memory(5, 5, 16, 16, 0);
+        start_up();
+
+        // channel 0: t_ccs under t_whr, t_wb 20, t_cs 0 and 60 MT/s; channel 1: t_cs 5 and a window of 0;
+        // channel 2: a program wait of 200 cycles; channel 3 keeps the defaults
+        ring_write(1, 2, 32'h0000_1408);
+        ring_write(1, 3, 32'd600);
+        ring_write(2, 2, 32'h0005_0C3B);
+        ring_write(2, 4, 32'd0);
+        ring_write(3, 6, 32'd200);
+        ring_expect(1, 2, 32'h0000_1408);
+        ring_expect(1, 3, 32'd600);
+        ring_expect(2, 2, 32'h0005_0C3B);
+        ring_expect(2, 4, 32'd0);
+        ring_expect(3, 6, 32'd200);
+        ring_expect(4, 2, 32'h0002_0C3B);
+        ring_expect(4, 3, 32'd851);
+        ring_expect(4, 4, 32'd4096);
+        ring_expect(4, 6, 32'd65536);
+        for (int hop = 1; hop <= 3; hop++)
+            ring_commit(hop);
+        expected_t_ccs[0] = 8;
+        expected_t_wb[0] = 20;
+        expected_t_cs[0] = 0;
+        expected_step[0] = 600;
+        expected_t_cs[1] = 5;
+
+        // channels 0, 1 and 3: reads on dies 0 and 1, then on dies 2 and 3 once the first data-out is under way
+        foreach (start[channel])
+            start[channel] = command_log[channel].size();
+        for (int channel = 0; channel < 4; channel++)
+            if (channel != 2) begin
+                void'(queue_read(channel, 0, 32'h00_0A00 + channel));
+                void'(queue_read(channel, 1, 32'h00_0A10 + channel));
+            end
+
+        // channel 2: two reads on each of dies 0 to 2, and a program on die 3 once both buffers are taken
+        for (int round = 0; round < 2; round++)
+            for (int die = 0; die < 3; die++)
+                void'(queue_read(2, die, 32'h00_0B00 + 16 * round + die));
+        buffer = fresh_buffer();
+        fill_buffer(buffer, 32'h5CED_0002);
+
+        for (int channel = 0; channel < 4; channel++)
+            if (channel != 2) begin
+                wait_command(channel, start[channel], 8'h05, position);
+                void'(queue_read(channel, 2, 32'h00_0A20 + channel));
+                void'(queue_read(channel, 3, 32'h00_0A30 + channel));
+            end
+        wait_command(2, start[2], 8'h05, position);
+        wait_command(2, position + 1, 8'h05, position);
+        waiting_program = queue_program(2, 3, 32'h00_0B40, buffer);
+        wait_all_done();
+
+        // a data-out passed over for the window goes ahead of array reads, and otherwise after them
+        for (int channel = 0; channel < 4; channel++) begin
+            if (channel == 2)
+                continue;
+            seen = bus_order(channel, start[channel], 8);
+            if (channel == 1)
+                expected = "00h/d0 00h/d1 05h/d0 05h/d1 00h/d2 00h/d3 05h/d2 05h/d3";
+            else
+                expected = "00h/d0 00h/d1 05h/d0 00h/d2 00h/d3 05h/d1 05h/d2 05h/d3";
+            $display("channel %0d bus order: %s", channel, seen);
+            if (seen != expected)
+                fail($sformatf("channel %0d bus order %s, expected %s", channel, seen, expected));
+        end
+
+        // once the program has waited program_wait cycles no array read starts, apart from one in the few cycles
+        // between its buffer grant and its first fetch, and the reads left over start after it
+        stall_from = waiting_program.accepted_cycle + 200 + 100;
+        stalled_reads = 0;
+        later_reads = 0;
+        for (int index = start[2]; index < command_log[2].size(); index++)
+            if (command_log[2][index][9:2] == 8'h00) begin
+                if (command_cycle[2][index] >= stall_from && command_cycle[2][index] < waiting_program.fetch_cycle)
+                    stalled_reads++;
+                if (command_cycle[2][index] > waiting_program.fetch_cycle)
+                    later_reads++;
+            end
+        $display("channel 2: program taken at cycle %0d, first fetch at %0d, %0d array reads in between, %0d after",
+                 waiting_program.accepted_cycle, waiting_program.fetch_cycle, stalled_reads, later_reads);
+        if (waiting_program.fetch_cycle == 0)
+            fail("channel 2: the program was never fetched");
+        if (stalled_reads > 1)
+            fail($sformatf("channel 2: %0d array reads started after program_wait ran out and before the program's fetch",
+                           stalled_reads));
+        if (later_reads == 0)
+            fail("channel 2: no read was left to start after the program's fetch, so the program wait went untested");
+
+        // the programmed page reads back
+        void'(queue_read(2, 3, 32'h00_0B40));
+        wait_all_done();
+    endtask
+
+    // a train of seven bytes to no node comes back untaken and changes nothing
+    task automatic ring_overlong();
+        logic [7:0] bytes [6];
+        ring_packet packet;
+        ring_received.delete();
+        ring_bytes(5, 1'b1, 8, 32'hDEAD_BEEF, bytes);
+        for (int index = 0; index < 7; index++) begin
+            @(negedge ring_clk);
+            ring_in_valid = 1'b1;
+            ring_in_data = (index < 6) ? bytes[index] : 8'h77;
+        end
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'd0;
+        ring_wait(packet, 64);
+        if (packet == null)
+            fail("a seven-byte train to hop 5 did not come back");
+        else if (packet.length < 6 || packet.bytes[0] !== 8'h00 || packet.bytes[1] !== bytes[1] ||
+                 {packet.bytes[5], packet.bytes[4], packet.bytes[3], packet.bytes[2]} !== 32'hDEAD_BEEF)
+            fail($sformatf("a seven-byte train to hop 5 came back as %0d bytes %02h %02h %02h %02h %02h %02h",
+                           packet.length, packet.bytes[0], packet.bytes[1], packet.bytes[2], packet.bytes[3],
+                           packet.bytes[4], packet.bytes[5]));
+        repeat (4) @(posedge ring_clk);
+        for (int hop = 0; hop <= 4; hop++)
+            ring_expect(hop, 8, 32'd0);
+    endtask
+
+    task automatic run_faults();
+        op_record first;
+        op_record second;
+        op_record dropped;
+        op_record stuck [2];
+        int       buffer;
+        int       position;
+        int       dropped_die;
+        int       buffers [2];
+        int       resets_before [16];
+        configure_memory(10, 10, 16, 16, 5);
+        cpl_stall_percent = 10;
+        start_up();
+        ring_overlong();
+        resets_before = die_resets;
+
+        // a busy timeout on channel 0 of 32 x 256 cycles, above the program time
+        ring_write(1, 5, 32'd32);
+        ring_commit(1);
+
+        // status bit 0 after a program on ch0 die1 and after an erase on ch1 die2: page and block keep their data
+        program_fail[4 * 0 + 1] = 1'b1;
+        erase_fail[4 * 1 + 2] = 1'b1;
+        buffer = fresh_buffer();
+        fill_buffer(buffer, 32'hFA11_0001);
+        void'(queue_unchanged(OP_PROGRAM, 0, 1, 32'h00_0E01, buffer, PROGRAM_FAIL));
+        void'(queue_unchanged(OP_ERASE, 1, 2, 32'h00_0E40, 0, ERASE_FAIL));
+
+        // the status byte of an erase on ch3 die3 never arrives
+        drop_status_request[4 * 3 + 3] = 1'b1;
+        void'(queue_unchanged(OP_ERASE, 3, 3, 32'h00_0E80, 0, TIMEOUT));
+
+        // six sectors of a page on ch1 die0 with more than four errors, two with up to four
+        inject_uncorrectable(1, 0, 32'h00_0E10, 0, 5);
+        inject_flips(1, 0, 32'h00_0E10, 1, 2);
+        inject_uncorrectable(1, 0, 32'h00_0E10, 2, 6);
+        inject_flips(1, 0, 32'h00_0E10, 3, 4);
+        inject_uncorrectable(1, 0, 32'h00_0E10, 4, 7);
+        inject_uncorrectable(1, 0, 32'h00_0E10, 5, 9);
+        inject_uncorrectable(1, 0, 32'h00_0E10, 7, 16);
+        inject_zero_syndromes(1, 0, 32'h00_0E10, 6, 1000);
+        void'(queue_read(1, 0, 32'h00_0E10));
+
+        // read data stops in the second of two data-outs on ch2, while the first page is still being decoded
+        position = command_log[2].size();
+        first = queue_read(2, 0, 32'h00_0E20);
+        second = queue_read(2, 1, 32'h00_0E21);
+        wait_command(2, position, 8'h05, position);
+        dropped_die = (command_log[2][position][1:0] == 2'd0) ? 1 : 0;
+        dropped = (dropped_die == 1) ? second : first;
+        dropped.allowed = 8'd0;
+        dropped.allowed[TIMEOUT] = 1'b1;
+        dropped.may_fail = 1'b1;
+        drop_page_request[4 * 2 + dropped_die] = 300;
+        wait_all_done();
+
+        if (completed_status[PROGRAM_FAIL] != 1 || completed_status[ERASE_FAIL] != 1 || completed_status[TIMEOUT] != 2 ||
+            completed_status[UNCORRECTABLE] != 1)
+            fail($sformatf("PROGRAM_FAIL %0d, ERASE_FAIL %0d, TIMEOUT %0d, UNCORRECTABLE %0d, expected 1, 1, 2 and 1",
+                           completed_status[PROGRAM_FAIL], completed_status[ERASE_FAIL], completed_status[TIMEOUT],
+                           completed_status[UNCORRECTABLE]));
+
+        // the failed program and erase left their pages as they were, and the timed-out dies read again
+        program_fail[4 * 0 + 1] = 1'b0;
+        erase_fail[4 * 1 + 2] = 1'b0;
+        void'(queue_read(0, 1, 32'h00_0E01));
+        void'(queue_read(1, 2, 32'h00_0E41));
+        void'(queue_read(3, 3, 32'h00_0F00));
+        void'(queue_read(2, dropped_die, 32'h00_0E22));
+        wait_all_done();
+
+        // every timeout reset its die, which then ran in NV-DDR again
+        if (die_resets[4 * 3 + 3] == resets_before[4 * 3 + 3])
+            fail("ch3 die3 was not reset after its status read timed out");
+        if (die_resets[4 * 2 + dropped_die] == resets_before[4 * 2 + dropped_die])
+            fail($sformatf("ch2 die%0d was not reset after its data-out timed out", dropped_die));
+        check_dies_ddr("after the timeouts");
+
+        // ch0 dies 2 and 3 time out in array reads and come back from SET FEATURES in the same cycle, with a
+        // program queued on each: the two programs ask for buffers in consecutive cycles and each gets its own
+        position = command_log[0].size();
+        foreach (stuck[index]) begin
+            stuck[index] = queue_read(0, 2 + index, 32'h00_0E30 + index);
+            stuck[index].allowed = 8'd0;
+            stuck[index].allowed[TIMEOUT] = 1'b1;
+            stuck[index].may_fail = 1'b1;
+            resets_before[2 + index] = die_resets[2 + index];
+        end
+        foreach (buffers[index]) begin
+            buffers[index] = fresh_buffer();
+            fill_buffer(buffers[index], 32'hB0FF_0000 + index);
+            void'(queue_program(0, 2 + index, 32'h00_0E32 + index, buffers[index]));
+        end
+        for (int die = 2; die < 4; die++) begin
+            while (phy_rb_n[0][die])
+                @(posedge clk);
+            busy_hold[die] = 1'b1;
+        end
+        for (int die = 2; die < 4; die++) begin
+            while (die_resets[die] == resets_before[die])
+                @(posedge clk);
+            busy_hold[die] = 1'b0;
+        end
+        while (!(busy_hold[2] && busy_hold[3])) begin
+            @(posedge clk);
+            for (; position < command_log[0].size(); position++)
+                if (command_log[0][position][9:2] == 8'hEF && command_log[0][position][1:0] >= 2'd2)
+                    busy_hold[command_log[0][position][1:0]] = 1'b1;
+        end
+        wait_cycles(400);
+        busy_hold[2] = 1'b0;
+        busy_hold[3] = 1'b0;
+        wait_all_done();
+        void'(queue_read(0, 2, 32'h00_0E32));
+        void'(queue_read(0, 3, 32'h00_0E33));
+        wait_all_done();
+        check_dies_ddr("after SET FEATURES held busy");
     endtask
 
     // watchdogs
@@ -1527,6 +1975,8 @@ module nfc_tb;
             next_tag[index] = 8'd0;
         foreach (busy_hold[index])
             busy_hold[index] = 1'b0;
+        foreach (drop_page_request[index])
+            drop_page_request[index] = -1;
         foreach (completed_status[index])
             completed_status[index] = 0;
         foreach (last_read_request[channel])
@@ -1542,6 +1992,8 @@ module nfc_tb;
             "resets":       run_resets();
             "dr5":          run_dr5();
             "full_queues":  run_full_queues();
+            "scheduling":   run_scheduling();
+            "faults":       run_faults();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -194,13 +194,30 @@ nfc-route: nfc-cts
 	$(call hashed,$(BUILD)/nfc/drt.stamp,$(BUILD)/nfc/grt.stamp flow/nfc/detail_route.tcl,\
 	  $(call top_stage,detail_route,5_1_grt.odb,5_2_route.odb))
 
-# the GDS merges the SRAMs' and the partitions' own
+# the final database; the GDS merges the SRAMs' and the partitions' own
 nfc-final: nfc-route
 	$(call hashed,$(BUILD)/nfc/final.stamp,$(BUILD)/nfc/drt.stamp flow/nfc/final.tcl,\
 	  $(call top_stage,final,5_2_route.odb,6_final.odb) && \
 	  cp $(BUILD)/nfc/6_final.def $(call results,nfc)/6_final.def && \
 	  $(call orfs,nfc) do-gds && \
 	  cp $(call results,nfc)/6_final.gds $(BUILD)/nfc/6_final.gds)
+
+# timing repair on the routed database against extracted parasitics, not
+# yet part of the chain to the final database, because its detailed route
+# still stops (DRT-1231)
+.PHONY: nfc-eco
+nfc-eco: nfc-route
+	$(call hashed,$(BUILD)/nfc/eco.stamp,$(BUILD)/nfc/drt.stamp flow/nfc/eco.tcl flow/nfc/extract.tcl,\
+	  $(call top_stage,eco,5_2_route.odb,5_3_eco.odb))
+
+# the top's hand-off views for chip integration, one corner a session
+.PHONY: nfc-views views
+views: nfc_channel-views nfc-views
+nfc-views: nfc-final
+	$(call hashed,$(BUILD)/nfc/views.stamp,$(BUILD)/nfc/final.stamp $(S)/views.tcl,\
+	  for corner in slow typ fast; do \
+	    $(call stage,nfc,views,6_final.odb,views_$$corner.odb,VIEW_CORNER=$$corner) || exit 1; \
+	  done)
 
 # the top's sign-off after the partition's, whose routed views and run it
 # takes
@@ -218,7 +235,8 @@ OWN_CHECKS := \
 	"tests/scan_flush/run.sh nfc" \
 	"tests/reset_x/run.sh nfc_channel nfc" \
 	"tests/flat_sta/run.sh" \
-	"tests/budget_table/run.sh"
+	"tests/budget_table/run.sh" \
+	"tests/ir_share/run.sh"
 .PHONY: owncheck
 signoff: owncheck
 owncheck: signoff-nfc

@@ -90,16 +90,26 @@ wide margin.
      - input and output, max
      - min
      - derived from
-   * - ``cmd_*``, ``wr_*``, ``rd_*``, ``cpl_*``
+   * - ``cmd_*``, ``wr_*``, ``rd_*``, ``cpl_*`` inputs
      - ``clk``
      - 4.25 ns
      - 0 ns
      - half of the period, register to register through the slice
-   * - ``phy_*``
+   * - ``cmd_*``, ``wr_*``, ``rd_*``, ``cpl_*`` outputs
+     - ``clk``
+     - 4.25 ns
+     - -0.4 ns
+     - half of the period; hold from the flat run (slice registers clocked up to 0.37 ns later)
+   * - ``phy_*`` inputs
+     - ``clk``
+     - 4.4 ns
+     - -0.1 ns
+     - flat run: 4.285 ns and -0.053 ns outside
+   * - ``phy_*`` outputs
      - ``clk``
      - 4.0 ns
      - 0 ns
-     - top PHY budget 3.8 ns, plus 0.2 ns for the south band buffer
+     - top PHY budget 3.8 ns, plus 0.2 ns for the south band buffer (flat run: 3.932 ns)
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 16 ns
@@ -107,17 +117,19 @@ wide margin.
      - top ring budget
    * - ``scan_in[2:0]``, ``scan_out[2:0]``, ``scan_en``
      - ``clk``
-     - 4.25 ns
-     - 0 ns
-     - north budget
+     - 4.25 ns (6.0 ns in shift)
+     - 0 ns (-0.4 ns in shift)
+     - north budget; in shift from the flat run (5.785 ns and -0.345 ns)
    * - ``scan_in[3]``, ``scan_out[3]``
      - ``ring_clk``
-     - 4.25 ns
-     - 0 ns
-     - north budget
+     - 4.25 ns (6.0 ns in shift)
+     - 0 ns (-0.4 ns in shift)
+     - as chains 0 to 2
 
-The minimum of 0 ns at every port assumes nothing of the neighbour's clock to
-output, so hold at the boundary is repaired inside the partition.
+A minimum of 0 ns assumes nothing of the neighbour's clock to output, so hold at
+the boundary is repaired inside the partition. Where the flat run showed the
+neighbour's clock later than the partition's, the minimum is negative, and the
+partition holds its data for that long.
 
 Clocks, resets and crossings
 ----------------------------
@@ -140,10 +152,61 @@ driving cell on a clock port is counted into every arc of the view. Every
 output drives 50 fF, about 250 um of the top's wire and a register pin. Cells
 and nets are derated by 5% early and late.
 
-Status
-------
+Rebudget
+--------
 
-The partition budgets are the first estimate, from the floorplan alone. The
-rebudget against the first assembled flat run with extracted parasitics has
-not been done yet, so the table of budget against flat path delay, per port and
-per instance, is still to be written.
+The first estimate above was checked against the first assembled flat run:
+both levels' routed netlists linked, each partition instance with its own
+extracted parasitics, slow and fast corners, both modes
+(``tests/flat_sta/run.sh``, then ``tests/budget_table/run.sh``). The
+partition was the routed database of commit be34485 and the top the routed
+database ``nfc-route-second`` (see the runs table). Of 136 rows (port group,
+mode and instance), 36 were over their budget. The worst figure over the four
+instances for each group that moved is given below, with the new budget, which
+keeps at least 0.05 ns of margin. Every other group stays as it was, and the
+constraint set is frozen with these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - budget before, max / min
+     - flat run, outside max / min
+     - budget after, max / min
+   * - ``phy_*`` inputs
+     - ``func``
+     - 4.0 / 0 ns
+     - 4.285 / -0.053 ns
+     - 4.4 / -0.1 ns
+   * - ``phy_*`` outputs
+     - ``func``
+     - 4.0 / 0 ns
+     - 3.932 / 0.079 ns
+     - unchanged
+   * - ``cmd_credit_*``, ``wr_req_*``, ``rd_*``, ``cpl_*`` outputs
+     - ``func``
+     - 4.25 / 0 ns
+     - 1.77 / -0.311 ns
+     - 4.25 / -0.4 ns
+   * - ``scan_in``
+     - ``shift``
+     - 4.25 / 0 ns
+     - 4.835 / 0.105 ns
+     - 6.0 / -0.4 ns
+   * - ``scan_out``
+     - ``shift``
+     - 4.25 / 0 ns
+     - 5.785 / -0.345 ns
+     - 6.0 / -0.4 ns
+
+The PHY inputs pass the south band's buffer and about 30 um of wire after the
+top's 3.8 ns, which took 0.485 ns where 0.2 ns were allowed. The north outputs
+are captured by slice registers whose clock arrives up to 0.37 ns after the
+partition's registers at the slow corner, which a minimum of 0 ns did not
+cover. The scan chains join partitions and top segments across the die, and at
+the shift period of 40 ns a budget of 6 ns leaves both sides ample room.
+
+The "after" column of the budget table comes from the next assembled run,
+which is built from these constraints. The partition's signed-off database of
+commit be34485 predates them.

@@ -22,15 +22,36 @@ sdc = ["constraints/nfc_channel/shift.sdc"]
 
 # port budgets, drivers and loads, derived in the budgets document
 [[timing.port]]
-name = ["cmd_*", "wr_*", "rd_*", "cpl_*", "scan_in*", "scan_out*", "scan_en"]
+name = ["cmd_*", "wr_*", "rd_*", "cpl_*"]
+input_ns = [0.0, 4.25]
+output_ns = [-0.4, 4.25]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.0, 4.25]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
 input_ns = [0.0, 4.25]
 output_ns = [0.0, 4.25]
 driver = "sg13g2_buf_4"
 load_ff = 50
 
 [[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [-0.4, 6.0]
+output_ns = [-0.4, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+[[timing.port]]
 name = ["phy_*"]
-input_ns = [0.0, 4.0]
+input_ns = [-0.1, 4.4]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 50

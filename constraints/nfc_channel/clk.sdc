@@ -6,13 +6,17 @@ set north_outputs [get_ports {cmd_credit_valid cmd_credit_die[*] wr_req_valid wr
 set_input_delay {*}$clk_outside -max 4.25 $north_inputs
 set_input_delay {*}$clk_outside -min 0.0 $north_inputs
 set_output_delay {*}$clk_outside -max 4.25 $north_outputs
-set_output_delay {*}$clk_outside -min 0.0 $north_outputs
+
+# The slice registers that capture these outputs are clocked up to 0.37 ns
+# after the partition's own, so the partition holds its outputs for
+# 0.4 ns, from the first assembled flat run.
+set_output_delay {*}$clk_outside -min -0.4 $north_outputs
 
 # phy
 set phy_inputs [get_ports {phy_din_valid phy_din[*] phy_rb_n[*]}]
 set phy_outputs [get_ports {phy_ce_n[*] phy_dout_valid phy_dout[*] phy_cle phy_ale phy_wr_n phy_rd_req phy_ddr}]
-set_input_delay {*}$clk_outside -max 4.0 $phy_inputs
-set_input_delay {*}$clk_outside -min 0.0 $phy_inputs
+set_input_delay {*}$clk_outside -max 4.4 $phy_inputs
+set_input_delay {*}$clk_outside -min -0.1 $phy_inputs
 set_output_delay {*}$clk_outside -max 4.0 $phy_outputs
 set_output_delay {*}$clk_outside -min 0.0 $phy_outputs
 

@@ -1,0 +1,6 @@
+# parasitics of a routed database in a session of their own, because
+# extraction drops the router's patches from the database that it reads
+read_db $::env(EXTRACT_DB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(EXTRACT_STEM).spef

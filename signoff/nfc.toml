@@ -75,9 +75,14 @@ what = "unread_input"
 names = ["m_axi_bresp", "m_axi_rresp", "m_axi_rlast", "m_axi_bid[2]", "m_axi_bid[3]", "m_axi_rid[2]", "m_axi_rid[3]"]
 reason = "every burst is 64 beats counted by the top, responses other than OKAY are not reported, and the IDs' upper bits are always zero because awid and arid are {2'b00, channel}"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_araddr[6]", "m_axi_araddr[7]", "m_axi_araddr[8]", "m_axi_arburst", "m_axi_arlen", "m_axi_arsize", "m_axi_arid[2]", "m_axi_arid[3]", "m_axi_awburst", "m_axi_awlen", "m_axi_awsize", "m_axi_awid[2]", "m_axi_awid[3]", "m_axi_wstrb", "m_axi_rready", "m_axi_bready"]
+reason = "every burst is INCR, 64 beats of 8 bytes and 512-byte aligned, with all strobes set and IDs {2'b00, channel}, and rready and bready are held high"
+
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_chan*/scan_in*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan, and the chains are stitched by placement through the partitions' own chains"
 
@@ -98,6 +103,12 @@ from = ["u_ring.u_attr_sync.held_data"]
 reason = "held while the request is high and loaded only on its synchronized rising edge"
 
 # resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_chan*.rst_n", "u_chan*.ring_rst_n"]
+reason = "each partition takes the raw resets at its pins and releases them through its own reset_sync, which the partition's own run checks"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]

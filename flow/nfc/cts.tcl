@@ -33,6 +33,11 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         continue
     }
+
+    # Synthesis names a tie's net after one of the ports that it drives. Once
+    # that port has moved to another tie, the written netlist would drive the
+    # port's name from both ties, so the net takes a name of its own.
+    $net rename "constant_[$inst getName]"
     set keyed {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {

@@ -115,16 +115,21 @@ wide margin.
      - 16 ns
      - 0 ns
      - top ring budget
-   * - ``scan_in[2:0]``, ``scan_out[2:0]``, ``scan_en``
+   * - ``scan_in[2:0]``, ``scan_out[2:0]``
      - ``clk``
      - 4.25 ns (6.0 ns in shift)
-     - 0 ns (-0.4 ns in shift)
-     - north budget; in shift from the flat run (5.785 ns and -0.345 ns)
+     - -0.4 ns
+     - north budget; from the flat run in shift (5.785 ns and -0.345 ns)
    * - ``scan_in[3]``, ``scan_out[3]``
      - ``ring_clk``
      - 4.25 ns (6.0 ns in shift)
-     - 0 ns (-0.4 ns in shift)
+     - -0.4 ns
      - as chains 0 to 2
+   * - ``scan_en``
+     - ``clk``
+     - 4.25 ns
+     - 0 ns
+     - north budget
 
 A minimum of 0 ns assumes nothing of the neighbour's clock to output, so hold at
 the boundary is repaired inside the partition. Where the flat run showed the
@@ -206,6 +211,11 @@ are captured by slice registers whose clock arrives up to 0.37 ns after the
 partition's registers at the slow corner, which a minimum of 0 ns did not
 cover. The scan chains join partitions and top segments across the die, and at
 the shift period of 40 ns a budget of 6 ns leaves both sides ample room.
+
+The scan ports' minimum of -0.4 ns stands in both modes, because the flow
+repairs hold against the functional constraints with the scan enable free; a
+minimum given in shift mode alone left four scan inputs 0.1 ns short of hold in
+the first build on these budgets.
 
 The "after" column of the budget table comes from the next assembled run,
 which is built from these constraints. The partition's signed-off database of

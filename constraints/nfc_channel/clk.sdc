@@ -24,6 +24,9 @@ set_output_delay {*}$clk_outside -min 0.0 $phy_outputs
 set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_en}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}$clk_outside -max 4.25 $clk_scan_inputs
-set_input_delay {*}$clk_outside -min 0.0 $clk_scan_inputs
 set_output_delay {*}$clk_outside -max 4.25 $clk_scan_outputs
-set_output_delay {*}$clk_outside -min 0.0 $clk_scan_outputs
+
+# hold as the shift budget asks, in every mode, so that the flow's hold
+# repair, which reads the functional constraints, covers it
+set_input_delay {*}$clk_outside -min -0.4 $clk_scan_inputs
+set_output_delay {*}$clk_outside -min -0.4 $clk_scan_outputs

@@ -10,6 +10,6 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # scan chain 3
 set_input_delay {*}$ring_outside -max 4.25 [get_ports {scan_in[3]}]
-set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring_outside -min -0.4 [get_ports {scan_in[3]}]
 set_output_delay {*}$ring_outside -max 4.25 [get_ports {scan_out[3]}]
-set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[3]}]
+set_output_delay {*}$ring_outside -min -0.4 [get_ports {scan_out[3]}]

@@ -8,9 +8,10 @@ needs from its surroundings and what is handed over.
 Hand-off views
 --------------
 
-``make nfc_channel-views`` writes the partition's views from its routed database, and ``make
-nfc-final`` the top's netlist, parasitics and GDS. The top's own LEF and Liberty are not written by
-the flow yet.
+``make views`` writes each level's abstract and timing views from its routed database, and the
+final stage of each level its netlist, parasitics for each corner and GDS. The top's views are
+written from a top that does not yet meet timing, so they serve floorplanning and are not yet a
+sign-off view.
 
 .. list-table::
    :header-rows: 1
@@ -22,16 +23,16 @@ the flow yet.
      - ``build/nfc/6_final.gds``
      - ``build/nfc_channel/6_final.gds``
    * - abstract
-     - not written yet
+     - ``build/nfc/views/nfc.lef``
      - ``build/nfc_channel/views/nfc_channel.lef``
    * - timing
-     - not written yet
+     - ``build/nfc/views/nfc_{slow,typ,fast}.lib``
      - ``build/nfc_channel/views/nfc_channel_{slow,typ,fast}.lib``
    * - netlist
      - ``build/nfc/6_final.v``
      - ``build/nfc_channel/6_final.v``
    * - parasitics
-     - ``build/nfc/6_final.spef``
+     - ``build/nfc/6_final_{slow,typ,fast}.spef``
      - ``build/nfc_channel/6_final_{slow,typ,fast}.spef``
    * - constraints
      - ``constraints/nfc/func.sdc``, ``shift.sdc``
@@ -82,3 +83,11 @@ After ``rst_n``, descriptors may be offered at once: the top holds them until th
 their dies up and granted credits. Bus timing defaults to NV-DDR timing mode 2 at 8.51 ns. Other values
 are written over the ring and take effect at the next write of ``COMMIT``. Order is kept per die only;
 an operation that depends on another die's result must wait for that result's completion.
+
+Fill and density
+----------------
+
+Neither level's GDS carries metal fill yet, only filler cells in the rows. The kit's density deck,
+run on the partition's GDS, finds every metal layer and Activ below its minimum density (Metal2
+14.4% against 35%, for example). Until the flow inserts fill, the block needs fill at chip level
+before tape-out.

@@ -79,6 +79,16 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0
      - 6 antenna nets
      - 
+   * - ``nfc-route-second``
+     - ``nfc``
+     - be34485
+     - GDS, whole sign-off run, extracted
+     - -1.577
+     - -22.43
+     - -0.020 (fast)
+     - 0
+     - 0 router violations; DRC see record
+     - 609,243 um2 placed, 82.6%
 
 The database of ``nfc_channel-freeze`` gave SIGNOFF PASS in a whole ``signoff run --record`` from a
 clean checkout of commit be34485; its figures are in ``signoff.csv``. The earlier PASS of

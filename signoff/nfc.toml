@@ -81,10 +81,10 @@ names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[
 reason = "every burst is INCR, 64 beats of 8 bytes and 512-byte aligned, with all strobes set and IDs {2'b00, channel}, and rready and bready are held high"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_chan*/scan_in*"]
+hold = { scan_en = 0, "u_chan*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flops after the floorplan, and the chains are stitched by placement through the partitions' own chains"
+reason = "scan flops replace the flops after the floorplan, and the chains are stitched by placement through the partitions' own chains; the partitions' scan inputs, tied low in the RTL, are wired into the chains, and with scan_en low each partition ignores them, as its own equiv shows"
 
 # commit of the ring registers to clk
 [[crossing]]

@@ -170,7 +170,7 @@ check:
 .PHONY: signoff-nfc_channel
 signoff: signoff-nfc_channel
 signoff-nfc_channel: nfc_channel-views
-	signoff run signoff/nfc_channel.toml --out $(BUILD)/signoff/nfc_channel
+	signoff run signoff/nfc_channel.toml --record -j $(THREADS) --out $(BUILD)/signoff/nfc_channel
 
 clean:
 	rm -rf $(BUILD)/nfc_channel $(BUILD)/nfc $(BUILD)/model
@@ -224,7 +224,7 @@ nfc-views: nfc-final
 .PHONY: signoff-nfc
 signoff: signoff-nfc
 signoff-nfc: signoff-nfc_channel nfc-final
-	signoff run signoff/nfc.toml -j $(THREADS) --out $(BUILD)/signoff/nfc
+	signoff run signoff/nfc.toml --record -j $(THREADS) --out $(BUILD)/signoff/nfc
 
 # the project's own checks of what sign-off does not measure, every one run
 # even after a failure

@@ -128,8 +128,8 @@ wide margin.
    * - ``scan_en``
      - ``clk``
      - 4.25 ns
-     - 0 ns
-     - north budget
+     - -0.4 ns
+     - north budget, held like the scan ports
 
 A minimum of 0 ns assumes nothing of the neighbour's clock to output, so hold at
 the boundary is repaired inside the partition. Where the flat run showed the
@@ -215,7 +215,9 @@ the shift period of 40 ns a budget of 6 ns leaves both sides ample room.
 The scan ports' minimum of -0.4 ns stands in both modes, because the flow
 repairs hold against the functional constraints with the scan enable free; a
 minimum given in shift mode alone left four scan inputs 0.1 ns short of hold in
-the first build on these budgets.
+the first build on these budgets. The same constraint covers ``scan_en``, so the
+flow also holds every scan-enable pin 0.4 ns, which sign-off, with the enable
+held constant in each mode, does not time.
 
 The "after" column of the budget table comes from the next assembled run,
 which is built from these constraints. The partition's signed-off database of

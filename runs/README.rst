@@ -59,6 +59,16 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0
      - 0
      - 463,019 um2, 59%
+   * - ``nfc_channel-rebudget``
+     - ``nfc_channel``
+     - c131e2e
+     - GDS, whole sign-off run, extracted
+     - +0.609
+     - 0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - 468,496 um2, 59%
    * - ``nfc-place``
      - ``nfc``
      - 4331e55
@@ -87,12 +97,14 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - -22.43
      - -0.020 (fast)
      - 0
-     - 0 router violations; DRC see record
+     - 0 (router and sign-off DRC)
      - 609,243 um2 placed, 82.6%
 
-The database of ``nfc_channel-freeze`` gave SIGNOFF PASS in a whole ``signoff run --record`` from a
-clean checkout of commit be34485; its figures are in ``signoff.csv``. The earlier PASS of
-``nfc_channel-hold-margin`` (commit 05efa48, die-queue depth 4) is superseded.
+The database of ``nfc_channel-rebudget`` gave SIGNOFF PASS in a whole ``signoff run --record`` from a
+clean checkout of commit c131e2e; its figures are in ``signoff.csv``. The earlier passes of
+``nfc_channel-freeze`` (be34485, before the rebudget) and ``nfc_channel-hold-margin`` (05efa48,
+die-queue depth 4) are superseded. The top of ``nfc-route-second`` was built on the partition of
+``nfc_channel-freeze``; its DRC found no marker in 95 minutes.
 
 Records without a row in the table: ``nfc_channel-frontend-read`` (a simulation and synthesis mismatch
 in the key-equation solver, found by the mutant check) and ``nfc_channel-grid-metal5`` (Metal5 straps

@@ -51,8 +51,9 @@ Sign-off
 
 The whole ``signoff run signoff/nfc.toml`` on this database, from a clean checkout of commit
 be34485, passed lock, design, size, antenna, placement, grid, bench, parasitics, corners,
-constrained, exceptions, sdc, coverage, gatesim, macros, routing, power, ir (top share), lvs and
-mutants, and failed:
+constrained, exceptions, sdc, coverage, gatesim, macros, routing, power (131.1 mW for the
+subsystem), ir (0.074% on VDD, 0.063% on VSS), lvs, mutants, drc (no marker, 95 minutes) and
+levels, and failed:
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +87,7 @@ mutants, and failed:
      - ``u_chan*/scan_in*`` listed as rewired (commit 2a22dc2); the merged registers need
        synthesis to keep register names
 
-DRC: see the run table.
+The record check failed too, since the run was made without ``--record``.
 
 Flat timing and budgets
 -----------------------

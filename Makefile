@@ -128,7 +128,8 @@ $(1)-cts: $(1)-place
 	  $$(call stage,$(1),cts,3_2_detail.odb,4_cts.odb))
 
 $(1)-route: $(1)-cts
-	$$(call hashed,$$(BUILD)/$(1)/global_route.stamp,$$(BUILD)/$(1)/cts.stamp $$(S)/global_route.tcl,\
+	$$(call hashed,$$(BUILD)/$(1)/global_route.stamp,$$(BUILD)/$(1)/cts.stamp $$(S)/global_route.tcl \
+	  $$(wildcard flow/$(1)/diodes.tcl),\
 	  $$(call stage,$(1),global_route,4_cts.odb,5_1_global_route.odb))
 	$$(call hashed,$$(BUILD)/$(1)/route.stamp,$$(BUILD)/$(1)/global_route.stamp $$(S)/detail_route.tcl,\
 	  $$(call stage,$(1),detail_route,5_1_global_route.odb,5_2_route.odb))

@@ -3,6 +3,12 @@ source $::env(NFC_ROOT)/flow/scripts/load.tcl
 load_stage 1 {slow typ fast}
 set_propagated_clock [all_clocks]
 
+# a level's own diodes at macro pins, before the first route
+set diodes $::env(NFC_ROOT)/flow/$::env(LEVEL)/diodes.tcl
+if {[file exists $diodes]} {
+    source $diodes
+}
+
 # Metal2 crowds first and slows the detailed router most, so it keeps the
 # largest reserve
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

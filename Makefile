@@ -21,10 +21,11 @@ SDC_nfc_channel := $(sort $(wildcard constraints/nfc_channel/*.sdc))
 SDC_nfc := $(sort $(wildcard constraints/nfc/*.sdc))
 
 # content stamps: $(call hashed,STAMP,INPUTS,COMMAND) runs COMMAND unless the
-# stamp holds the hash of the inputs' names and contents
+# stamp holds the hash of the inputs' names, relative to the checkout, and
+# contents, so that a checkout elsewhere finds its build current
 define hashed
 	@mkdir -p $(dir $(1))
-	@sum=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	@sum=$$(cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(2)) | sha256sum | cut -c1-64); \
 	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
 	  echo "$(notdir $(1)) is current"; \
 	else \

@@ -25,6 +25,8 @@
     "rtl/nfc_channel/chan_cpl.v",
     "rtl/nfc_channel/chan_ring.v",
     "rtl/nfc_channel/nfc_channel.v",
+    "rtl/nfc/nfc_pipe.v",
+    "rtl/nfc/nfc_delay.v",
     "rtl/nfc/nfc_desc_q.v",
     "rtl/nfc/nfc_dispatch.v",
     "rtl/nfc/nfc_slice.v",

@@ -125,22 +125,30 @@ module nfc (
     // scan chains are stitched at insertion
     assign scan_out = 8'd0;
 
-    // channel ports on the top side of the slices
+    // Slice links. Each path gets a pipeline register for every partition
+    // width that it crosses beyond the first, so that no register-to-register
+    // path is longer than about 1.7 mm. The write merge and the program fetch
+    // sit at the centre, the descriptor queue at the west end and the
+    // completion queue at the east end.
     wire [3:0]   cmd_valid;
     wire [63:0]  cmd_data;
     wire [3:0]   cmd_credit_valid;
     wire [7:0]   cmd_credit_die;
     wire [3:0]   wr_req_valid;
     wire [79:0]  wr_req_buffer;
+    wire [31:0]  wr_req_tag;
     wire [3:0]   wr_valid;
     wire [63:0]  wr_data;
+    wire [3:0]   burst_ready;
+    wire [3:0]   rd_token;
     wire [3:0]   rd_valid;
     wire [3:0]   rd_header;
     wire [255:0] rd_data;
-    wire [3:0]   rd_credit;
+    wire [31:0]  response_count;
+    wire [3:0]   cpl_chan_ready;
+    wire [3:0]   cpl_chan_take;
     wire [3:0]   cpl_chan_valid;
     wire [127:0] cpl_chan_data;
-    wire [3:0]   cpl_credit;
 
     // descriptors
     wire        desc_ram_enable;
@@ -148,6 +156,7 @@ module nfc (
     wire [7:0]  desc_ram_address;
     wire [63:0] desc_ram_write_data;
     wire [63:0] desc_ram_read_data;
+    wire [63:0] desc_ram_word;
     wire [15:0] die_waiting;
     wire        pop_request;
     wire [3:0]  pop_die;
@@ -164,6 +173,8 @@ module nfc (
         .ram_write      (desc_ram_write),
         .ram_address    (desc_ram_address),
         .ram_write_data (desc_ram_write_data),
+        .ram_read_data  (desc_ram_read_data),
+        .read_word      (desc_ram_word),
         .die_waiting    (die_waiting),
         .pop_request    (pop_request),
         .pop_die        (pop_die),
@@ -187,7 +198,7 @@ module nfc (
         .pop_request   (pop_request),
         .pop_die       (pop_die),
         .pop_done      (pop_done),
-        .ram_read_data (desc_ram_read_data),
+        .ram_read_data (desc_ram_word),
         .credit_valid  (cmd_credit_valid),
         .credit_die    (cmd_credit_die),
         .cmd_valid     (cmd_valid),
@@ -195,18 +206,17 @@ module nfc (
     );
 
     // write merge
-    wire [1:0]  aw_channel;
-    wire [31:0] header_count;
-    wire [31:0] response_count;
+    wire [1:0] aw_channel;
 
     nfc_axi_wr u_axi_wr (
         .clk            (clk),
         .rst_n          (rst_n_sync),
         .scan_en        (scan_en),
+        .burst_ready    (burst_ready),
+        .rd_token       (rd_token),
         .rd_valid       (rd_valid),
         .rd_header      (rd_header),
         .rd_data        (rd_data),
-        .rd_credit      (rd_credit),
         .awvalid        (m_axi_awvalid),
         .awready        (m_axi_awready),
         .aw_channel     (aw_channel),
@@ -217,7 +227,6 @@ module nfc (
         .wlast          (m_axi_wlast),
         .bvalid         (m_axi_bvalid),
         .bid            (m_axi_bid[1:0]),
-        .header_count   (header_count),
         .response_count (response_count)
     );
 
@@ -240,9 +249,9 @@ module nfc (
         .scan_en        (scan_en),
         .wr_req_valid   (wr_req_valid),
         .wr_req_buffer  (wr_req_buffer),
+        .wr_req_tag     (wr_req_tag),
         .wr_valid       (wr_valid),
         .wr_data        (wr_data),
-        .header_count   (header_count),
         .response_count (response_count),
         .arvalid        (m_axi_arvalid),
         .arready        (m_axi_arready),
@@ -269,11 +278,10 @@ module nfc (
         .clk            (clk),
         .rst_n          (rst_n_sync),
         .scan_en        (scan_en),
-        .chan_cpl_valid (cpl_chan_valid),
-        .chan_cpl_data  (cpl_chan_data),
-        .cpl_credit     (cpl_credit),
-        .header_count   (header_count),
-        .response_count (response_count),
+        .chan_ready     (cpl_chan_ready),
+        .chan_take      (cpl_chan_take),
+        .chan_valid     (cpl_chan_valid),
+        .chan_data      (cpl_chan_data),
         .ram_enable     (cpl_ram_enable),
         .ram_write      (cpl_ram_write),
         .ram_address    (cpl_ram_address),
@@ -291,6 +299,66 @@ module nfc (
         .address    (cpl_ram_address),
         .write_data (cpl_ram_write_data),
         .read_data  (cpl_ram_read_data)
+    );
+
+    // descriptor chain eastward from the dispatcher, one relay for each
+    // partition width
+    wire [3:1]  relay1_valid;
+    wire [63:0] relay1_data;
+    wire [3:2]  relay2_valid;
+    wire [63:0] relay2_data;
+    wire [3:3]  relay3_valid;
+    wire [63:0] relay3_data;
+
+    nfc_delay #(.WIDTH(3), .STAGES(1)) u_cmd_valid_pipe1 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (cmd_valid[3:1]),
+        .out_value (relay1_valid)
+    );
+
+    nfc_pipe #(.WIDTH(64), .STAGES(1)) u_cmd_data_pipe1 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (|cmd_valid[3:1]),
+        .in_data   (cmd_data),
+        .out_valid (),
+        .out_data  (relay1_data)
+    );
+
+    nfc_delay #(.WIDTH(2), .STAGES(1)) u_cmd_valid_pipe2 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (relay1_valid[3:2]),
+        .out_value (relay2_valid)
+    );
+
+    nfc_pipe #(.WIDTH(64), .STAGES(1)) u_cmd_data_pipe2 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (|relay1_valid[3:2]),
+        .in_data   (relay1_data),
+        .out_valid (),
+        .out_data  (relay2_data)
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(1)) u_cmd_valid_pipe3 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (relay2_valid[3]),
+        .out_value (relay3_valid)
+    );
+
+    nfc_pipe #(.WIDTH(64), .STAGES(1)) u_cmd_data_pipe3 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (relay2_valid[3]),
+        .in_data   (relay2_data),
+        .out_valid (),
+        .out_data  (relay3_data)
     );
 
     // register ring
@@ -317,7 +385,107 @@ module nfc (
         .arprot         (m_axi_arprot)
     );
 
-    // channel 0
+    // channel 0: 1 pipeline register to the write merge and the program fetch, 3 to the completion queue, 0 to the dispatcher
+    wire        slice0_cmd_credit_valid;
+    wire [1:0]  slice0_cmd_credit_die;
+    wire        slice0_wr_req_valid;
+    wire [19:0] slice0_wr_req_buffer;
+    wire [7:0]  slice0_wr_req_tag;
+    wire        slice0_wr_valid;
+    wire [63:0] slice0_wr_data;
+    wire        slice0_burst_ready;
+    wire        slice0_rd_token;
+    wire        slice0_rd_valid;
+    wire        slice0_rd_header;
+    wire [63:0] slice0_rd_data;
+    wire [7:0]  slice0_responses;
+    wire        slice0_cpl_ready;
+    wire        slice0_cpl_take;
+    wire        slice0_cpl_valid;
+    wire [31:0] slice0_cpl_data;
+
+    nfc_delay #(.WIDTH(3), .STAGES(0)) u_cmd_credit_pipe0 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  ({slice0_cmd_credit_valid, slice0_cmd_credit_die}),
+        .out_value ({cmd_credit_valid[0], cmd_credit_die[1:0]})
+    );
+
+    nfc_pipe #(.WIDTH(28), .STAGES(1)) u_wr_req_pipe0 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (slice0_wr_req_valid),
+        .in_data   ({slice0_wr_req_tag, slice0_wr_req_buffer}),
+        .out_valid (wr_req_valid[0]),
+        .out_data  ({wr_req_tag[7:0], wr_req_buffer[19:0]})
+    );
+
+    nfc_pipe #(.WIDTH(64), .STAGES(1)) u_wr_pipe0 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (wr_valid[0]),
+        .in_data   (wr_data),
+        .out_valid (slice0_wr_valid),
+        .out_data  (slice0_wr_data)
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(1)) u_burst_ready_pipe0 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (slice0_burst_ready),
+        .out_value (burst_ready[0])
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(1)) u_rd_token_pipe0 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (rd_token[0]),
+        .out_value (slice0_rd_token)
+    );
+
+    nfc_pipe #(.WIDTH(65), .STAGES(1)) u_rd_pipe0 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (slice0_rd_valid),
+        .in_data   ({slice0_rd_header, slice0_rd_data}),
+        .out_valid (rd_valid[0]),
+        .out_data  ({rd_header[0], rd_data[63:0]})
+    );
+
+    nfc_delay #(.WIDTH(8), .STAGES(1)) u_response_pipe0 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (response_count[7:0]),
+        .out_value (slice0_responses)
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(3)) u_cpl_ready_pipe0 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (slice0_cpl_ready),
+        .out_value (cpl_chan_ready[0])
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(3)) u_cpl_take_pipe0 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (cpl_chan_take[0]),
+        .out_value (slice0_cpl_take)
+    );
+
+    nfc_pipe #(.WIDTH(32), .STAGES(3)) u_cpl_pipe0 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (slice0_cpl_valid),
+        .in_data   (slice0_cpl_data),
+        .out_valid (cpl_chan_valid[0]),
+        .out_data  (cpl_chan_data[31:0])
+    );
+
     wire        chan0_cmd_valid;
     wire [63:0] chan0_cmd_data;
     wire        chan0_cmd_credit_valid;
@@ -341,19 +509,23 @@ module nfc (
         .scan_en              (scan_en),
         .top_cmd_valid        (cmd_valid[0]),
         .top_cmd_data         (cmd_data),
-        .top_cmd_credit_valid (cmd_credit_valid[0]),
-        .top_cmd_credit_die   (cmd_credit_die[1:0]),
-        .top_wr_req_valid     (wr_req_valid[0]),
-        .top_wr_req_buffer    (wr_req_buffer[19:0]),
-        .top_wr_valid         (wr_valid[0]),
-        .top_wr_data          (wr_data),
-        .top_rd_valid         (rd_valid[0]),
-        .top_rd_header        (rd_header[0]),
-        .top_rd_data          (rd_data[63:0]),
-        .top_rd_credit        (rd_credit[0]),
-        .top_cpl_valid        (cpl_chan_valid[0]),
-        .top_cpl_data         (cpl_chan_data[31:0]),
-        .top_cpl_credit       (cpl_credit[0]),
+        .top_cmd_credit_valid (slice0_cmd_credit_valid),
+        .top_cmd_credit_die   (slice0_cmd_credit_die),
+        .top_wr_req_valid     (slice0_wr_req_valid),
+        .top_wr_req_buffer    (slice0_wr_req_buffer),
+        .top_wr_req_tag       (slice0_wr_req_tag),
+        .top_wr_valid         (slice0_wr_valid),
+        .top_wr_data          (slice0_wr_data),
+        .top_burst_ready      (slice0_burst_ready),
+        .top_rd_token         (slice0_rd_token),
+        .top_rd_valid         (slice0_rd_valid),
+        .top_rd_header        (slice0_rd_header),
+        .top_rd_data          (slice0_rd_data),
+        .top_responses        (slice0_responses),
+        .top_cpl_ready        (slice0_cpl_ready),
+        .top_cpl_take         (slice0_cpl_take),
+        .top_cpl_valid        (slice0_cpl_valid),
+        .top_cpl_data         (slice0_cpl_data),
         .cmd_valid            (chan0_cmd_valid),
         .cmd_data             (chan0_cmd_data),
         .cmd_credit_valid     (chan0_cmd_credit_valid),
@@ -413,7 +585,107 @@ module nfc (
         .phy_rb_n         (phy0_rb_n)
     );
 
-    // channel 1
+    // channel 1: 0 pipeline registers to the write merge and the program fetch, 2 to the completion queue, 1 to the dispatcher
+    wire        slice1_cmd_credit_valid;
+    wire [1:0]  slice1_cmd_credit_die;
+    wire        slice1_wr_req_valid;
+    wire [19:0] slice1_wr_req_buffer;
+    wire [7:0]  slice1_wr_req_tag;
+    wire        slice1_wr_valid;
+    wire [63:0] slice1_wr_data;
+    wire        slice1_burst_ready;
+    wire        slice1_rd_token;
+    wire        slice1_rd_valid;
+    wire        slice1_rd_header;
+    wire [63:0] slice1_rd_data;
+    wire [7:0]  slice1_responses;
+    wire        slice1_cpl_ready;
+    wire        slice1_cpl_take;
+    wire        slice1_cpl_valid;
+    wire [31:0] slice1_cpl_data;
+
+    nfc_delay #(.WIDTH(3), .STAGES(1)) u_cmd_credit_pipe1 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  ({slice1_cmd_credit_valid, slice1_cmd_credit_die}),
+        .out_value ({cmd_credit_valid[1], cmd_credit_die[3:2]})
+    );
+
+    nfc_pipe #(.WIDTH(28), .STAGES(0)) u_wr_req_pipe1 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (slice1_wr_req_valid),
+        .in_data   ({slice1_wr_req_tag, slice1_wr_req_buffer}),
+        .out_valid (wr_req_valid[1]),
+        .out_data  ({wr_req_tag[15:8], wr_req_buffer[39:20]})
+    );
+
+    nfc_pipe #(.WIDTH(64), .STAGES(0)) u_wr_pipe1 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (wr_valid[1]),
+        .in_data   (wr_data),
+        .out_valid (slice1_wr_valid),
+        .out_data  (slice1_wr_data)
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(0)) u_burst_ready_pipe1 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (slice1_burst_ready),
+        .out_value (burst_ready[1])
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(0)) u_rd_token_pipe1 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (rd_token[1]),
+        .out_value (slice1_rd_token)
+    );
+
+    nfc_pipe #(.WIDTH(65), .STAGES(0)) u_rd_pipe1 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (slice1_rd_valid),
+        .in_data   ({slice1_rd_header, slice1_rd_data}),
+        .out_valid (rd_valid[1]),
+        .out_data  ({rd_header[1], rd_data[127:64]})
+    );
+
+    nfc_delay #(.WIDTH(8), .STAGES(0)) u_response_pipe1 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (response_count[15:8]),
+        .out_value (slice1_responses)
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(2)) u_cpl_ready_pipe1 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (slice1_cpl_ready),
+        .out_value (cpl_chan_ready[1])
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(2)) u_cpl_take_pipe1 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (cpl_chan_take[1]),
+        .out_value (slice1_cpl_take)
+    );
+
+    nfc_pipe #(.WIDTH(32), .STAGES(2)) u_cpl_pipe1 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (slice1_cpl_valid),
+        .in_data   (slice1_cpl_data),
+        .out_valid (cpl_chan_valid[1]),
+        .out_data  (cpl_chan_data[63:32])
+    );
+
     wire        chan1_cmd_valid;
     wire [63:0] chan1_cmd_data;
     wire        chan1_cmd_credit_valid;
@@ -435,21 +707,25 @@ module nfc (
         .clk                  (clk),
         .rst_n                (rst_n_sync),
         .scan_en              (scan_en),
-        .top_cmd_valid        (cmd_valid[1]),
-        .top_cmd_data         (cmd_data),
-        .top_cmd_credit_valid (cmd_credit_valid[1]),
-        .top_cmd_credit_die   (cmd_credit_die[3:2]),
-        .top_wr_req_valid     (wr_req_valid[1]),
-        .top_wr_req_buffer    (wr_req_buffer[39:20]),
-        .top_wr_valid         (wr_valid[1]),
-        .top_wr_data          (wr_data),
-        .top_rd_valid         (rd_valid[1]),
-        .top_rd_header        (rd_header[1]),
-        .top_rd_data          (rd_data[127:64]),
-        .top_rd_credit        (rd_credit[1]),
-        .top_cpl_valid        (cpl_chan_valid[1]),
-        .top_cpl_data         (cpl_chan_data[63:32]),
-        .top_cpl_credit       (cpl_credit[1]),
+        .top_cmd_valid        (relay1_valid[1]),
+        .top_cmd_data         (relay1_data),
+        .top_cmd_credit_valid (slice1_cmd_credit_valid),
+        .top_cmd_credit_die   (slice1_cmd_credit_die),
+        .top_wr_req_valid     (slice1_wr_req_valid),
+        .top_wr_req_buffer    (slice1_wr_req_buffer),
+        .top_wr_req_tag       (slice1_wr_req_tag),
+        .top_wr_valid         (slice1_wr_valid),
+        .top_wr_data          (slice1_wr_data),
+        .top_burst_ready      (slice1_burst_ready),
+        .top_rd_token         (slice1_rd_token),
+        .top_rd_valid         (slice1_rd_valid),
+        .top_rd_header        (slice1_rd_header),
+        .top_rd_data          (slice1_rd_data),
+        .top_responses        (slice1_responses),
+        .top_cpl_ready        (slice1_cpl_ready),
+        .top_cpl_take         (slice1_cpl_take),
+        .top_cpl_valid        (slice1_cpl_valid),
+        .top_cpl_data         (slice1_cpl_data),
         .cmd_valid            (chan1_cmd_valid),
         .cmd_data             (chan1_cmd_data),
         .cmd_credit_valid     (chan1_cmd_credit_valid),
@@ -509,7 +785,107 @@ module nfc (
         .phy_rb_n         (phy1_rb_n)
     );
 
-    // channel 2
+    // channel 2: 0 pipeline registers to the write merge and the program fetch, 1 to the completion queue, 2 to the dispatcher
+    wire        slice2_cmd_credit_valid;
+    wire [1:0]  slice2_cmd_credit_die;
+    wire        slice2_wr_req_valid;
+    wire [19:0] slice2_wr_req_buffer;
+    wire [7:0]  slice2_wr_req_tag;
+    wire        slice2_wr_valid;
+    wire [63:0] slice2_wr_data;
+    wire        slice2_burst_ready;
+    wire        slice2_rd_token;
+    wire        slice2_rd_valid;
+    wire        slice2_rd_header;
+    wire [63:0] slice2_rd_data;
+    wire [7:0]  slice2_responses;
+    wire        slice2_cpl_ready;
+    wire        slice2_cpl_take;
+    wire        slice2_cpl_valid;
+    wire [31:0] slice2_cpl_data;
+
+    nfc_delay #(.WIDTH(3), .STAGES(2)) u_cmd_credit_pipe2 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  ({slice2_cmd_credit_valid, slice2_cmd_credit_die}),
+        .out_value ({cmd_credit_valid[2], cmd_credit_die[5:4]})
+    );
+
+    nfc_pipe #(.WIDTH(28), .STAGES(0)) u_wr_req_pipe2 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (slice2_wr_req_valid),
+        .in_data   ({slice2_wr_req_tag, slice2_wr_req_buffer}),
+        .out_valid (wr_req_valid[2]),
+        .out_data  ({wr_req_tag[23:16], wr_req_buffer[59:40]})
+    );
+
+    nfc_pipe #(.WIDTH(64), .STAGES(0)) u_wr_pipe2 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (wr_valid[2]),
+        .in_data   (wr_data),
+        .out_valid (slice2_wr_valid),
+        .out_data  (slice2_wr_data)
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(0)) u_burst_ready_pipe2 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (slice2_burst_ready),
+        .out_value (burst_ready[2])
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(0)) u_rd_token_pipe2 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (rd_token[2]),
+        .out_value (slice2_rd_token)
+    );
+
+    nfc_pipe #(.WIDTH(65), .STAGES(0)) u_rd_pipe2 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (slice2_rd_valid),
+        .in_data   ({slice2_rd_header, slice2_rd_data}),
+        .out_valid (rd_valid[2]),
+        .out_data  ({rd_header[2], rd_data[191:128]})
+    );
+
+    nfc_delay #(.WIDTH(8), .STAGES(0)) u_response_pipe2 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (response_count[23:16]),
+        .out_value (slice2_responses)
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(1)) u_cpl_ready_pipe2 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (slice2_cpl_ready),
+        .out_value (cpl_chan_ready[2])
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(1)) u_cpl_take_pipe2 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (cpl_chan_take[2]),
+        .out_value (slice2_cpl_take)
+    );
+
+    nfc_pipe #(.WIDTH(32), .STAGES(1)) u_cpl_pipe2 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (slice2_cpl_valid),
+        .in_data   (slice2_cpl_data),
+        .out_valid (cpl_chan_valid[2]),
+        .out_data  (cpl_chan_data[95:64])
+    );
+
     wire        chan2_cmd_valid;
     wire [63:0] chan2_cmd_data;
     wire        chan2_cmd_credit_valid;
@@ -531,21 +907,25 @@ module nfc (
         .clk                  (clk),
         .rst_n                (rst_n_sync),
         .scan_en              (scan_en),
-        .top_cmd_valid        (cmd_valid[2]),
-        .top_cmd_data         (cmd_data),
-        .top_cmd_credit_valid (cmd_credit_valid[2]),
-        .top_cmd_credit_die   (cmd_credit_die[5:4]),
-        .top_wr_req_valid     (wr_req_valid[2]),
-        .top_wr_req_buffer    (wr_req_buffer[59:40]),
-        .top_wr_valid         (wr_valid[2]),
-        .top_wr_data          (wr_data),
-        .top_rd_valid         (rd_valid[2]),
-        .top_rd_header        (rd_header[2]),
-        .top_rd_data          (rd_data[191:128]),
-        .top_rd_credit        (rd_credit[2]),
-        .top_cpl_valid        (cpl_chan_valid[2]),
-        .top_cpl_data         (cpl_chan_data[95:64]),
-        .top_cpl_credit       (cpl_credit[2]),
+        .top_cmd_valid        (relay2_valid[2]),
+        .top_cmd_data         (relay2_data),
+        .top_cmd_credit_valid (slice2_cmd_credit_valid),
+        .top_cmd_credit_die   (slice2_cmd_credit_die),
+        .top_wr_req_valid     (slice2_wr_req_valid),
+        .top_wr_req_buffer    (slice2_wr_req_buffer),
+        .top_wr_req_tag       (slice2_wr_req_tag),
+        .top_wr_valid         (slice2_wr_valid),
+        .top_wr_data          (slice2_wr_data),
+        .top_burst_ready      (slice2_burst_ready),
+        .top_rd_token         (slice2_rd_token),
+        .top_rd_valid         (slice2_rd_valid),
+        .top_rd_header        (slice2_rd_header),
+        .top_rd_data          (slice2_rd_data),
+        .top_responses        (slice2_responses),
+        .top_cpl_ready        (slice2_cpl_ready),
+        .top_cpl_take         (slice2_cpl_take),
+        .top_cpl_valid        (slice2_cpl_valid),
+        .top_cpl_data         (slice2_cpl_data),
         .cmd_valid            (chan2_cmd_valid),
         .cmd_data             (chan2_cmd_data),
         .cmd_credit_valid     (chan2_cmd_credit_valid),
@@ -605,7 +985,107 @@ module nfc (
         .phy_rb_n         (phy2_rb_n)
     );
 
-    // channel 3
+    // channel 3: 1 pipeline register to the write merge and the program fetch, 0 to the completion queue, 3 to the dispatcher
+    wire        slice3_cmd_credit_valid;
+    wire [1:0]  slice3_cmd_credit_die;
+    wire        slice3_wr_req_valid;
+    wire [19:0] slice3_wr_req_buffer;
+    wire [7:0]  slice3_wr_req_tag;
+    wire        slice3_wr_valid;
+    wire [63:0] slice3_wr_data;
+    wire        slice3_burst_ready;
+    wire        slice3_rd_token;
+    wire        slice3_rd_valid;
+    wire        slice3_rd_header;
+    wire [63:0] slice3_rd_data;
+    wire [7:0]  slice3_responses;
+    wire        slice3_cpl_ready;
+    wire        slice3_cpl_take;
+    wire        slice3_cpl_valid;
+    wire [31:0] slice3_cpl_data;
+
+    nfc_delay #(.WIDTH(3), .STAGES(3)) u_cmd_credit_pipe3 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  ({slice3_cmd_credit_valid, slice3_cmd_credit_die}),
+        .out_value ({cmd_credit_valid[3], cmd_credit_die[7:6]})
+    );
+
+    nfc_pipe #(.WIDTH(28), .STAGES(1)) u_wr_req_pipe3 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (slice3_wr_req_valid),
+        .in_data   ({slice3_wr_req_tag, slice3_wr_req_buffer}),
+        .out_valid (wr_req_valid[3]),
+        .out_data  ({wr_req_tag[31:24], wr_req_buffer[79:60]})
+    );
+
+    nfc_pipe #(.WIDTH(64), .STAGES(1)) u_wr_pipe3 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (wr_valid[3]),
+        .in_data   (wr_data),
+        .out_valid (slice3_wr_valid),
+        .out_data  (slice3_wr_data)
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(1)) u_burst_ready_pipe3 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (slice3_burst_ready),
+        .out_value (burst_ready[3])
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(1)) u_rd_token_pipe3 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (rd_token[3]),
+        .out_value (slice3_rd_token)
+    );
+
+    nfc_pipe #(.WIDTH(65), .STAGES(1)) u_rd_pipe3 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (slice3_rd_valid),
+        .in_data   ({slice3_rd_header, slice3_rd_data}),
+        .out_valid (rd_valid[3]),
+        .out_data  ({rd_header[3], rd_data[255:192]})
+    );
+
+    nfc_delay #(.WIDTH(8), .STAGES(1)) u_response_pipe3 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (response_count[31:24]),
+        .out_value (slice3_responses)
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(0)) u_cpl_ready_pipe3 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (slice3_cpl_ready),
+        .out_value (cpl_chan_ready[3])
+    );
+
+    nfc_delay #(.WIDTH(1), .STAGES(0)) u_cpl_take_pipe3 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .in_value  (cpl_chan_take[3]),
+        .out_value (slice3_cpl_take)
+    );
+
+    nfc_pipe #(.WIDTH(32), .STAGES(0)) u_cpl_pipe3 (
+        .clk       (clk),
+        .rst_n     (rst_n_sync),
+        .scan_en   (scan_en),
+        .in_valid  (slice3_cpl_valid),
+        .in_data   (slice3_cpl_data),
+        .out_valid (cpl_chan_valid[3]),
+        .out_data  (cpl_chan_data[127:96])
+    );
+
     wire        chan3_cmd_valid;
     wire [63:0] chan3_cmd_data;
     wire        chan3_cmd_credit_valid;
@@ -627,21 +1107,25 @@ module nfc (
         .clk                  (clk),
         .rst_n                (rst_n_sync),
         .scan_en              (scan_en),
-        .top_cmd_valid        (cmd_valid[3]),
-        .top_cmd_data         (cmd_data),
-        .top_cmd_credit_valid (cmd_credit_valid[3]),
-        .top_cmd_credit_die   (cmd_credit_die[7:6]),
-        .top_wr_req_valid     (wr_req_valid[3]),
-        .top_wr_req_buffer    (wr_req_buffer[79:60]),
-        .top_wr_valid         (wr_valid[3]),
-        .top_wr_data          (wr_data),
-        .top_rd_valid         (rd_valid[3]),
-        .top_rd_header        (rd_header[3]),
-        .top_rd_data          (rd_data[255:192]),
-        .top_rd_credit        (rd_credit[3]),
-        .top_cpl_valid        (cpl_chan_valid[3]),
-        .top_cpl_data         (cpl_chan_data[127:96]),
-        .top_cpl_credit       (cpl_credit[3]),
+        .top_cmd_valid        (relay3_valid[3]),
+        .top_cmd_data         (relay3_data),
+        .top_cmd_credit_valid (slice3_cmd_credit_valid),
+        .top_cmd_credit_die   (slice3_cmd_credit_die),
+        .top_wr_req_valid     (slice3_wr_req_valid),
+        .top_wr_req_buffer    (slice3_wr_req_buffer),
+        .top_wr_req_tag       (slice3_wr_req_tag),
+        .top_wr_valid         (slice3_wr_valid),
+        .top_wr_data          (slice3_wr_data),
+        .top_burst_ready      (slice3_burst_ready),
+        .top_rd_token         (slice3_rd_token),
+        .top_rd_valid         (slice3_rd_valid),
+        .top_rd_header        (slice3_rd_header),
+        .top_rd_data          (slice3_rd_data),
+        .top_responses        (slice3_responses),
+        .top_cpl_ready        (slice3_cpl_ready),
+        .top_cpl_take         (slice3_cpl_take),
+        .top_cpl_valid        (slice3_cpl_valid),
+        .top_cpl_data         (slice3_cpl_data),
         .cmd_valid            (chan3_cmd_valid),
         .cmd_data             (chan3_cmd_data),
         .cmd_credit_valid     (chan3_cmd_credit_valid),

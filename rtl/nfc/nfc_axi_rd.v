@@ -5,10 +5,10 @@ module nfc_axi_rd (
 
     input  wire [3:0]  wr_req_valid,
     input  wire [79:0] wr_req_buffer,
+    input  wire [31:0] wr_req_tag,
     output wire [3:0]  wr_valid,
     output wire [63:0] wr_data,
 
-    input  wire [31:0] header_count,
     input  wire [31:0] response_count,
 
     output reg         arvalid,
@@ -49,9 +49,9 @@ module nfc_axi_rd (
                 .gated_clk   (entry_clk)
             );
 
-            // the fetch waits for every burst counted so far
+            // the fetch waits for every burst that its slice captured before it
             always @(posedge entry_clk)
-                value <= {header_count[8 * (g / 2) +: 8], wr_req_buffer[20 * (g / 2) +: 20]};
+                value <= {wr_req_tag[8 * (g / 2) +: 8], wr_req_buffer[20 * (g / 2) +: 20]};
 
             assign request_entry[g] = value;
         end

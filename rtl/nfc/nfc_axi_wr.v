@@ -3,10 +3,11 @@ module nfc_axi_wr (
     input  wire         rst_n,
     input  wire         scan_en,
 
+    input  wire [3:0]   burst_ready,
+    output reg  [3:0]   rd_token,
     input  wire [3:0]   rd_valid,
     input  wire [3:0]   rd_header,
     input  wire [255:0] rd_data,
-    output reg  [3:0]   rd_credit,
 
     output reg          awvalid,
     input  wire         awready,
@@ -19,82 +20,33 @@ module nfc_axi_wr (
     input  wire         bvalid,
     input  wire [1:0]   bid,
 
-    output wire [31:0]  header_count,
     output wire [31:0]  response_count
 );
 
     localparam IDLE    = 2'd0;
-    localparam HEADER  = 2'd1;
-    localparam ADDRESS = 2'd2;
-    localparam DATA    = 2'd3;
+    localparam ADDRESS = 2'd1;
+    localparam DATA    = 2'd2;
+
+    // Landing fifo of six items. A token leaves here, passes a pipeline
+    // register to an outer slice, returns as a beat through another and
+    // lands six cycles after it left, so six places keep one beat a cycle.
+    localparam DEPTH = 6;
 
     integer c;
 
-    // skid fifo, sixteen beats for each channel
-    reg  [3:0]    write_pointer [0:3];
-    reg  [3:0]    read_pointer [0:3];
-    reg  [4:0]    count [0:3];
-    wire [63:0]   entry_write;
-    wire [4095:0] storage;
+    // one burst at a time: a header and 64 beats, exactly one token each
+    reg  [1:0] current;
+    reg  [1:0] last_channel;
+    reg        granting;
+    reg  [6:0] tokens_left;
+    reg  [6:0] landed;
+    reg  [2:0] reserved;
 
-    genvar g;
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : region
-            assign entry_write[16 * g +: 16] = rd_valid[g] ? 16'd1 << write_pointer[g] : 16'd0;
-        end
-
-        for (g = 0; g < 64; g = g + 1) begin : entry
-            wire       entry_clk;
-            reg [63:0] beat;
-
-            clock_gate u_gate (
-                .clk         (clk),
-                .enable      (entry_write[g]),
-                .test_enable (scan_en),
-                .gated_clk   (entry_clk)
-            );
-
-            always @(posedge entry_clk)
-                beat <= rd_data[64 * (g / 16) +: 64];
-
-            assign storage[64 * g +: 64] = beat;
-        end
-    endgenerate
-
-    // burst sequencing
-    reg  [1:0]  state;
-    reg  [1:0]  current;
-    reg  [5:0]  beat_count;
-    reg  [1:0]  last_channel;
-    reg  [3:0]  blocked;
-    reg         skid_valid;
-    reg  [64:0] skid;
-
-    // every burst is a header and 64 beats taken whole, so a region's head is
-    // a header whenever none of its bursts is under way and no flag is stored
-    wire [63:0] region_head [0:3];
-
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : region_read
-            wire [1023:0] beats = storage[1024 * g +: 1024];
-
-            assign region_head[g] = beats[64 * read_pointer[g] +: 64];
-        end
-    endgenerate
-
-    wire [63:0] head = region_head[current];
-
-    reg  [3:0] available;
+    wire [3:0] above_last = burst_ready & ~((4'd2 << last_channel) - 4'd1);
+    wire [3:0] candidates = |above_last ? above_last : burst_ready;
     reg  [1:0] start_channel;
 
-    wire [3:0] above_last = available & ~((4'd2 << last_channel) - 4'd1);
-    wire [3:0] candidates = |above_last ? above_last : available;
-    wire       start      = state == IDLE && |available;
-
     always @(*) begin
-        for (c = 0; c < 4; c = c + 1)
-            available[c] = count[c] != 5'd0 && !blocked[c];
-
         start_channel = 2'd0;
         for (c = 3; c >= 0; c = c - 1) begin
             if (candidates[c])
@@ -102,46 +54,108 @@ module nfc_axi_wr (
         end
     end
 
-    wire current_has_beat = count[current] != 5'd0;
-    wire take_header      = state == HEADER;
-    wire push             = state == DATA && current_has_beat && !skid_valid;
-    wire pop              = take_header || push;
-    wire push_last        = beat_count == 6'd63;
-    wire [3:0] pop_select = pop ? 4'd1 << current : 4'd0;
+    wire arrive      = |rd_valid;
+    wire start       = !granting && |burst_ready;
+    wire token       = granting && tokens_left != 7'd0 && reserved != DEPTH[2:0];
+    wire burst_done  = arrive && landed == 7'd64;
+    wire pop;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state        <= IDLE;
             current      <= 2'd0;
-            beat_count   <= 6'd0;
             last_channel <= 2'd3;
-            for (c = 0; c < 4; c = c + 1) begin
-                write_pointer[c] <= 4'd0;
-                read_pointer[c]  <= 4'd0;
-                count[c]         <= 5'd0;
-            end
+            granting     <= 1'b0;
+            tokens_left  <= 7'd0;
+            landed       <= 7'd0;
+            reserved     <= 3'd0;
+            rd_token     <= 4'd0;
         end else begin
-            for (c = 0; c < 4; c = c + 1) begin
-                if (rd_valid[c])
-                    write_pointer[c] <= write_pointer[c] + 4'd1;
-                if (pop_select[c])
-                    read_pointer[c] <= read_pointer[c] + 4'd1;
-                if (rd_valid[c] && !pop_select[c])
-                    count[c] <= count[c] + 5'd1;
-                else if (!rd_valid[c] && pop_select[c])
-                    count[c] <= count[c] - 5'd1;
+            // the next burst is chosen once the last item of this one has
+            // landed, so the fifo holds bursts whole and in order
+            if (start) begin
+                granting     <= 1'b1;
+                current      <= start_channel;
+                last_channel <= start_channel;
+                tokens_left  <= 7'd65;
+                landed       <= 7'd0;
+            end else begin
+                if (token)
+                    tokens_left <= tokens_left - 7'd1;
+                if (burst_done)
+                    granting <= 1'b0;
+                if (arrive)
+                    landed <= landed + 7'd1;
             end
 
+            reserved <= reserved + {2'd0, token} - {2'd0, pop};
+            rd_token <= token ? 4'd1 << current : 4'd0;
+        end
+    end
+
+    // landing fifo
+    reg  [2:0]  write_slot;
+    reg  [2:0]  read_slot;
+    reg  [2:0]  count;
+    wire [66:0] entry [0:DEPTH-1];
+    wire [64:0] arriving = {rd_header[current], rd_data[64 * current +: 64]};
+
+    genvar g;
+    generate
+        for (g = 0; g < DEPTH; g = g + 1) begin : landing
+            wire       entry_clk;
+            reg [66:0] item;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (arrive && write_slot == g),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk)
+                item <= {current, arriving};
+
+            assign entry[g] = item;
+        end
+    endgenerate
+
+    wire [66:0] head = entry[read_slot];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_slot <= 3'd0;
+            read_slot  <= 3'd0;
+            count      <= 3'd0;
+        end else begin
+            if (arrive)
+                write_slot <= write_slot == DEPTH - 1 ? 3'd0 : write_slot + 3'd1;
+            if (pop)
+                read_slot <= read_slot == DEPTH - 1 ? 3'd0 : read_slot + 3'd1;
+            count <= count + {2'd0, arrive} - {2'd0, pop};
+        end
+    end
+
+    // burst sequencing on AW and W
+    reg  [1:0]  state;
+    reg  [5:0]  beat_count;
+    reg         skid_valid;
+    reg  [64:0] skid;
+
+    wire take_header = state == IDLE && count != 3'd0;
+    wire push        = state == DATA && count != 3'd0 && !skid_valid;
+    wire push_last   = beat_count == 6'd63;
+
+    assign pop = take_header || push;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state      <= IDLE;
+            beat_count <= 6'd0;
+        end else begin
             case (state)
                 IDLE: begin
-                    if (start) begin
-                        state        <= HEADER;
-                        current      <= start_channel;
-                        last_channel <= start_channel;
-                    end
-                end
-                HEADER: begin
-                    state <= ADDRESS;
+                    if (take_header)
+                        state <= ADDRESS;
                 end
                 // w beats of a burst follow its aw handshake
                 ADDRESS: begin
@@ -150,12 +164,15 @@ module nfc_axi_wr (
                         beat_count <= 6'd0;
                     end
                 end
-                default: begin
+                DATA: begin
                     if (push) begin
                         beat_count <= beat_count + 6'd1;
                         if (push_last)
                             state <= IDLE;
                     end
+                end
+                default: begin
+                    state <= IDLE;
                 end
             endcase
         end
@@ -170,7 +187,7 @@ module nfc_axi_wr (
         end else begin
             if (take_header) begin
                 awvalid    <= 1'b1;
-                aw_channel <= current;
+                aw_channel <= head[66:65];
                 awaddr     <= head[31:0];
             end else if (awready) begin
                 awvalid <= 1'b0;
@@ -194,7 +211,7 @@ module nfc_axi_wr (
                 if (skid_valid)
                     {wlast, wdata} <= skid;
                 else if (push)
-                    {wlast, wdata} <= {push_last, head};
+                    {wlast, wdata} <= {push_last, head[63:0]};
             end else if (push) begin
                 skid_valid <= 1'b1;
             end
@@ -203,37 +220,10 @@ module nfc_axi_wr (
 
     always @(posedge clk) begin
         if (push && !out_free)
-            skid <= {push_last, head};
+            skid <= {push_last, head[63:0]};
     end
 
-    // credits, the initial sixteen leave nine cycles after reset
-    reg [3:0] startup;
-    reg [4:0] owed [0:3];
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            startup   <= 4'd0;
-            rd_credit <= 4'd0;
-            for (c = 0; c < 4; c = c + 1)
-                owed[c] <= 5'd0;
-        end else begin
-            if (startup != 4'd15)
-                startup <= startup + 4'd1;
-            for (c = 0; c < 4; c = c + 1) begin
-                rd_credit[c] <= owed[c] != 5'd0;
-                if (startup == 4'd6)
-                    owed[c] <= 5'd16;
-                else if (pop_select[c] && owed[c] == 5'd0)
-                    owed[c] <= 5'd1;
-                else if (!pop_select[c] && owed[c] != 5'd0)
-                    owed[c] <= owed[c] - 5'd1;
-            end
-        end
-    end
-
-    // burst counts for the ordering rules. A channel with 64 bursts awaiting
-    // their responses starts no more, which keeps the 8-bit counts comparable.
-    reg [7:0] headers [0:3];
+    // write responses counted for each channel, for the ordering rules
     reg [7:0] responses [0:3];
     reg       response_seen;
     reg [1:0] response_channel;
@@ -244,27 +234,20 @@ module nfc_axi_wr (
         if (!rst_n) begin
             response_seen    <= 1'b0;
             response_channel <= 2'd0;
-            blocked          <= 4'd0;
-            for (c = 0; c < 4; c = c + 1) begin
-                headers[c]   <= 8'd0;
+            for (c = 0; c < 4; c = c + 1)
                 responses[c] <= 8'd0;
-            end
         end else begin
             response_seen    <= bvalid;
             response_channel <= bid;
             for (c = 0; c < 4; c = c + 1) begin
-                if (rd_valid[c] && rd_header[c])
-                    headers[c] <= headers[c] + 8'd1;
                 if (response_select[c])
                     responses[c] <= responses[c] + 8'd1;
-                blocked[c] <= headers[c] - responses[c] >= 8'd64;
             end
         end
     end
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : counts
-            assign header_count[8 * g +: 8]   = headers[g];
             assign response_count[8 * g +: 8] = responses[g];
         end
     endgenerate

@@ -7,10 +7,12 @@ module nfc_desc_q (
     output reg         desc_ready,
     input  wire [63:0] desc_data,
 
-    output wire        ram_enable,
-    output wire        ram_write,
-    output wire [7:0]  ram_address,
-    output wire [63:0] ram_write_data,
+    output reg         ram_enable,
+    output reg         ram_write,
+    output reg  [7:0]  ram_address,
+    output reg  [63:0] ram_write_data,
+    input  wire [63:0] ram_read_data,
+    output reg  [63:0] read_word,
 
     output wire [15:0] die_waiting,
     input  wire        pop_request,
@@ -47,11 +49,44 @@ module nfc_desc_q (
 
     assign pop_done = pop_request && !write;
 
-    // sram port, writes first
-    assign ram_enable     = write || pop_request;
-    assign ram_write      = write;
-    assign ram_address    = write ? {held_die, write_pointer[held_die]} : {pop_die, read_pointer[pop_die]};
-    assign ram_write_data = held_data;
+    // sram port, writes first, with registers on every SRAM pin
+    wire write_clk;
+    wire word_clk;
+    reg  read_sent;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (read_sent),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ram_enable  <= 1'b0;
+            ram_write   <= 1'b0;
+            ram_address <= 8'd0;
+            read_sent   <= 1'b0;
+        end else begin
+            ram_enable  <= write || pop_request;
+            ram_write   <= write;
+            ram_address <= write ? {held_die, write_pointer[held_die]} : {pop_die, read_pointer[pop_die]};
+            read_sent   <= ram_enable && !ram_write;
+        end
+    end
+
+    always @(posedge write_clk)
+        ram_write_data <= held_data;
+
+    always @(posedge word_clk)
+        read_word <= ram_read_data;
 
     wire [15:0] write_select = write ? 16'd1 << held_die : 16'd0;
     wire [15:0] pop_select   = pop_done ? 16'd1 << pop_die : 16'd0;

@@ -87,13 +87,14 @@ module nfc_dispatch (
         end
     end
 
-    // head word, straight from the sram into a register
-    reg  read_pending;
-    wire head_clk;
+    // head word, from the register at the SRAM pins three cycles after the pop
+    reg  [2:0] read_stage;
+    reg  [1:0] read_channel [0:2];
+    wire       head_clk;
 
     clock_gate u_head_gate (
         .clk         (clk),
-        .enable      (read_pending),
+        .enable      (read_stage[2]),
         .test_enable (scan_en),
         .gated_clk   (head_clk)
     );
@@ -107,11 +108,17 @@ module nfc_dispatch (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_pending <= 1'b0;
-            cmd_valid    <= 4'd0;
+            read_stage      <= 3'd0;
+            read_channel[0] <= 2'd0;
+            read_channel[1] <= 2'd0;
+            read_channel[2] <= 2'd0;
+            cmd_valid       <= 4'd0;
         end else begin
-            read_pending <= pop_done;
-            cmd_valid    <= read_pending ? 4'd1 << pop_die[3:2] : 4'd0;
+            read_stage      <= {read_stage[1:0], pop_done};
+            read_channel[0] <= pop_die[3:2];
+            read_channel[1] <= read_channel[0];
+            read_channel[2] <= read_channel[1];
+            cmd_valid       <= read_stage[2] ? 4'd1 << read_channel[2] : 4'd0;
         end
     end
 

@@ -314,7 +314,7 @@ reset.
      - ``DIE_QUEUE_DEPTH`` for each die, after the die's bring-up has ended (also for a failed die)
    * - ``rd_*`` beats (header included)
      - top, ``rd_credit``
-     - 16 for each channel
+     - 8 for each channel
    * - ``cpl_*``
      - top, ``cpl_credit``
      - 4 for each channel

@@ -18,8 +18,8 @@ meets them.
 The sizes above are the requirements' estimates. The first full builds counted more: 20,921 logic
 cells in the partition at a die-queue depth of 4 (23,024 with buffers and ties after synthesis), and
 17,790 placed cells of the top's own without buffers and ties (24,139 with them). The partition's BCH
-decoder with its error table and the top's write-merge skid storage (16 beats for each channel) take
-most of the difference. The die-queue depth is therefore set to 2, the smallest accepted and the
+decoder with its error table and the top's write-merge skid storage (then 16 beats for each channel
+in the merge, now 8 in each slice) take most of the difference. The die-queue depth is therefore set to 2, the smallest accepted and the
 nearest to the estimate, which gives 19,619 logic cells (21,541 with buffers and ties, 3,538
 registers). The planned sizes are taken as these counts.
 
@@ -65,8 +65,9 @@ locations are applied by XOR on the way, and the corrected words leave on ``rd_*
 credits.
 
 The top merges the ``rd_*`` streams of the four channels onto the AXI4 write channels in whole
-bursts, through one shared skid FIFO, so that AWREADY or WREADY stalls only slow the drains. A
-read's completion is held in the top until every write response of its page has returned.
+bursts. Each channel's skid FIFO sits in its own slice above the partition, so AWREADY or WREADY
+stalls only slow the drains, and the merge at the centre reads registered heads only. A read's
+completion is held in its slice until every write response of its page has returned.
 
 A program runs the other way. The channel takes a page buffer and requests the page on ``wr_*``.
 The top fetches it with eight AXI4 read bursts and returns the data, the buffer fills, and the
@@ -262,36 +263,97 @@ Top
      - 16 credit counters, round-robin among dies with a credit and a descriptor
    * - channel slices
      - ``nfc_slice`` (x4)
-     - a register on every partition port, placed over the partition
+     - a register on every partition port, ``rd_*`` and ``cpl_*`` credits, the channel's skid FIFO
+       and held completions, placed over the partition
    * - AXI write merge
      - ``nfc_axi_wr``
-     - ``rd_*`` credits, shared skid FIFO, whole-burst arbitration onto AW and W, write responses
+     - whole-burst arbitration among the slices by tokens, landing FIFO, AW and W, write responses
        counted per channel
+   * - pipeline registers
+     - ``nfc_pipe``, ``nfc_delay``
+     - one register stage for each partition width that a path crosses beyond the first
    * - AXI read
      - ``nfc_axi_rd``
      - program fetches on AR and R, routed to ``wr_*`` by ID
    * - completion queue
      - ``nfc_cpl_q``
-     - ``cpl_*`` credits, hold until the write responses, merge into ``u_cpl_ram``
+     - takes released completions from the slices one at a time into ``u_cpl_ram``
        (``sram_256x32``), ``cpl_*`` port
    * - ring node
      - ``nfc_ring``
      - hop 0, the top's registers, ring routing to ``u_chan0`` and back out
 
 The descriptor SRAM is addressed by die and entry, ``{channel, die, entry}``, with a read and a
-write pointer for each die in registers. The SRAM's read data (about 5 ns at the slow corner) is
-registered at the pins before the dispatcher uses it. The top grants its initial ``rd_*`` and
-``cpl_*`` credits as the interface specification gives them. The skid FIFO of ``nfc_axi_wr`` has
-room for every beat for which it has granted a credit, and a WREADY stall never drops a beat. A
-burst's AW is sent once its header has been taken and never after its first W beat. Every
-completion from a channel waits in ``nfc_cpl_q`` until the write responses of all bursts that the
-channel sent before it have returned. Completions of different channels are then merged in arrival
-order.
+write pointer for each die in registers. Every input of both top SRAMs is driven by a register
+placed at the macro's pins, and every output is captured in one, because the SRAMs sit at the ends
+of the strip and their pins would otherwise carry strip-long wires. A descriptor therefore reaches
+``cmd_data`` four cycles after its pop, and a completion reaches ``cpl_data`` four cycles after
+its read is issued. The queues issue one SRAM operation a cycle, writes first, in the order decided.
 
-The outer channels' buses run one partition width farther to the AXI4 units than the inner ones.
-That length lies between the slice registers and the AXI4 units, register to register inside the
-top, and gets one more register stage if the flat run needs it. The partition pins therefore see
-the same budgets in all four positions.
+Each slice grants its partition's initial ``rd_*`` and ``cpl_*`` credits as the interface
+specification gives them, and one more for every beat or completion that leaves the slice. The skid
+FIFO holds every beat for which the slice has granted a credit. Its depth of 8 is the credit loop's
+round trip: a beat issued by the drain in cycle 0 is in the drain's port register after 3 edges, in
+the slice's capture register after 4 and in the FIFO after 5. Leaving in cycle 5, it sets the
+slice's ``rd_credit`` register at edge 6, the drain's credit register at 7 and its credit count at
+8, so the next issue against that credit comes in cycle 8. Eight credits therefore keep one beat a
+cycle, and fewer would not.
+
+A slice raises ``burst_ready`` when its FIFO holds the header of a burst that it has not started
+and fewer than 64 of its bursts await their write responses. The merge chooses one ready slice
+round-robin and hands it exactly 65 tokens, one for the header and one for each beat, and the slice
+sends one item into its link register for each token. Tokens go out only while the merge's landing
+FIFO has room for every item whose token is out. The next burst is chosen only after the last item
+of the current one has landed, so the landing FIFO holds whole bursts in order and the AXI4 side
+needs no channel arbitration. The slice drops ``burst_ready`` in the same cycle as its last item
+enters the link register, and both cross the same pipeline registers, so the merge never reads a
+stale flag. The landing FIFO's depth of 6 is the token loop's round trip for an outer slice: the
+token register at edge 1, the pipeline register at 2, the slice's token count at 3, its link
+register at 4, the pipeline register at 5 and the landing FIFO at 6, whose place is free again for
+the token decided in cycle 7. The inner slices need 4. A burst's AW is sent once its header has
+been taken from the landing FIFO and never after its first W beat, and a WREADY stall never drops a
+beat.
+
+Every completion waits in its slice until the write responses of all bursts that the slice
+captured before it have returned. The slice tags each completion and each page request with its
+8-bit count of captured headers, and compares it with the write-response count of its channel,
+which reaches it through the same pipeline registers as its tokens. A late count only delays a
+release. ``nfc_cpl_q`` takes one released completion at a time, round-robin among the slices, and
+reserves its place in ``u_cpl_ram`` with the take. ``nfc_axi_rd`` issues a program's AR bursts only
+when the write-response count of its channel has reached the request's tag.
+
+The strip is 6.8 mm long and one partition width is 1.7 mm, which takes about 1 ns at the slow
+corner from register to register. Every path between a slice and a central unit therefore gets one
+register stage for each partition width that it crosses beyond the first.
+
+.. list-table:: Pipeline registers between each slice and the central units
+   :header-rows: 1
+
+   * - path
+     - slice 0
+     - slice 1
+     - slice 2
+     - slice 3
+   * - ``nfc_axi_wr`` and ``nfc_axi_rd`` (centre): read data, tokens, ``burst_ready``, response
+       counts, page requests, program data
+     - 1
+     - 0
+     - 0
+     - 1
+   * - ``nfc_cpl_q`` (east end): completions, takes, release flags
+     - 3
+     - 2
+     - 1
+     - 0
+   * - ``nfc_dispatch`` (west end): descriptors (a chain of relays), command credits
+     - 0
+     - 1
+     - 2
+     - 3
+
+Descriptors and program data have no back-pressure inside the top, and command credits return
+thousands of cycles apart, so their extra latency costs no throughput. The partition pins see the
+same budgets in all four positions.
 
 Page layout and BCH
 -------------------

@@ -30,6 +30,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 8510
 # the delay script gave slower logic than the area script on this kit
 export ABC_AREA = 1
 
+# No state re-encoding: synthesis turned the round-robin pointers into
+# one-hot registers that have no partner in the RTL, which the sign-off's
+# comparison with the RTL could not match (189 next states unproved).
+export SYNTH_ARGS = -nofsm
+
 # timing corners of the own stages, macros and partition in each
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(ABSTRACT)/nfc_channel_slow.lib

@@ -4,7 +4,9 @@ Design review
 Each row is a fault found in the plan, shown by a concrete failing case. The fix is in the
 specification (``doc/plan.rst``) or the interface specification, and the last column names the test
 or run that covers it. Rows DR-1 to DR-11 come from the review of the first plan. Rows R2-1 to R2-4
-come from the review of the scheduler and reset rules that followed it.
+come from the review of the scheduler and reset rules that followed it. Rows DR-12 and DR-13 come
+from a reading of the first assembled top's sign-off and flat runs, and rows R3-1 and R3-2 from the
+review of the changed top data path that followed them.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +117,37 @@ come from the review of the scheduler and reset rules that followed it.
      - The busy timeout applies in bring-up. The die is marked failed, the credits are granted for
        it too, and its descriptors complete with ``DIE_FAILED``.
      - channel bench ``dr5``, top bench ``dr5``, ``messages`` model
+   * - DR-12
+     - The skid storage of all four channels in ``nfc_axi_wr`` and their held completions in
+       ``nfc_cpl_q`` took inputs from the whole strip, so their registers spread over 2.7 to 3.6 mm.
+       The worst path, from the release flags to the completion RAM's write data, crossed the strip
+       four times and missed setup by 1.577 ns at slow (run ``nfc-route-second``).
+     - high
+     - Each channel's skid FIFO (8 beats, the credit round trip) and held completions in its own
+       slice. The merge pulls one burst at a time by tokens into a 6-item landing FIFO, the
+       completion queue takes one completion at a time, and every path gets a register stage for
+       each partition width beyond the first.
+     - top setup at slow, extracted, alone and flat; top bench ``stalls``, ``program`` and
+       ``tests/throughput_depths.sh``
+   * - DR-13
+     - The top clock tree had 4.09 ns of insertion delay at slow and clocked the slice registers
+       0.37 ns after their partition's, which cost 0.6 ns of setup on the worst path and 2,416 hold
+       buffers.
+     - medium
+     - A designed top clock distribution, balanced to each partition's own insertion delay.
+     - insertion delay, slice-to-partition skew and hold-buffer count in the top's run record; flat
+       hold at fast in all four positions
+   * - R3-1
+     - W beats waited for the ``aw`` handshake. A buffer manager that raises ``awready`` only after
+       it sees ``wvalid``, which the AXI4 write dependency rules allow, never raises it. The landing
+       FIFO and then every slice fill, and all four drains stop.
+     - medium
+     - ``awvalid`` rises with the header and ``wvalid`` never waits for ``awready`` (interface
+       specification, AXI4 master).
+     - top bench with a memory model that holds ``awready`` until ``wvalid``
+   * - R3-2
+     - The interface specification still gave 16 initial ``rd_*`` credits from the write merge, so a
+       partition verified from it would count credits that the slice never grants.
+     - low
+     - 8 credits from the slice's skid FIFO, in the credit table and the port table.
+     - channel bench credit counting, top bench ``workload``

@@ -219,8 +219,10 @@ Every burst is INCR, 64 beats of 8 bytes (``len`` 63, ``size`` 3), 512-byte alig
 4 KB boundary. ``awid`` and ``arid`` are ``{2'b00, channel}``; write responses and read data are routed
 back by the low two bits of the ID. ``wstrb`` is all ones. ``awcache``, ``arcache``, ``awprot`` and
 ``arprot`` come from the top's ``AXI_ATTR`` register. Bursts are sent in the order of their ``aw``
-handshakes, a burst's ``aw`` is never sent later than its first ``w`` beat, and beats of two bursts
-never interleave. ``wvalid`` may drop between beats of one burst while its channel's data is still
+handshakes, and beats of two bursts never interleave. A burst's ``awvalid`` rises no later than its
+first ``wvalid``, and ``wvalid`` never waits for ``awready``, since the AXI4 write dependency rules
+let the slave wait for ``wvalid`` before it raises ``awready``. The ``w`` beats of a burst may
+therefore complete before its ``aw`` handshake. ``wvalid`` may drop between beats of one burst while its channel's data is still
 arriving. ``rready`` and ``bready`` are held high outside reset. A read page is
 written as eight bursts to ``buffer * 4096 + 512 * sector``. A program page is fetched as eight bursts
 in the same order. A response other than OKAY is not reported; the bench's memory always answers OKAY.
@@ -277,7 +279,7 @@ flip-flop on the other.
    * - ``rd_credit``
      - in
      - 1
-     - one beat of space in the top's write merge
+     - one beat of space in the skid FIFO of the top's slice
    * - ``cpl_valid``, ``cpl_data``
      - out
      - 1, 32

@@ -310,9 +310,9 @@ enters the link register, and both cross the same pipeline registers, so the mer
 stale flag. The landing FIFO's depth of 6 is the token loop's round trip for an outer slice: the
 token register at edge 1, the pipeline register at 2, the slice's token count at 3, its link
 register at 4, the pipeline register at 5 and the landing FIFO at 6, whose place is free again for
-the token decided in cycle 7. The inner slices need 4. A burst's AW is sent once its header has
-been taken from the landing FIFO and never after its first W beat, and a WREADY stall never drops a
-beat.
+the token decided in cycle 7. The inner slices need 4. A burst's AWVALID rises when its header
+is taken from the landing FIFO, and its W beats follow without waiting for AWREADY, as the
+interface specification requires. A WREADY stall never drops a beat.
 
 Every completion waits in its slice until the write responses of all bursts that the slice
 captured before it have returned. The slice tags each completion and each page request with its

@@ -23,9 +23,8 @@ module nfc_axi_wr (
     output wire [31:0]  response_count
 );
 
-    localparam IDLE    = 2'd0;
-    localparam ADDRESS = 2'd1;
-    localparam DATA    = 2'd2;
+    localparam IDLE = 1'b0;
+    localparam DATA = 1'b1;
 
     // Landing fifo of six items. A token leaves here, passes a pipeline
     // register to an outer slice, returns as a beat through another and
@@ -136,12 +135,15 @@ module nfc_axi_wr (
     end
 
     // burst sequencing on AW and W
-    reg  [1:0]  state;
+    reg         state;
     reg  [5:0]  beat_count;
     reg         skid_valid;
     reg  [64:0] skid;
 
-    wire take_header = state == IDLE && count != 3'd0;
+    // W beats never wait for AWREADY, which AXI4 lets a slave make depend on
+    // WVALID; AWVALID rises with the header, before the first beat
+    wire aw_free     = !awvalid || awready;
+    wire take_header = state == IDLE && count != 3'd0 && aw_free;
     wire push        = state == DATA && count != 3'd0 && !skid_valid;
     wire push_last   = beat_count == 6'd63;
 
@@ -152,29 +154,14 @@ module nfc_axi_wr (
             state      <= IDLE;
             beat_count <= 6'd0;
         end else begin
-            case (state)
-                IDLE: begin
-                    if (take_header)
-                        state <= ADDRESS;
-                end
-                // w beats of a burst follow its aw handshake
-                ADDRESS: begin
-                    if (awready) begin
-                        state      <= DATA;
-                        beat_count <= 6'd0;
-                    end
-                end
-                DATA: begin
-                    if (push) begin
-                        beat_count <= beat_count + 6'd1;
-                        if (push_last)
-                            state <= IDLE;
-                    end
-                end
-                default: begin
+            if (take_header) begin
+                state      <= DATA;
+                beat_count <= 6'd0;
+            end else if (push) begin
+                beat_count <= beat_count + 6'd1;
+                if (push_last)
                     state <= IDLE;
-                end
-            endcase
+            end
         end
     end
 

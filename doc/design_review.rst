@@ -150,4 +150,4 @@ review of the changed top data path that followed them.
        partition verified from it would count credits that the slice never grants.
      - low
      - 8 credits from the slice's skid FIFO, in the credit table and the port table.
-     - channel bench credit counting, top bench ``workload``
+     - top bench ``workload`` (8 credits from each slice, 5,181 cycles a page)

@@ -221,6 +221,34 @@ nfc-views: nfc-final
 	    $(call stage,nfc,views,6_final.odb,views_$$corner.odb,VIEW_CORNER=$$corner) || exit 1; \
 	  done)
 
+# the hand-off of each level for the team that places the subsystem: layout,
+# abstract, timing views, netlists, parasitics and the signed-off
+# constraints, from the final database and the views, then checked
+HANDOFF := $(BUILD)/handoff
+CORNERS := slow typ fast
+define handoff
+.PHONY: $(1)-handoff
+$(1)-handoff: $(1)-views
+	$$(call hashed,$$(HANDOFF)/$(1).stamp,$$(BUILD)/$(1)/views.stamp $$(SDC_$(1)) $$(S)/netlists.tcl \
+	  tests/handoff/handoff_check.py,\
+	  rm -rf $$(HANDOFF)/$(1) && mkdir -p $$(HANDOFF)/$(1)/sdc && \
+	  cp $$(BUILD)/$(1)/6_final.gds $$(HANDOFF)/$(1)/$(1).gds && \
+	  cp $$(BUILD)/$(1)/views/$(1).lef $$(CORNERS:%=$$(BUILD)/$(1)/views/$(1)_%.lib) $$(HANDOFF)/$(1)/ && \
+	  for corner in $$(CORNERS); do \
+	    cp $$(BUILD)/$(1)/6_final_$$$$corner.spef $$(HANDOFF)/$(1)/$(1)_$$$$corner.spef || exit 1; \
+	  done && \
+	  cp $$(SDC_$(1)) $$(HANDOFF)/$(1)/sdc/ && \
+	  $$(call stage,$(1),netlists,6_final.odb,handoff_netlists.odb,HANDOFF_DIR=$$(HANDOFF)/$(1)) && \
+	  $$(PYTHON_EXE) tests/handoff/handoff_check.py $(1) $$(HANDOFF)/$(1) constraints/$(1) \
+	    2>&1 | tee $$(HANDOFF)/$(1)_check.log && \
+	  (cd $$(HANDOFF)/$(1) && sha256sum $$$$(find . -type f | sort) > ../$(1).sha256))
+endef
+$(eval $(call handoff,nfc_channel))
+$(eval $(call handoff,nfc))
+
+.PHONY: handoff
+handoff: nfc_channel-handoff nfc-handoff
+
 # the top's sign-off after the partition's, whose routed views and run it
 # takes
 .PHONY: signoff-nfc

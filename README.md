@@ -87,6 +87,7 @@ package) for the protocol models.
 | `make check` | the test command that CI runs (`.ci/run`): lock, benches, mutants and coverage at both levels, the partition's flow through placement, the early sign-off checks of both levels, the floorplan check |
 | `make place` | both levels through placement |
 | `make views` | the hand-off views of both levels (LEF, Liberty for each corner) after the final stage |
+| `make handoff` | `build/handoff/nfc_channel` and `build/handoff/nfc`: GDS, LEF, Liberty and SPEF at slow, typical and fast, the netlist with and without supplies, and the signed-off SDC, each level checked by `tests/handoff/handoff_check.py` |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
 | `make model` | the two Murphi models (outside CI) |
 | `tests/throughput_depths.sh` | the throughput run at die-queue depths 2, 4 and 8 |

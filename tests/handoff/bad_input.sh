@@ -1,0 +1,47 @@
+#!/bin/bash
+# the hand-off check on the partition's hand-off with a fast view that took
+# the slow delays, a constraint file changed after sign-off and a SPEF
+# missing; run after make handoff
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+good=$root/build/handoff/nfc_channel
+work=$root/build/owncheck/handoff_bad
+rm -rf "$work"
+mkdir -p "$work"
+passed=0
+failed=0
+
+if [ ! -f "$good/nfc_channel.gds" ]; then
+    echo "FAIL no hand-off in $good, run make handoff first"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+
+# each case: name, expected failure, then a command that breaks a copy
+run_case() {
+    local name=$1 pattern=$2
+    shift 2
+    cp -al "$good" "$work/$name"
+    (cd "$work/$name" && eval "$*")
+    ${PYTHON_EXE:-python3} tests/handoff/handoff_check.py nfc_channel "$work/$name" constraints/nfc_channel \
+        > "$work/$name.log" 2>&1
+    local status=$?
+    grep '^FAIL' "$work/$name.log"
+    if [ $status -ne 0 ] && grep -Eq "$pattern" "$work/$name.log"; then
+        echo "ok   $name fails as it should"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name passed the hand-off check"
+        failed=$((failed + 1))
+    fi
+}
+
+run_case handoff_fast_from_slow '^FAIL nfc_channel_fast.lib is characterized at 1.08 V|not decreasing' \
+    'rm nfc_channel_fast.lib && sed "s/nfc_channel_slow/nfc_channel_fast/" nfc_channel_slow.lib > nfc_channel_fast.lib'
+run_case handoff_sdc_changed '^FAIL a delivered constraint file differs' \
+    'rm sdc/clk.sdc && sed "s/-max 4.25/-max 4.0/" '"$root"'/constraints/nfc_channel/clk.sdc > sdc/clk.sdc'
+run_case handoff_spef_missing '^FAIL missing or empty: nfc_channel_typ.spef' 'rm nfc_channel_typ.spef'
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -249,6 +249,12 @@ $(eval $(call handoff,nfc))
 .PHONY: handoff
 handoff: nfc_channel-handoff nfc-handoff
 
+# the pin order document from the routed databases of both levels; RUNS
+# names their runs in it
+.PHONY: pin-order
+pin-order: nfc_channel-final nfc-final
+	RUNS="$(RUNS)" openroad -no_init -no_splash -threads $(THREADS) -exit flow/scripts/pin_order.tcl
+
 # the top's sign-off after the partition's, whose routed views and run it
 # takes
 .PHONY: signoff-nfc

@@ -119,7 +119,7 @@ Top ports
 ---------
 
 The north edge carries every port but the four PHY ports, which are on the south edge, each under its
-partition. The AXI4 and descriptor/completion pin order is given in ``flow/nfc/pins.tcl``.
+partition. The order of every pin is given in the pin order document.
 
 .. list-table:: ``nfc`` ports
    :header-rows: 1

@@ -374,6 +374,120 @@ if {$stitched != $flops} {
     pass "all $flops scan flops on a chain"
 }
 
+# pin order: every signal pin on the edge, layer and position along the edge
+# that the pin order document gives (PIN_ORDER names another copy)
+namespace eval pin_order {
+    variable document [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER) : "doc/pin_order.rst"}]
+    variable level $::level
+
+    # rows of every list-table whose name is the level and an edge
+    proc documented_rows {} {
+        variable document
+        variable level
+        set rows {}
+        set table ""
+        set stream [open $document]
+        foreach line [split [read $stream] \n] {
+            if {[regexp {^\.\. list-table::} $line]} {
+                set table ""
+            } elseif {[regexp {^   :name: (\S+)} $line -> name]} {
+                set table [expr {[regexp "^${level}-(north|south)" $name -> edge] ? $edge : ""}]
+                set header 1
+            } elseif {$table ne "" && [regexp {^   \* - (.*)$} $line -> cell]} {
+                set header [expr {$header == 1 ? 2 : 0}]
+                if {!$header} {
+                    lappend rows [list $table [string trim $cell]]
+                }
+            } elseif {$table ne "" && !$header && [regexp {^     -\s*(.*)$} $line -> cell]} {
+                lset rows end [concat [lindex $rows end] [list [string trim $cell]]]
+            } elseif {[regexp {^\S} $line]} {
+                set table ""
+            }
+        }
+        close $stream
+        return $rows
+    }
+
+    proc range {text} {
+        if {[regexp {^(-?\d+) to (-?\d+)$} $text -> first last]} {
+            return [list $first $last]
+        }
+        return [list $text $text]
+    }
+
+    # pin name to edge, position from the west and layer, as documented
+    proc documented {} {
+        set pins [dict create]
+        foreach row [documented_rows] {
+            lassign $row edge positions port bits layer
+            lassign [range $positions] first last
+            set port [string trim $port `]
+            if {$bits eq ""} {
+                if {$first != $last} {
+                    ::fail "pin order: $port spans $positions without bits"
+                }
+                dict set pins $port [list $edge $first $layer]
+                continue
+            }
+            lassign [range $bits] first_bit last_bit
+            set step [expr {$last_bit >= $first_bit ? 1 : -1}]
+            if {abs($last_bit - $first_bit) != $last - $first} {
+                ::fail "pin order: $port bits $bits on pins $positions"
+            }
+            for {set position $first; set bit $first_bit} {$position <= $last} {incr position; incr bit $step} {
+                dict set pins "$port\[$bit\]" [list $edge $position $layer]
+            }
+        }
+        return $pins
+    }
+
+    # pin name to edge, position from the west and layer, in the database
+    proc placed {} {
+        set block $::block
+        set die [$block getDieArea]
+        set edges [dict create]
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            set edge [expr {[$box yMax] >= [$die yMax] ? "north" : ([$box yMin] <= [$die yMin] ? "south" : "other")}]
+            dict lappend edges $edge [list [expr {[$box xMin] + [$box xMax]}] [$bterm getName] [[$box getTechLayer] getName]]
+        }
+        set pins [dict create]
+        dict for {edge list} $edges {
+            set position 0
+            foreach pin [lsort -integer -index 0 $list] {
+                dict set pins [lindex $pin 1] [list $edge [incr position] [lindex $pin 2]]
+            }
+        }
+        return $pins
+    }
+
+    set expected [expr {[file readable $document] ? [documented] : {}}]
+    set actual [placed]
+    set wrong {}
+    dict for {name place} $actual {
+        if {![dict exists $expected $name]} {
+            lappend wrong "$name not documented"
+        } elseif {$place ne [dict get $expected $name]} {
+            lappend wrong "$name at [join $place { }], documented [join [dict get $expected $name] { }]"
+        }
+    }
+    dict for {name place} $expected {
+        if {![dict exists $actual $name]} {
+            lappend wrong "$name documented but not in the database"
+        }
+    }
+    if {![dict size $expected]} {
+        ::fail "pin order: no pins of $level in $document"
+    } elseif {[llength $wrong]} {
+        ::fail "pin order: [llength $wrong] pins out of the order of $document: [join [lrange $wrong 0 3] {; }]"
+    } else {
+        ::pass "pin order: [dict size $actual] pins as $document gives them"
+    }
+}
+
 puts "[expr {[llength $failures] ? "FLOORPLAN CHECK FAILED" : "FLOORPLAN CHECK PASSED"}]"
 if {[llength $failures]} {
     exit 1

@@ -105,6 +105,6 @@ changes.
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/` | ORFS configuration and the project's Tcl stages |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `doc/` | specification (`plan.rst`), interface, port budgets, integration notes, design review |
+| `doc/` | specification (`plan.rst`), interface, port budgets, pin order (generated), integration notes, design review |
 | `tests/` | the project's own checks (scan flush, four-state reset, flat timing, budget table, IR-drop share, floorplan) |
 | `runs/` | run table, records of the runs that decided something, layout pictures |

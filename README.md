@@ -89,6 +89,7 @@ package) for the protocol models.
 | `make views` | the hand-off views of both levels (LEF, Liberty for each corner) after the final stage |
 | `make handoff` | `build/handoff/nfc_channel` and `build/handoff/nfc`: GDS, LEF, Liberty and SPEF at slow, typical and fast, the netlist with and without supplies, and the signed-off SDC, each level checked by `tests/handoff/handoff_check.py` |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
+| `make pin-order` | `doc/pin_order.rst` from the routed databases of both levels |
 | `make model` | the two Murphi models (outside CI) |
 | `tests/throughput_depths.sh` | the throughput run at die-queue depths 2, 4 and 8 |
 

@@ -286,9 +286,9 @@ Antenna
 Neither level's abstract states antenna areas, so a router outside a level cannot see the gates and
 wires behind its pins. The top therefore places a diode (``sg13g2_antennanp``) beside every partition
 input and beside every gate that a partition output drives: 1,267 diodes in ``nfc-route-second``.
-Inside the partition the router repairs antennas with the same diode, and the kit's SRAM LEF gives
-the page buffers' inputs no gate area, so a diode of their own goes beside the input pins of the two
-columns that the stricter antenna deck flagged (commit c93c474, not yet built). Every input of
+Inside the partition the router repairs antennas with the same diode. The kit's SRAM LEF gives the
+page buffers' inputs no gate area, so five page-buffer input pins, in the columns of the four gates
+that the stricter antenna deck flagged, get a diode of their own (commit c93c474, not yet built). Every input of
 ``nfc`` drives a buffer or a register of the top next to its pin, so the chip must put a diode on
 each net that it routes to an ``nfc`` input, or check antennas on the merged GDS.
 
@@ -303,13 +303,15 @@ budgets document. ``environment.sdc`` sources the sign-off tool's ``/opt/signoff
 ``::nfc_scan_free`` leaves the scan controls free, and ``::nfc_timing_view`` leaves out the driving
 cells when a timing view is written. Both stay unset for sign-off.
 
-The partition's set is one set for all four positions and is used unchanged on each of ``u_chan0`` to
-``u_chan3``:
+The partition's set serves every position, ``u_chan0`` to ``u_chan3``, without a copy or an edit for
+any instance: every partition port meets a register of the top next to its pin, and the outer
+instances' longer buses lie between registers inside the top, so the port budgets are the same in
+all four places. The set is used in these ways:
 
 - Alone: the partition's netlist, SPEF and ``constraints/nfc_channel`` sign the partition off, once
   for all four instances, since they share one layout.
 - Hierarchical: the top is timed with ``constraints/nfc`` and each instance by the partition's
-  timing view of the same corner; the view was written from the partition's set.
+  timing view of the same corner, which was written from the partition's set.
 - Flat: ``tests/flat_sta/run.sh`` links both levels' netlists, reads the partition's own SPEF onto
   each of the four instances and the top's SPEF, and times them under ``constraints/nfc``.
 - Budgets: ``tests/budget_table/run.sh`` reads the partition's set unchanged and compares every port

@@ -107,5 +107,5 @@ changes.
 | `flow/` | ORFS configuration and the project's Tcl stages |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification (`plan.rst`), interface, port budgets, pin order (generated), integration notes, design review |
-| `tests/` | the project's own checks (scan flush, four-state reset, flat timing, budget table, IR-drop share, floorplan) |
+| `tests/` | the project's own checks (scan flush, four-state reset, flat timing, budget table, IR-drop share, floorplan and pin order, hand-off views) |
 | `runs/` | run table, records of the runs that decided something, layout pictures |

@@ -360,7 +360,8 @@ chip. The kit's density deck on the partition's GDS of ``nfc_channel-freeze`` gi
      - 33.0%
      - 35%
 
-The deck has not been run on the top's GDS. The obstructions of the abstract cover the block, so the
+A run of the deck on the top's GDS of ``nfc-route-second`` was stopped after 24 minutes, in the
+second of its 800 um window rules, so the top's densities are not measured. The obstructions of the abstract cover the block, so the
 chip's fill generator must be allowed to fill over it.
 
 Firmware

@@ -87,7 +87,9 @@ package) for the protocol models.
 | `make check` | the test command that CI runs (`.ci/run`): lock, benches, mutants and coverage at both levels, the partition's flow through placement, the early sign-off checks of both levels, the floorplan check |
 | `make place` | both levels through placement |
 | `make views` | the hand-off views of both levels (LEF, Liberty for each corner) after the final stage |
+| `make handoff` | `build/handoff/nfc_channel` and `build/handoff/nfc`: GDS, LEF, Liberty and SPEF at slow, typical and fast, the netlist with and without supplies, and the signed-off SDC, each level checked by `tests/handoff/handoff_check.py` |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
+| `make pin-order` | `doc/pin_order.rst` from the routed databases of both levels |
 | `make model` | the two Murphi models (outside CI) |
 | `tests/throughput_depths.sh` | the throughput run at die-queue depths 2, 4 and 8 |
 
@@ -104,6 +106,6 @@ changes.
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/` | ORFS configuration and the project's Tcl stages |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `doc/` | specification (`plan.rst`), interface, port budgets, integration notes, design review |
-| `tests/` | the project's own checks (scan flush, four-state reset, flat timing, budget table, IR-drop share, floorplan) |
+| `doc/` | specification (`plan.rst`), interface, port budgets, pin order (generated), integration notes, design review |
+| `tests/` | the project's own checks (scan flush, four-state reset, flat timing, budget table, IR-drop share, floorplan and pin order, hand-off views) |
 | `runs/` | run table, records of the runs that decided something, layout pictures |

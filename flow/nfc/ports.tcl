@@ -35,6 +35,28 @@ proc driver_iterm {net} {
     return NULL
 }
 
+# whether a chain holds a top flop, walked from its head; a ring_clk chain
+# may hold partition segments only, and then stays as it is
+proc chain_has_top_flop {net out_buffer} {
+    while 1 {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            set term [[$iterm getMTerm] getName]
+            if {[$iterm getInst] eq $out_buffer} {
+                return 0
+            } elseif {$term eq "SCD"} {
+                return 1
+            } elseif {[string match {scan_in*} $term] && [[[$iterm getInst] getMaster] isBlock]} {
+                set next [[$iterm getInst] findITerm [string map {scan_in scan_out} $term]]
+            }
+        }
+        if {$next eq "NULL"} {
+            error "scan chain broken at net [$net getName]"
+        }
+        set net [$next getNet]
+    }
+}
+
 set moved 0
 foreach bterm [$block getBTerms] {
     if {![string match {scan_out*} [$bterm getName]]} {
@@ -43,6 +65,9 @@ foreach bterm [$block getBTerms] {
     set chain [string map {scan_out scan_in} [$bterm getName]]
     set in_buffer [[lindex [[[$block findBTerm $chain] getNet] getITerms] 0] getInst]
     set out_buffer [[driver_iterm [$bterm getNet]] getInst]
+    if {![chain_has_top_flop [[$in_buffer findITerm X] getNet] $out_buffer]} {
+        continue
+    }
     for {set round 0} {$round < 4} {incr round} {
         set tail_net [[$out_buffer findITerm A] getNet]
         set tail [driver_iterm $tail_net]
@@ -54,9 +79,6 @@ foreach bterm [$block getBTerms] {
         set segment_in [$partition findITerm "scan_in\[$index\]"]
         set before_net [$segment_in getNet]
         set head_net [[$in_buffer findITerm X] getNet]
-        if {$before_net eq $head_net} {
-            error "chain [$bterm getName] holds nothing but partition segments"
-        }
         set first [lsearch -all -inline -not [lmap iterm [$head_net getITerms] {
             expr {[$iterm isInputSignal] ? $iterm : 0}}] 0]
         if {[llength $first] != 1} {

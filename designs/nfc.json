@@ -56,6 +56,8 @@
       "+test=workload +seed=1 +page_cycles_max=5300",
       "+test=runs_of_four +seed=2 +page_cycles_max=5300",
       "+test=stalls +seed=3 +verilator+rand+reset+2",
+      "+test=ordering +seed=10 +verilator+rand+reset+2",
+      "+test=reset_bursts +seed=11 +verilator+rand+reset+2",
       "+test=program +seed=4 +verilator+rand+reset+2",
       "+test=resets +seed=5 +verilator+rand+reset+2",
       "+test=dr5 +seed=6 +verilator+rand+reset+2",

@@ -66,6 +66,11 @@ module axi_mem (
     int unsigned r_delay_max      = 0;
     int unsigned hold_per_10000   = 0;
     int unsigned hold_cycles      = 64;
+    int unsigned aw_hold_per_10000 = 0;
+    bit          aw_waits_for_w   = 1'b0;
+    int unsigned w_hold_percent   = 0;
+    int unsigned w_hold_max       = 0;
+    bit [7:0]    w_hold_sectors   = 8'hFF;
     logic [3:0]  awcache_expected = 4'h3;
     logic [3:0]  arcache_expected = 4'h3;
     logic [2:0]  awprot_expected  = 3'h0;
@@ -78,6 +83,8 @@ module axi_mem (
     longint ar_count         = 0;
     longint aw_stall_cycles  = 0;
     longint w_stall_cycles   = 0;
+    longint w_bursts_held    = 0;
+    longint w_hold_cycles    = 0;
     int     most_writes_open = 0;
 
     // byte-exact image, one 64-bit word per key (address / 8)
@@ -138,12 +145,13 @@ module axi_mem (
     int unsigned ar_hold_left = 0;
     int unsigned r_hold_left  = 0;
 
-    function automatic bit stall(inout int unsigned hold_left, input int unsigned percent);
+    function automatic bit stall(inout int unsigned hold_left, input int unsigned percent,
+                                 input int unsigned holds = hold_per_10000);
         if (hold_left > 0) begin
             hold_left--;
             return 1'b1;
         end
-        if (hold_per_10000 > 0 && random_below(10000) < hold_per_10000) begin
+        if (holds > 0 && random_below(10000) < holds) begin
             hold_left = hold_cycles - 1;
             return 1'b1;
         end
@@ -221,6 +229,8 @@ module axi_mem (
     axi_write_burst open_writes [$];
     axi_write_burst w_current;
     int             w_beat;
+    int             w_hold_beat;
+    int unsigned    w_hold_length;
     longint         w_bursts_started;
     longint         aw_handshakes;
     int             b_index;
@@ -248,6 +258,7 @@ module axi_mem (
             open_reads.delete();
             w_current        = null;
             w_beat           = 0;
+            w_hold_beat      = -1;
             w_bursts_started = 0;
             aw_handshakes    = 0;
             b_index          = -1;
@@ -264,6 +275,7 @@ module axi_mem (
             logic [3:0]  next_rid;
             logic [63:0] next_rdata;
             logic        next_rlast;
+            longint      w_offered;
 
             // bready and rready are held high once the controller is out of reset
             if (cycle - release_cycle > 16 && (bready !== 1'b1 || rready !== 1'b1))
@@ -284,15 +296,32 @@ module axi_mem (
             if (awvalid && !awready)
                 aw_stall_cycles++;
 
+            // a slave may hold awready until it has seen the burst's first wvalid
+            w_offered = w_bursts_started + longint'(wvalid && w_beat == 0);
+
             // write data, one burst at a time
-            if (wvalid && w_beat == 0 && aw_handshakes <= w_bursts_started && !awvalid)
-                report("W burst started before its AW was sent");
+            if (wvalid && w_beat == 0 && aw_handshakes + longint'(awvalid && !awready) <= w_bursts_started)
+                report("wvalid of a burst's first beat rose before its awvalid");
             if (wvalid && !wready)
                 w_stall_cycles++;
             if (wvalid && wready) begin
                 if (w_beat == 0) begin
+                    logic [31:0] address;
                     w_current = new;
                     w_bursts_started++;
+
+                    // a long WREADY hold after a random beat of some bursts, chosen by the sector of the burst
+                    address = (aw_queue.size() > 0) ? aw_queue[0].address : awaddr;
+                    w_hold_beat = -1;
+                    if ((aw_queue.size() > 0 || awvalid) && w_hold_sectors[address[11:9]] && chance(w_hold_percent)) begin
+                        w_hold_beat = random_below(64);
+                        w_hold_length = 1 + random_below(w_hold_max);
+                    end
+                end
+                if (w_beat == w_hold_beat) begin
+                    w_hold_left = w_hold_length;
+                    w_bursts_held++;
+                    w_hold_cycles += w_hold_length;
                 end
                 if (wstrb !== 8'hFF)
                     report($sformatf("wstrb %02h, not all ones", wstrb));
@@ -405,7 +434,8 @@ module axi_mem (
             rdata  <= next_rdata;
             rlast  <= next_rlast;
 
-            awready <= !stall(aw_hold_left, aw_stall_percent);
+            awready <= !stall(aw_hold_left, aw_stall_percent, hold_per_10000 + aw_hold_per_10000) &&
+                       (!aw_waits_for_w || aw_handshakes < w_offered);
             wready  <= !stall(w_hold_left, w_stall_percent);
             arready <= !stall(ar_hold_left, ar_stall_percent);
         end

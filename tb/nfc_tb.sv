@@ -58,6 +58,8 @@ class op_record;
     int          raw_flips [$];
     longint      accepted_cycle = 0;
     longint      fetch_cycle = 0;
+    longint      last_w_cycle = 0;
+    longint      last_ack_cycle = 0;
 endclass
 
 class flip_list;
@@ -428,6 +430,7 @@ module nfc_tb;
     op_record    read_into [int];
     op_record    program_from [int];
     op_record    write_order [4][$];
+    op_record    w_owner [$];
     page_content flash [int];
     int          flash_flips [int];
     int          flash_failed [int];
@@ -782,6 +785,8 @@ module nfc_tb;
                                op.tag, channel, die, corrected, failed_sectors, op.corrected, op.failed_sectors));
             if (op.sectors_acked != 8)
                 fail($sformatf("read tag %02h completed with %0d of 8 write responses", op.tag, op.sectors_acked));
+            else if (op.last_ack_cycle - op.last_w_cycle > 100 && cycle - op.last_ack_cycle < 200)
+                held_completions++;
             check_page(op);
         end else begin
             if (corrected != 0 || failed_sectors != 0)
@@ -852,6 +857,7 @@ module nfc_tb;
                                        op.sectors_written));
                     op.sectors_written++;
                     write_order[m_axi_awid[1:0]].push_back(op);
+                    w_owner.push_back(op);
                 end
             end
 
@@ -862,7 +868,14 @@ module nfc_tb;
                     op_record acked;
                     acked = write_order[m_axi_bid[1:0]].pop_front();
                     acked.sectors_acked++;
+                    acked.last_ack_cycle = cycle;
                 end
+            end
+
+            if (m_axi_wvalid && m_axi_wready && m_axi_wlast && w_owner.size() > 0) begin
+                op_record written;
+                written = w_owner.pop_front();
+                written.last_w_cycle = cycle;
             end
 
             if (m_axi_arvalid && m_axi_arready) begin
@@ -895,11 +908,18 @@ module nfc_tb;
                                                           (!earlier.may_fail && earlier.sectors_acked != 8)))
                             fail($sformatf("AR for program tag %02h while the earlier read tag %02h of its die has %0d of 8 write responses",
                                            op.tag, earlier.tag, earlier.sectors_acked));
+                        if (op.sectors_fetched == 1 && earlier.opcode == OP_READ && earlier.sectors_acked == 8 &&
+                            earlier.last_ack_cycle - earlier.last_w_cycle > 100 && cycle - earlier.last_ack_cycle < 200)
+                            held_fetches++;
                     end
                 end
             end
         end
     end
+
+    // fetches and completions that followed a write response which came over 100 cycles after the last W beat
+    int held_fetches = 0;
+    int held_completions = 0;
 
     // phy bus checks the die models do not make, and a trace of command and address bytes
     int         trace_channels = 0;
@@ -1125,6 +1145,7 @@ module nfc_tb;
         program_from.delete();
         foreach (write_order[channel])
             write_order[channel].delete();
+        w_owner.delete();
 
         // scan mode takes the synchronizers out of the reset path, so the core stays in reset
         wait_cycles(2);
@@ -1266,6 +1287,90 @@ module nfc_tb;
         wait_all_done();
         $display("AW stalled %0d cycles, W stalled %0d cycles, %0d writes open at most",
                  memory.aw_stall_cycles, memory.w_stall_cycles, memory.most_writes_open);
+        report_page_cycles("stalled_page_cycles");
+    endtask
+
+    // copies on one die (read A into X, program B from X, read B back) while the last bursts of pages are held in
+    // WREADY for up to 400 cycles and write responses come up to 400 cycles late, so that a program fetch or a
+    // completion that does not wait for the write responses finds the old buffer contents. The memory raises
+    // awready only after the burst's first wvalid, which deadlocks a merge that waits for awready.
+    task automatic run_ordering();
+        int copy_buffer;
+        int rounds;
+        configure_memory(15, 10, 400, 32, 10);
+        memory.aw_hold_per_10000 = 60;
+        memory.aw_waits_for_w = 1'b1;
+        memory.w_hold_percent = 70;
+        memory.w_hold_max = 400;
+        memory.w_hold_sectors = 8'hC0;
+        cpl_stall_percent = 10;
+        start_up();
+        rounds = reads_per_die > 0 ? reads_per_die : 2;
+        for (int round = 0; round < rounds; round++) begin
+            for (int channel = 0; channel < 4; channel++) begin
+                int die;
+                die = (channel + round) % 4;
+                copy_buffer = fresh_buffer();
+                void'(queue_read_into(channel, die, 32'h00_1000 + 64 * round + channel, copy_buffer));
+                void'(queue_program(channel, die, 32'h00_1020 + 64 * round + channel, copy_buffer));
+                void'(queue_read_into(channel, die, 32'h00_1020 + 64 * round + channel, fresh_buffer()));
+            end
+        end
+        wait_all_done();
+        $display("%0d W bursts held for %0d cycles in all, AW stalled %0d cycles, %0d writes open at most",
+                 memory.w_bursts_held, memory.w_hold_cycles, memory.aw_stall_cycles, memory.most_writes_open);
+        $display("%0d program fetches and %0d completions followed a late write response closely", held_fetches,
+                 held_completions);
+        if (held_fetches == 0 || held_completions == 0)
+            fail("no program fetch or no completion was seen waiting for a late write response");
+    endtask
+
+    // rst_n alone in the middle of a W burst, during a long WREADY hold, while an AW waits for AWREADY and in the
+    // middle of an R burst of a program fetch; each time a read is offered in the first cycle after release
+    task automatic run_reset_bursts();
+        int buffer;
+        configure_memory(10, 10, 64, 16, 5);
+        memory.w_hold_percent = 30;
+        memory.w_hold_max = 300;
+        cpl_stall_percent = 10;
+        start_up();
+
+        for (int point = 0; point < 4; point++) begin
+            longint start;
+            bit reached;
+            if (point == 2)
+                memory.aw_hold_per_10000 = 200;
+            queue_read_stream(1, 1'b0, 16'h8421);
+            if (point == 3)
+                for (int channel = 0; channel < 4; channel++) begin
+                    buffer = fresh_buffer();
+                    fill_buffer(buffer, 32'h7E5E_0000 + channel);
+                    void'(queue_program(channel, 3 - channel, 32'h00_1400 + channel, buffer));
+                end
+            start = cycle;
+            reached = 1'b0;
+            while (!reached && cycle - start < 200000) begin
+                @(posedge clk);
+                case (point)
+                    0: reached = m_axi_wvalid && memory.w_beat >= 8 && memory.w_beat <= 56;
+                    1: reached = m_axi_wvalid && memory.w_hold_left > 40;
+                    2: reached = m_axi_awvalid && !m_axi_awready && memory.aw_hold_left > 8;
+                    default: begin
+                        foreach (memory.open_reads[index])
+                            if (memory.open_reads[index].beat >= 8 && memory.open_reads[index].beat <= 56)
+                                reached = 1'b1;
+                    end
+                endcase
+            end
+            if (!reached)
+                fail($sformatf("reset point %0d was never reached", point));
+            memory.aw_hold_per_10000 = 0;
+
+            // the pages of abandoned programs are unknown, so they are never read again
+            core_reset(20 + random_below(20));
+            wait_all_done();
+        end
+        check_dies_ddr("after rst_n alone in mid-burst");
     endtask
 
     // AXI_ATTR layout: awcache 3:0, arcache 7:4, awprot 10:8, arprot 14:12
@@ -1988,6 +2093,8 @@ module nfc_tb;
             "workload":     run_workload(stream == "runs4");
             "runs_of_four": run_workload(1'b1);
             "stalls":       run_stalls();
+            "ordering":     run_ordering();
+            "reset_bursts": run_reset_bursts();
             "program":      run_program();
             "resets":       run_resets();
             "dr5":          run_dr5();

@@ -127,8 +127,8 @@ review of the changed top data path that followed them.
        slice. The merge pulls one burst at a time by tokens into a 6-item landing FIFO, the
        completion queue takes one completion at a time, and every path gets a register stage for
        each partition width beyond the first.
-     - top setup at slow, extracted, alone and flat; top bench ``stalls``, ``program`` and
-       ``tests/throughput_depths.sh``
+     - top setup at slow, extracted, alone and flat; top bench ``stalls``, ``ordering``,
+       ``reset_bursts`` and ``program``, ``tests/throughput_depths.sh`` with its stalled runs
    * - DR-13
      - The top clock tree had 4.09 ns of insertion delay at slow and clocked the slice registers
        0.37 ns after their partition's, which cost 0.6 ns of setup on the worst path and 2,416 hold
@@ -144,7 +144,7 @@ review of the changed top data path that followed them.
      - medium
      - ``awvalid`` rises with the header and ``wvalid`` never waits for ``awready`` (interface
        specification, AXI4 master).
-     - top bench with a memory model that holds ``awready`` until ``wvalid``
+     - top bench ``ordering``, whose memory model holds ``awready`` until ``wvalid``
    * - R3-2
      - The interface specification still gave 16 initial ``rd_*`` credits from the write merge, so a
        partition verified from it would count credits that the slice never grants.

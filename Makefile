@@ -121,8 +121,15 @@ gds = cd $(BUILD)/$(1) && \
 	  -rd out_file=6_final.gds -rd tech_file=klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
 	  2>&1 | tee logs/gds.log
 
+# Timing repair on the routed database against extracted parasitics, for the
+# last few misses. It copies the database through when nothing misses.
+ECO_SCRIPTS := $(S)/load.tcl $(S)/eco.tcl $(S)/extract.tcl
+ECO_nfc_channel := ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_DIODE=sg13g2_antennanp
+ECO_nfc := ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_DIODE=sg13g2_antennanp \
+	GRT_LAYER_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15"
+
 define backend
-.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-views
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-views
 
 $(1)-cts: $(1)-place
 	$$(call hashed,$$(BUILD)/$(1)/cts.stamp,$$(BUILD)/$(1)/detail.stamp $$(S)/cts.tcl,\
@@ -135,9 +142,13 @@ $(1)-route: $(1)-cts
 	$$(call hashed,$$(BUILD)/$(1)/route.stamp,$$(BUILD)/$(1)/global_route.stamp $$(S)/detail_route.tcl,\
 	  $$(call stage,$(1),detail_route,5_1_global_route.odb,5_2_route.odb))
 
-$(1)-final: $(1)-route
-	$$(call hashed,$$(BUILD)/$(1)/final.stamp,$$(BUILD)/$(1)/route.stamp $$(S)/final.tcl,\
-	  $$(call stage,$(1),final,5_2_route.odb,6_final.odb))
+$(1)-eco: $(1)-route
+	$$(call hashed,$$(BUILD)/$(1)/eco.stamp,$$(BUILD)/$(1)/route.stamp $$(ECO_SCRIPTS),\
+	  $$(call stage,$(1),eco,5_2_route.odb,5_3_eco.odb,$$(ECO_$(1))))
+
+$(1)-final: $(1)-eco
+	$$(call hashed,$$(BUILD)/$(1)/final.stamp,$$(BUILD)/$(1)/eco.stamp $$(S)/final.tcl,\
+	  $$(call stage,$(1),final,5_3_eco.odb,6_final.odb))
 	$$(call hashed,$$(BUILD)/$(1)/gds.stamp,$$(BUILD)/$(1)/final.stamp,\
 	  mkdir -p $$(BUILD)/$(1)/logs && $$(call gds,$(1)))
 
@@ -182,7 +193,7 @@ clean:
 top_stage = $(call orfs,nfc,LEVEL=nfc STAGE_DIR=$(BUILD)/nfc STAGE_IN=$(2) STAGE_OUT=$(3)) \
 	run RUN_SCRIPT=$(ROOT)/flow/nfc/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(3))
 
-.PHONY: nfc-cts nfc-route nfc-final
+.PHONY: nfc-cts nfc-route nfc-eco nfc-final
 # the tree and everything after it time the partitions by their routed views
 nfc-cts: nfc-place nfc_channel-views
 	$(call hashed,$(BUILD)/nfc/cts.stamp,$(BUILD)/nfc/detail.stamp $(BUILD)/nfc_channel/views.stamp flow/nfc/load.tcl flow/nfc/cts.tcl,\
@@ -196,21 +207,17 @@ nfc-route: nfc-cts
 	$(call hashed,$(BUILD)/nfc/drt.stamp,$(BUILD)/nfc/grt.stamp flow/nfc/detail_route.tcl,\
 	  $(call top_stage,detail_route,5_1_grt.odb,5_2_route.odb))
 
+nfc-eco: nfc-route
+	$(call hashed,$(BUILD)/nfc/eco.stamp,$(BUILD)/nfc/drt.stamp flow/nfc/load.tcl $(ECO_SCRIPTS),\
+	  $(call stage,nfc,eco,5_2_route.odb,5_3_eco.odb,$(ECO_nfc)))
+
 # the final database; the GDS merges the SRAMs' and the partitions' own
-nfc-final: nfc-route
-	$(call hashed,$(BUILD)/nfc/final.stamp,$(BUILD)/nfc/drt.stamp flow/nfc/final.tcl,\
-	  $(call top_stage,final,5_2_route.odb,6_final.odb) && \
+nfc-final: nfc-eco
+	$(call hashed,$(BUILD)/nfc/final.stamp,$(BUILD)/nfc/eco.stamp flow/nfc/final.tcl,\
+	  $(call top_stage,final,5_3_eco.odb,6_final.odb) && \
 	  cp $(BUILD)/nfc/6_final.def $(call results,nfc)/6_final.def && \
 	  $(call orfs,nfc) do-gds && \
 	  cp $(call results,nfc)/6_final.gds $(BUILD)/nfc/6_final.gds)
-
-# timing repair on the routed database against extracted parasitics, not
-# yet part of the chain to the final database, because its detailed route
-# still stops (DRT-1231)
-.PHONY: nfc-eco
-nfc-eco: nfc-route
-	$(call hashed,$(BUILD)/nfc/eco.stamp,$(BUILD)/nfc/drt.stamp flow/nfc/eco.tcl flow/nfc/extract.tcl,\
-	  $(call top_stage,eco,5_2_route.odb,5_3_eco.odb))
 
 # the top's hand-off views for chip integration, one corner a session
 .PHONY: nfc-views views

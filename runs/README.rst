@@ -99,6 +99,16 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0
      - 0 (router and sign-off DRC)
      - 609,243 um2 placed, 82.6%
+   * - ``nfc-eco-trial``
+     - ``nfc``
+     - d33a7e1 stage on the database of ``nfc-route-second``
+     - ECO, extracted
+     - -0.795
+     - -2.77
+     - +0.037 (fast)
+     - 
+     - 0
+     - 
 
 The database of ``nfc_channel-rebudget`` gave SIGNOFF PASS in a whole ``signoff run --record`` from a
 clean checkout of commit c131e2e; its figures are in ``signoff.csv``. The earlier passes of

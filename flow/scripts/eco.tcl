@@ -236,9 +236,10 @@ global_route -start_incremental
 set cells_before [cell_places]
 set pins_before [net_pins]
 
-if {[info exists ::env(REPAIR_MAX_SLEW)]} {
-    set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
-}
+# Slews are held to the libraries' limits only. New nets have no parasitics
+# until the next extraction (EST-0027), so a tighter limit buffers hundreds
+# of nets blind: on the top, 0.6 ns had repair_design change 452 nets, all
+# of them routed again, and the two SRAM pins that it ran for still missed.
 repair_design
 if {[lsearch -glob $found setup_*] >= 0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 200

@@ -36,8 +36,9 @@ Open (each in `signoff/pending` with its figure):
 - top setup after extraction: -1.577 ns at 43 endpoints inside `u_cpl_q` and `u_axi_wr`, whose
   registers the placer spreads over 2.7 to 3.6 mm of the strip; hold -0.020 ns (top alone) and
   -0.074 ns (flat) at the fast corner; an SRAM pin's slew and another's load; clock slew at typical
-  on 13 pins. A first try at placement fences stopped in repair, and the ECO stage
-  (`make nfc-eco`) stops in its detailed route
+  on 13 pins. A first try at placement fences stopped in repair. The ECO stage between route
+  and final (`make nfc-eco`, `make nfc_channel-eco`) routes clean on that database and takes setup
+  to -0.795 ns and hold to +0.037 ns (`nfc-eco-trial`), but leaves the two SRAM pins' slew and load
 - the top's rtl check: synthesis merges 14 registers of the RTL, which then have no partner
 - the top after the fixes of commit 2a22dc2 (tie nets, constant AXI4 fields, reset and scan
   entries) and on the rebudgeted partition is not built yet; the "after" column of the budget

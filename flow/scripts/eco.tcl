@@ -103,7 +103,7 @@ proc lock_cells {keep} {
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $keep $name]} {
             continue
         }
-        if {[lindex [dict get $keep $name] 0] eq [[$inst getMaster] getName]} {
+        if {[lrange [dict get $keep $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -226,6 +226,53 @@ proc route {args} {
     }
 }
 
+# Every register that an SRAM data or control pin drives, or that drives one,
+# moves next to its pin when it lies farther than the limit. The placer left
+# a page-buffer read register 287 um from its A_DOUT pin, and its wire then
+# loaded the pin with 80 fF against 64.
+proc sram_registers_to_pins {limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($::env(MACRO_HALO_Y) * $dbu)}]
+    set moved 0
+    foreach sram [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
+            continue
+        }
+        set outline [$sram getBBox]
+        foreach iterm [$sram getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $sram || [$cell findITerm CLK] eq "NULL" || [[$other getMTerm] getName] ni {D Q}} {
+                    continue
+                }
+                lassign [$cell getLocation] x y
+                if {hypot($x - $pin_x, $y - $pin_y) <= $limit * $dbu} {
+                    continue
+                }
+                set master [$cell getMaster]
+                if {$pin_y - [$outline yMin] > [$outline yMax] - $pin_y} {
+                    set y [expr {[$outline yMax] + $halo}]
+                } else {
+                    set y [expr {[$outline yMin] - $halo - [$master getHeight]}]
+                }
+                $cell setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
+                $cell setPlacementStatus PLACED
+                puts "eco: [$cell getName] moved next to [$sram getName]/[[$iterm getMTerm] getName]"
+                incr moved
+            }
+        }
+    }
+    return $moved
+}
+
 # repair against the extracted wires
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
@@ -235,6 +282,7 @@ remove_fillers
 global_route -start_incremental
 set cells_before [cell_places]
 set pins_before [net_pins]
+puts "eco: [sram_registers_to_pins 60] registers moved to their SRAM pins"
 
 # Slews are held to the libraries' limits only. New nets have no parasitics
 # until the next extraction (EST-0027), so a tighter limit buffers hundreds

@@ -67,12 +67,21 @@ $(1)-floorplan: $(1)-synth
 	$$(call hashed,$$(BUILD)/$(1)/pdn.stamp,$$(BUILD)/$(1)/scan.stamp $$(S)/pdn.tcl flow/$(1)/pdn.tcl,\
 	  $$(call stage,$(1),pdn,2_2_scan.odb,2_3_pdn.odb))
 
+# a level with placement regions gets them after scan replacement
 $(1)-place: $(1)-floorplan
-	$$(call hashed,$$(BUILD)/$(1)/global.stamp,$$(BUILD)/$(1)/pdn.stamp $$(S)/global_place.tcl $$(S)/scan_stitch.tcl \
-	  $$(wildcard flow/$(1)/ports.tcl),\
-	  $$(call stage,$(1),global_place,2_3_pdn.odb,3_1_global.odb))
-	$$(call hashed,$$(BUILD)/$(1)/detail.stamp,$$(BUILD)/$(1)/global.stamp $$(S)/detail_place.tcl,\
-	  $$(call stage,$(1),detail_place,3_1_global.odb,3_2_detail.odb))
+	$$(if $$(wildcard flow/$(1)/regions.tcl),$$(call hashed,$$(BUILD)/$(1)/regions.stamp,$$(BUILD)/$(1)/pdn.stamp \
+	  flow/$(1)/config.mk flow/$(1)/regions.tcl flow/$(1)/place_regions.tcl,\
+	  $$(call orfs,$(1),LEVEL=$(1) STAGE_DIR=$$(BUILD)/$(1) STAGE_IN=2_3_pdn.odb STAGE_OUT=2_4_regions.odb) \
+	  run RUN_SCRIPT=$$(ROOT)/flow/$(1)/place_regions.tcl RUN_LOG_NAME_STEM=2_4_regions))
+	$$(call hashed,$$(BUILD)/$(1)/global.stamp,$$(BUILD)/$(1)/$$(if $$(wildcard flow/$(1)/regions.tcl),regions,pdn).stamp \
+	  $$(S)/global_place.tcl $$(S)/scan_stitch.tcl $$(wildcard flow/$(1)/ports.tcl flow/$(1)/regions.tcl),\
+	  $$(call stage,$(1),global_place,$$(if $$(wildcard flow/$(1)/regions.tcl),2_4_regions.odb,2_3_pdn.odb),3_1_global.odb))
+	$$(call hashed,$$(BUILD)/$(1)/detail.stamp,$$(BUILD)/$(1)/global.stamp $$(S)/detail_place.tcl \
+	  $$(wildcard flow/$(1)/detail_place.tcl),\
+	  $$(if $$(wildcard flow/$(1)/detail_place.tcl),\
+	    $$(call orfs,$(1),LEVEL=$(1) STAGE_DIR=$$(BUILD)/$(1) STAGE_IN=3_1_global.odb STAGE_OUT=3_2_detail.odb) \
+	    run RUN_SCRIPT=$$(ROOT)/flow/$(1)/detail_place.tcl RUN_LOG_NAME_STEM=3_2_detail,\
+	    $$(call stage,$(1),detail_place,3_1_global.odb,3_2_detail.odb)))
 	$$(call hashed,$$(BUILD)/$(1)/report.stamp,$$(BUILD)/$(1)/detail.stamp $$(S)/report.tcl,\
 	  $$(call stage,$(1),report,3_2_detail.odb,3_report.odb))
 endef

@@ -229,6 +229,129 @@ if {$level eq "nfc"} {
     }
 }
 
+# the top: placement regions, each unit's cells inside its own and each
+# region where the plan puts it
+proc region_box {name} {
+    set region [[ord::get_db_block] findRegion $name]
+    if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
+        return {}
+    }
+    set box [lindex [$region getBoundaries] 0]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc ports_span {patterns} {
+    set spans {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+                lappend spans [$box xMin] [$box xMax]
+            }
+        }
+    }
+    return [list [tcl::mathfunc::min {*}$spans] [tcl::mathfunc::max {*}$spans]]
+}
+proc overlap {west east low high} {
+    return [expr {max(0, min($east, $high) - max($west, $low))}]
+}
+if {$level eq "nfc"} {
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set units {u_slice0 u_slice1 u_slice2 u_slice3 u_axi_wr u_axi_rd u_cpl_q u_desc_q u_dispatch}
+    set srams {}
+    foreach macro $macros {
+        dict set srams [[$macro getMaster] getName] [$macro getBBox]
+    }
+    foreach unit $units {
+        set box [region_box $unit]
+        if {![llength $box]} {
+            fail "no region of one box for $unit"
+            continue
+        }
+        lassign $box west south east north
+        set group [$block findGroup $unit]
+
+        # members inside, and every register of the unit a member; pipeline
+        # stages stay free
+        set outside 0
+        set area 0.0
+        foreach inst [$group getInsts] {
+            set cell [$inst getBBox]
+            if {[$cell xMin] < $west || [$cell xMax] > $east || [$cell yMin] < $south || [$cell yMax] > $north} {
+                incr outside
+            }
+            set area [expr {$area + double([$cell getDX]) * [$cell getDY]}]
+        }
+        set strays 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[string match $unit.* $name] && ![string match *pipe* $name]
+                && ([$inst getGroup] eq "NULL" || [[$inst getGroup] getName] ne $unit)} {
+                incr strays
+            }
+        }
+        set utilization [expr {100.0 * $area / (double($east - $west) * ($north - $south))}]
+        if {$outside || $strays} {
+            fail "$unit: $outside cells outside its region, $strays of its own cells not in its group"
+        } else {
+            pass [format "%s: %d cells inside its region of %.1f x %.1f um, %.0f%% full" $unit \
+                [llength [$group getInsts]] [um [expr {$east - $west}]] [um [expr {$north - $south}]] $utilization]
+        }
+
+        # where the plan puts it
+        if {[regexp {^u_slice(\d)$} $unit -> index]} {
+            set partition [[$block findInst u_chan$index] getBBox]
+            set pins {}
+            foreach iterm [[$block findInst u_chan$index] getITerms] {
+                if {[$iterm getSigType] ni {POWER GROUND} && [[$iterm getBBox] yMax] >= [$partition yMax]} {
+                    lappend pins [[$iterm getBBox] xMin] [[$iterm getBBox] xMax]
+                }
+            }
+            set low [tcl::mathfunc::min {*}$pins]
+            set high [tcl::mathfunc::max {*}$pins]
+            set placed [expr {$south >= [$partition yMax] + $halo_y && $south - [$partition yMax] < $halo_y + $row_height
+                && $west >= [$partition xMin] && $east <= [$partition xMax]
+                && [overlap $west $east $low $high] >= 0.9 * ($high - $low)}]
+            set plan "on the north edge of u_chan$index, over its pins"
+        } elseif {$unit in {u_axi_wr u_axi_rd}} {
+            lassign [ports_span [expr {$unit eq "u_axi_wr" ? {m_axi_aw* m_axi_w* m_axi_b*} : {m_axi_ar* m_axi_r*}}]] low high
+            set placed [expr {[$core yMax] - $north <= 2 * $row_height && [overlap $west $east $low $high] > 0}]
+            set plan "against the north edge, under its AXI4 pins"
+        } else {
+            # under the SRAM's pins or beside it, the dispatcher also beside
+            # the descriptor queue
+            set ram [dict get $srams [expr {$unit eq "u_cpl_q" ? "RM_IHPSG13_1P_256x32_c2_bm_bist" : "RM_IHPSG13_1P_256x64_c2_bm_bist"}]]
+            set under [expr {[$ram yMin] - $north}]
+            set beside [expr {max([$ram xMin] - $east, $west - [$ram xMax])}]
+            set placed [expr {($under >= $halo_y && $under < $halo_y + $row_height
+                               && [overlap $west $east [$ram xMin] [$ram xMax]] > 0)
+                || ($beside >= $halo_x && $beside < $halo_x + $row_height
+                    && [overlap $south $north [$ram yMin] [$ram yMax]] > 0)}]
+            if {$unit eq "u_dispatch" && !$placed && [llength [region_box u_desc_q]]} {
+                lassign [region_box u_desc_q] queue_west queue_south queue_east queue_north
+                set placed [expr {($west == $queue_east || $east == $queue_west)
+                    && [overlap $south $north $queue_south $queue_north] > 0}]
+            }
+            set plan "against its SRAM"
+        }
+        if {$placed} {
+            pass "$unit $plan"
+        } else {
+            fail "$unit is not $plan"
+        }
+    }
+    set pipes 0
+    foreach inst [$block getInsts] {
+        if {[string match *pipe* [$inst getName]] && [$inst getGroup] ne "NULL"} {
+            incr pipes
+        }
+    }
+    if {$pipes} {
+        fail "$pipes pipeline cells in a region"
+    } else {
+        pass "pipeline cells free"
+    }
+}
+
 # the top: every PHY port's buffer within 20 um of its pin
 if {$level eq "nfc"} {
     set far {}

@@ -57,11 +57,22 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement, less dense because the strip has room to spread the slices.
-# Timing driven, because a placement by wire length alone spread the write
-# merge's skid entries over 3.2 mm between the slices and the AXI4 pins, and
-# repair after it left -0.85 ns.
+# By wire length, since the regions below now hold the units that spread
+# across the strip without them. With the regions in place, the timing-driven
+# placer's own repair stopped at an overflow of 0.63 on the net of the reset
+# synchronizer's mux (RSZ-2008), on both the old and the new netlist; without
+# them it runs.
 export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
+
+# placement regions of the slices, the AXI4 units and the queues
+# (flow/nfc/regions.tcl), filled to 45% by their own cells, because the
+# global placer spreads a region's cells to PLACE_DENSITY and refuses one
+# that is fuller, and the rest is room for repair and the clock tree. A
+# channel of 15 um over the slices holds the clock trunks and the logic
+# between the units.
+export REGION_DENSITY = 0.45
+export REGION_CHANNEL = 15.0
 
 # scan, the clock of each scan_in and scan_out bit, and the partitions' own
 # chains that join them with the length of each

@@ -73,3 +73,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "scan: $moved partition segments moved to the heads of their chains"
+
+# port buffers inside a region join it
+source $::env(NFC_ROOT)/flow/nfc/regions.tcl
+join_regions

@@ -194,7 +194,8 @@ top_stage = $(call orfs,nfc,LEVEL=nfc STAGE_DIR=$(BUILD)/nfc STAGE_IN=$(2) STAGE
 .PHONY: nfc-cts nfc-route nfc-final
 # the tree and everything after it time the partitions by their routed views
 nfc-cts: nfc-place nfc_channel-views
-	$(call hashed,$(BUILD)/nfc/cts.stamp,$(BUILD)/nfc/detail.stamp $(BUILD)/nfc_channel/views.stamp flow/nfc/load.tcl flow/nfc/cts.tcl,\
+	$(call hashed,$(BUILD)/nfc/cts.stamp,$(BUILD)/nfc/detail.stamp $(BUILD)/nfc_channel/views.stamp flow/nfc/load.tcl flow/nfc/cts.tcl \
+	  flow/nfc/regions.tcl,\
 	  $(call top_stage,cts,3_2_detail.odb,4_1_cts.odb))
 	$(call hashed,$(BUILD)/nfc/cts_repair.stamp,$(BUILD)/nfc/cts.stamp flow/nfc/cts_repair.tcl,\
 	  $(call top_stage,cts_repair,4_1_cts.odb,4_2_cts_repair.odb))

@@ -86,6 +86,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
 
+# trunks of clk and ring_clk (flow/nfc/cts.tcl), buffers at most 400 um
+# apart
+export CTS_TRUNK_SPACING = 400.0
+
 # repair after the clock tree and at global routing: hold at all three
 # corners, and setup and slew held tighter than the estimate needs, since
 # the extracted routes read slower (see flow/nfc/route.tcl)

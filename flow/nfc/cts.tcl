@@ -1,4 +1,5 @@
 source $::env(NFC_ROOT)/flow/nfc/load.tcl
+source $::env(NFC_ROOT)/flow/nfc/regions.tcl
 load_corners
 estimate_parasitics -placement
 
@@ -105,15 +106,255 @@ foreach inst [$block getInsts] {
         $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
     }
 }
+join_regions
 detailed_placement
 
-# leaves of at most eight sinks for the kit's fanout limit, with the
-# partitions' clock pins balanced against the insertion delay in their view
-clock_tree_synthesis -sink_clustering_enable \
+# Own trunks. Each clock port drives a buffer at its pin, a drop to the
+# lane over the slices and an H along the strip to a tap over each
+# partition's clock pin. A tap drives the partition pin and, through a
+# buffer, the top's sinks of that quarter of the strip, whose tree the tree
+# builder adds below that buffer.
+set lane [[$block getCoreArea] yMin]
+foreach region [$block getRegions] {
+    if {[string match u_slice* [$region getName]]} {
+        foreach box [$region getBoundaries] {
+            set lane [expr {max($lane, [$box yMax])}]
+        }
+    }
+}
+set lane [expr {$lane + round($::env(REGION_CHANNEL) * $dbu / 2)}]
+set spacing [expr {round($::env(CTS_TRUNK_SPACING) * $dbu)}]
+
+proc trunk_buffer {cell name x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# buffers at most a spacing apart from one point to another, the last at
+# the far end; returns the last buffer's output
+proc trunk_run {net cell prefix from to spacing} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set steps [expr {max(1, int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / $spacing)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+        set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
+        set net [trunk_buffer $cell ${prefix}_$step $x $y $net]
+    }
+    return $net
+}
+
+proc clock_trunk {port pin cell lane spacing} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $port] getNet]
+    set taps {}
+    foreach index {0 1 2 3} {
+        set box [[[$block findInst u_chan$index] findITerm $pin] getBBox]
+        lappend taps [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+
+    # the top's sinks by quarter, split halfway between the taps
+    set quarters [dict create 0 {} 1 {} 2 {} 3 {}]
+    foreach iterm [$root getITerms] {
+        set inst [$iterm getInst]
+        $iterm disconnect
+        if {[string match u_chan* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set quarter 0
+        foreach west [lrange $taps 0 end-1] east [lrange $taps 1 end] {
+            if {$x >= ($west + $east) / 2} {
+                incr quarter
+            }
+        }
+        dict lappend quarters $quarter $iterm
+    }
+
+    set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set top [expr {[[$block getCoreArea] yMax] - [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set net [trunk_buffer $cell ${port}_root $x $top $root]
+    set net [trunk_run $net $cell ${port}_drop [list $x $top] [list $x $lane] $spacing]
+    set result {}
+    foreach side {west east} pair {{0 1} {2 3}} {
+        lassign $pair first second
+        set middle [expr {([lindex $taps $first] + [lindex $taps $second]) / 2}]
+        set half [trunk_run $net $cell ${port}_$side [list $x $lane] [list $middle $lane] $spacing]
+        foreach index $pair {
+            set tap [trunk_run $half $cell ${port}_tap$index [list $middle $lane] [list [lindex $taps $index] $lane] $spacing]
+            [[$block findInst u_chan$index] findITerm $pin] connect $tap
+            if {[llength [dict get $quarters $index]]} {
+                set quarter [trunk_buffer $cell ${port}_quarter$index [lindex $taps $index] $lane $tap]
+                foreach iterm [dict get $quarters $index] {
+                    $iterm connect $quarter
+                }
+                dict set result $index [$quarter getName]
+            }
+        }
+    }
+    return $result
+}
+set quarter_nets [dict create]
+dict set quarter_nets clk [clock_trunk clk clk sg13g2_buf_16 $lane $spacing]
+dict set quarter_nets ring_clk [clock_trunk ring_clk ring_clk sg13g2_buf_8 $lane $spacing]
+
+# trees below the quarter buffers and every clock gate, with leaves of at
+# most eight sinks for the kit's fanout limit
+set tree_nets [concat [dict values [dict get $quarter_nets clk]] [dict values [dict get $quarter_nets ring_clk]]]
+foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+        lappend tree_nets [[$gated getNet] getName]
+    }
+}
+# the names go as one string, since a list would brace those with escapes
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -repair_clock_nets
+
+# Each quarter's registers are delayed to the latency of the partition's
+# port registers under it: the arrival at the partition's clock pin plus
+# the mean of the shortest and longest clock paths in its slow view. The
+# mean stood within 0.04 ns of the port registers' own latency in the first
+# flat run.
+proc view_latency {pin} {
+    foreach lib $::env(SLOW_LIB_FILES) {
+        if {[string match *nfc_channel_slow.lib $lib]} {
+            set stream [open $lib]
+            set text [read $stream]
+            close $stream
+            set start [string first "pin(\"$pin\")" $text]
+            set end [string first "pin(" $text [expr {$start + 5}]]
+            set body [string range $text $start $end]
+            set delays {}
+            foreach kind {min max} {
+                if {![regexp "${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*\\x7b\\s*values\\(\"(\[0-9.\]+)\"\\)" $body -> delay]} {
+                    error "no ${kind}_clock_tree_path on $pin in $lib"
+                }
+                lappend delays $delay
+            }
+            return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+        }
+    }
+    error "no slow view of nfc_channel"
+}
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock pins of the registers below a buffer, through the tree's buffers
+# and the clock gates, as timing pins
+proc tree_sinks {net_name} {
+    set block [ord::get_db_block]
+    set sinks {}
+    set nets [list [$block findNet $net_name]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv|slgcp|dlygate)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                set name "[$inst getName]/[[$iterm getMTerm] getName]"
+                lappend sinks [get_pins [string map {\\ "" \[ \\[ \] \\]} $name]]
+            }
+        }
+    }
+    return $sinks
+}
+proc sink_arrivals {pins} {
+    return [lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+
+# the registers that set a quarter's delay: the slice's for clk, all of
+# the quarter's for ring_clk
+proc quarter_registers {port index} {
+    set sinks [tree_sinks ${port}_quarter$index]
+    set slice [lmap pin $sinks {
+        if {![string match u_slice$index.* [get_full_name $pin]]} continue
+        set pin
+    }]
+    return [expr {$port eq "clk" && [llength $slice] ? $slice : $sinks}]
+}
+
+# the quarter's delay, a delay cell or a buffer at a time, each the longest
+# that the remaining difference takes, measured again after each
+set delay_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.38 sg13g2_dlygate4sd1_1 0.28 sg13g2_buf_2 0.12}
+set inserted 0
+dict for {port quarters} $quarter_nets {
+    set latency [view_latency $port]
+    dict for {index quarter_net} $quarters {
+        set quarter [$block findInst ${port}_quarter$index]
+        set tap [[$quarter findITerm A] getNet]
+        set sinks [quarter_registers $port $index]
+        for {set round 0} {$round < 12} {incr round} {
+            set target [expr {[get_property [get_pins u_chan$index/$port] arrival_max_rise] + $latency}]
+            set difference [expr {$target - [mean [sink_arrivals $sinks]]}]
+            set cell ""
+            foreach {name delay} $delay_cells {
+                if {$delay <= $difference - 0.02} {
+                    set cell $name
+                    break
+                }
+            }
+            if {$cell eq ""} {
+                break
+            }
+            lassign [$quarter getLocation] x y
+            insert_buffer -buffer_cell $cell -net [$tap getName] -load_pins [list [$quarter getName]/A] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name ${port}_delay${index}_$round -net_name ${port}_delay${index}_$round
+            estimate_parasitics -placement
+            set tap [[$quarter findITerm A] getNet]
+            incr inserted
+        }
+    }
+}
+puts "cts: $inserted delay cells ahead of the quarters"
+
+# insertion delay, and each quarter's registers against the partition's
+# port registers, at the slow corner
+set lines {}
+dict for {port quarters} $quarter_nets {
+    set latency [view_latency $port]
+    set all {}
+    dict for {index quarter_net} $quarters {
+        set pin_arrival [get_property [get_pins u_chan$index/$port] arrival_max_rise]
+        set arrivals [sink_arrivals [quarter_registers $port $index]]
+        lappend all {*}[sink_arrivals [tree_sinks ${port}_quarter$index]]
+        set target [expr {$pin_arrival + $latency}]
+        lappend lines [format "%-8s quarter %d  partition pin %.3f  port registers %.3f  registers %.3f to %.3f, mean %.3f, skew %+.3f ns" \
+            $port $index $pin_arrival $target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+            [mean $arrivals] [expr {[mean $arrivals] - $target}]]
+    }
+    lappend lines [format "%-8s insertion %.3f to %.3f ns, mean %.3f ns, partition latency %.3f ns" $port \
+        [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [mean $all] $latency]
+}
+set report [open [stage_report cts_balance.rpt] w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
 
 # each SRAM on the register tree's leaf nearest its clock pin that still has
 # room, which the tree builder names after the clock net
@@ -123,7 +364,7 @@ foreach {inst root} $srams {
     set best ""
     set best_distance 0
     foreach net [$block getNets] {
-        if {![string match "clknet_*_${root}_regs" [$net getName]]} {
+        if {![regexp "^clknet_.*_${root}_quarter\\d+" [$net getName]] || [string match *ring_clk* [$net getName]]} {
             continue
         }
         set sinks 0
@@ -161,6 +402,16 @@ foreach {inst root} $srams {
     puts [format "cts: [$inst getName] on [$best getName], %.0f um from its driver" [expr {double($best_distance) / $dbu}]]
 }
 
+# The regions have held the units through placement and the tree. Joined to
+# them, the tree's buffers left a slice's region unplaceable (DPL-0017), and
+# kept out, 480 of them found no site nearby (DPL-0036), so the regions go
+# before the tree is legalized.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 detailed_placement
 check_placement -verbose
 

@@ -183,10 +183,11 @@ model-%:
 check:
 	signoff run signoff/nfc_channel.toml --only lock,design,bench,mutants,coverage
 	signoff run signoff/nfc.toml --only lock,design,bench,mutants,coverage
-	$(MAKE) nfc_channel-place nfc-synth THREADS=$(THREADS)
+	$(MAKE) nfc_channel-place nfc-place THREADS=$(THREADS)
 	signoff run signoff/nfc_channel.toml --early $(BUILD)/nfc_channel/3_2_detail.odb
 	signoff run signoff/nfc.toml --early $(BUILD)/nfc/1_2_yosys.v
 	LEVEL=nfc_channel openroad -no_init -exit tests/floorplan_check.tcl
+	LEVEL=nfc DATABASE=$(BUILD)/nfc/3_2_detail.odb openroad -no_init -exit tests/floorplan_check.tcl
 
 # whole sign-off runs, each level from its final database and GDS
 .PHONY: signoff-nfc_channel

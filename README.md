@@ -85,7 +85,7 @@ package) for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command that CI runs (`.ci/run`): lock, benches, mutants and coverage at both levels, the partition's flow through placement, the early sign-off checks of both levels, the floorplan check |
+| `make check` | the test command that CI runs (`.ci/run`): lock, benches, mutants and coverage at both levels, both levels through placement, the early sign-off checks of both levels, the floorplan check of both levels (regions at the top) |
 | `make place` | both levels through placement |
 | `make views` | the hand-off views of both levels (LEF, Liberty for each corner) after the final stage |
 | `make handoff` | `build/handoff/nfc_channel` and `build/handoff/nfc`: GDS, LEF, Liberty and SPEF at slow, typical and fast, the netlist with and without supplies, and the signed-off SDC, each level checked by `tests/handoff/handoff_check.py` |

@@ -119,3 +119,13 @@ die-queue depth 4) are superseded. The top of ``nfc-route-second`` was built on 
 Records without a row in the table: ``nfc_channel-frontend-read`` (a simulation and synthesis mismatch
 in the key-equation solver, found by the mutant check) and ``nfc_channel-grid-metal5`` (Metal5 straps
 across the partition).
+   * - ``nfc_channel-diodes``
+     - ``nfc_channel``
+     - c93c474, ECO at 1f620ae
+     - GDS after the ECO stage, whole sign-off run, extracted
+     - +0.662
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0
+     - 468,569 um2, 59.4%

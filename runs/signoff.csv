@@ -1,16 +1,16 @@
 name,figure,value
 nfc_channel,bench_cmd_latency_cycles,5
 nfc_channel,bench_page_cycles,5185
-nfc_channel,cell_area_um2,468496
+nfc_channel,cell_area_um2,468569
 nfc_channel,core_area_um2,1.29323e+06
 nfc_channel,die_area_um2,1.34628e+06
 nfc_channel,excepted_endpoints,3628
 nfc_channel,exceptions,10
-nfc_channel,hold_slack_ns,0.091888
+nfc_channel,hold_slack_ns,0.085291
 nfc_channel,max_delays_ns,8.51
 nfc_channel,period_ns,8.51
-nfc_channel,power_mw,26.6172
-nfc_channel,setup_slack_ns,0.609491
+nfc_channel,power_mw,26.6508
+nfc_channel,setup_slack_ns,0.661724
 nfc_channel,synth_cells,21541
 nfc_channel,timed_endpoints,17890
-nfc_channel,wire_length_um,1.31444e+06
+nfc_channel,wire_length_um,1.31813e+06

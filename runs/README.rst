@@ -109,16 +109,6 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 
      - 0
      - 
-
-The database of ``nfc_channel-rebudget`` gave SIGNOFF PASS in a whole ``signoff run --record`` from a
-clean checkout of commit c131e2e; its figures are in ``signoff.csv``. The earlier passes of
-``nfc_channel-freeze`` (be34485, before the rebudget) and ``nfc_channel-hold-margin`` (05efa48,
-die-queue depth 4) are superseded. The top of ``nfc-route-second`` was built on the partition of
-``nfc_channel-freeze``; its DRC found no marker in 95 minutes.
-
-Records without a row in the table: ``nfc_channel-frontend-read`` (a simulation and synthesis mismatch
-in the key-equation solver, found by the mutant check) and ``nfc_channel-grid-metal5`` (Metal5 straps
-across the partition).
    * - ``nfc_channel-diodes``
      - ``nfc_channel``
      - c93c474, ECO at 1f620ae
@@ -129,3 +119,13 @@ across the partition).
      - 0
      - 0
      - 468,569 um2, 59.4%
+
+The database of ``nfc_channel-rebudget`` gave SIGNOFF PASS in a whole ``signoff run --record`` from a
+clean checkout of commit c131e2e; its figures are in ``signoff.csv``. The earlier passes of
+``nfc_channel-freeze`` (be34485, before the rebudget) and ``nfc_channel-hold-margin`` (05efa48,
+die-queue depth 4) are superseded. The top of ``nfc-route-second`` was built on the partition of
+``nfc_channel-freeze``; its DRC found no marker in 95 minutes.
+
+Records without a row in the table: ``nfc_channel-frontend-read`` (a simulation and synthesis mismatch
+in the key-equation solver, found by the mutant check) and ``nfc_channel-grid-metal5`` (Metal5 straps
+across the partition).

@@ -498,9 +498,13 @@ its valid flag has passed the synchronizer. The valid flag is cleared by ``ring_
 Clocking
 --------
 
-``clk`` enters at the north centre of the top. The top's tree drives the top's registers and the
-four partition clock pins, balanced against the insertion delay in the partition's timing view.
-``ring_clk`` follows the same route with a small tree. Clock gates (``clock_gate``) sit at the root
+``clk`` enters at the north centre of the top. A buffer at the pin drives a trunk along a lane
+above the slices, built as an H with buffers at most 400 um apart, to one tap over each partition's
+clock pin. Each tap drives its partition's pin and the tree of the top's registers in that quarter
+of the strip. The quarter's tree is then delayed until its registers' mean arrival equals the
+arrival at the partition's pin plus the partition's own latency from its timing view (the mean of
+the view's shortest and longest clock paths), so that a slice's registers are clocked with the
+partition's port registers below them. ``ring_clk`` follows the same plan with its own trunk. Clock gates (``clock_gate``) sit at the root
 of each register bank that loads rarely, such as the die queue entries and the ring registers, with
 their test enable on ``scan_en``. The only crossings between the
 clocks are the ``sync_bus`` of each ring node and the reset synchronizers. R/B# reaches the port
@@ -575,8 +579,15 @@ along the north over all four partitions. The AXI4 pins are at the centre of the
 write merge and read router under them. The centre of the strip carries the converging channel
 buses on Metal3 and Metal5, and the SRAMs are kept out of it. ``u_desc_ram`` and the descriptor pins
 are at the west end, ``u_cpl_ram`` and the completion pins at the east end, each SRAM with its pins
-facing south. Every ``nfc_slice`` is placed directly above its partition's north pins, and every top
-port has a buffer or register of the top next to its pin.
+facing south. Every top port has a buffer or register of the top next to its pin.
+
+The strip's units are placed in exclusive regions, made after scan replacement and before global
+placement, each sized from the cell area of the unit's registers and of the logic that feeds only
+them, filled to 45% so that repair and the tree still fit. Every ``nfc_slice`` has a region above
+its partition's north pins, as wide as they are. ``nfc_axi_wr`` and ``nfc_axi_rd`` sit under the
+AXI4 pins, ``nfc_cpl_q`` beside ``u_cpl_ram`` and ``nfc_desc_q`` and ``nfc_dispatch`` beside
+``u_desc_ram``. The pipeline registers stay free, so that the placer puts each between the two
+units that it joins. The regions are released before the clock tree is legalized.
 
 .. list-table:: Top sizes
    :header-rows: 1

@@ -1,6 +1,7 @@
 #!/bin/bash
 # the budget table on a north budget of 0.25 ns, below what the slice
-# registers need, and on a flat run that is not there
+# registers need, on a flat run that is not there, and beside an earlier
+# table without its delay column
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -34,6 +35,10 @@ expect budget_table_north_budget '^FAIL (cmd|wr|rd|cpl)_[a-z_]+ on u_chan[0-3]: 
 
 FLAT=$work/missing OUT=$work/missing tests/budget_table/run.sh > "$work/budget_table_missing.log" 2>&1
 expect budget_table_missing '^FAIL no flat run' $?
+
+head -1 runs/nfc-route-second/budget_table_before.csv | sed 's/flat_max_ns/flat_ns/' > "$work/before_renamed.csv"
+BEFORE=$work/before_renamed.csv OUT=$work/before tests/budget_table/run.sh > "$work/budget_table_before_column.log" 2>&1
+expect budget_table_before_column '^FAIL earlier table .* lacks a column' $?
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

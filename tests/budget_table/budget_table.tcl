@@ -6,6 +6,8 @@ proc setting {name default} {
 set flat [setting FLAT build/owncheck/flat_sta]
 set out [setting OUT build/owncheck/budget_table]
 set constraints [setting CONSTRAINTS constraints/nfc_channel]
+set before_table [setting BEFORE ""]
+set run_name [setting RUN ""]
 set instances {u_chan0 u_chan1 u_chan2 u_chan3}
 file mkdir $out
 
@@ -51,7 +53,7 @@ proc record_delay {kind arguments} {
             -clock { set clock [lindex $arguments [incr index]] }
             -reference_pin { incr index }
             default {
-                if {![string match -* $word]} {
+                if {![string match -* $word] || [string is double -strict $word]} {
                     lappend positional $word
                 }
             }
@@ -163,6 +165,9 @@ foreach base $ports {
                     if {$outside eq ""} {
                         continue
                     }
+                    if {![dict exists $budget $mode $bit $side]} {
+                        continue
+                    }
                     set allowed [dict get $budget $mode $bit $side]
                     set margin [expr {$side eq "max" ? $allowed - $outside : $outside - $allowed}]
                     set old [dict get $worst $side]
@@ -175,8 +180,8 @@ foreach base $ports {
         set row [list $base $direction [join $clocks " "] $mode $instance]
         foreach side {max min} {
             if {[dict get $worst $side] eq ""} {
-                set allowed [dict get $budget $mode [lindex $bits 0] $side]
-                lappend row [format %.2f $allowed] "" "" "" ""
+                set spec [dict get $budget $mode [lindex $bits 0]]
+                lappend row [expr {[dict exists $spec $side] ? [format %.2f [dict get $spec $side]] : ""}] "" "" "" ""
                 continue
             }
             lassign [dict get $worst $side] margin outside allowed bit corner
@@ -198,9 +203,39 @@ if {![llength $rows]} {
     stop "the partition's constraints give no port budget"
 }
 
+# the flat delays of an earlier run beside this one's, matched by port, mode
+# and instance, and the run that each row comes from
+set before [dict create]
+if {$before_table ne ""} {
+    if {![file readable $before_table]} {
+        stop "no earlier table $before_table"
+    }
+    set stream [open $before_table]
+    set columns [split [gets $stream] ,]
+    set port_at [lsearch $columns port]
+    set mode_at [lsearch $columns mode]
+    set instance_at [lsearch $columns instance]
+    set max_at [lsearch $columns flat_max_ns]
+    set min_at [lsearch $columns flat_min_ns]
+    if {-1 in [list $port_at $mode_at $instance_at $max_at $min_at]} {
+        stop "earlier table $before_table lacks a column"
+    }
+    while {[gets $stream line] >= 0} {
+        set fields [split $line ,]
+        dict set before "[lindex $fields $port_at] [lindex $fields $mode_at] [lindex $fields $instance_at]" \
+            [list [lindex $fields $max_at] [lindex $fields $min_at]]
+    }
+    close $stream
+}
+set rows [lmap row $rows {
+    lassign $row base direction clock mode instance
+    set earlier [expr {[dict exists $before "$base $mode $instance"] ? [dict get $before "$base $mode $instance"] : {{} {}}}]
+    concat $row $earlier [list $run_name]
+}]
+
 # the table as CSV and as reStructuredText
 set header {port direction clock mode instance budget_max_ns flat_max_ns setup_margin_ns setup_bit setup_corner
-            budget_min_ns flat_min_ns hold_margin_ns hold_bit hold_corner}
+            budget_min_ns flat_min_ns hold_margin_ns hold_bit hold_corner before_max_ns before_min_ns run}
 set stream [open $out/budget_table.csv w]
 puts $stream [join $header ,]
 foreach row $rows {
@@ -221,17 +256,18 @@ puts $stream ""
 puts $stream ".. list-table::"
 puts $stream "   :header-rows: 1"
 puts $stream ""
-set titles {port dir clock instance "budget max" "flat max" "setup margin" "budget min" "flat min" "hold margin" "worst bits"}
+set titles {port dir clock instance "budget max" "before max" "flat max" "setup margin" "budget min" "before min"
+            "flat min" "hold margin" "worst bits"}
 puts $stream "   * - [lindex $titles 0]"
 foreach title [lrange $titles 1 end] {
     puts $stream "     - $title"
 }
 foreach row $rows {
     lassign $row base direction clock mode instance budget_max flat_max setup_margin setup_bit setup_corner \
-        budget_min flat_min hold_margin hold_bit hold_corner
+        budget_min flat_min hold_margin hold_bit hold_corner before_max before_min
     set worst [lsort -unique [lsearch -all -inline -not [list $setup_bit $hold_bit] {}]]
     set cells [list "``$base``" $direction [join [lmap name $clock {string cat ``$name``}] {, }] "``$instance``" \
-                   $budget_max $flat_max $setup_margin $budget_min $flat_min $hold_margin \
+                   $budget_max $before_max $flat_max $setup_margin $budget_min $before_min $flat_min $hold_margin \
                    [join [lmap bit $worst {string cat ``$bit``}] {, }]]
     puts $stream "   * - [lindex $cells 0]"
     foreach cell [lrange $cells 1 end] {

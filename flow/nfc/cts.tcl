@@ -84,6 +84,34 @@ foreach inst [$block getInsts] {
 puts "cts: $ties tie cells added"
 global_connect
 
+# Repair after placement buffered some gated clock nets as data nets, with
+# split and rebuffer cells that drove up to 32 clock pins each and that the
+# tree builder then took for sinks. They are removed, so that each gate's
+# tree reaches its registers.
+set repair_buffers {}
+foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+        continue
+    }
+    set pending [list [$gated getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(split|rebuffer)\d*$} [$load getName]]} {
+                lappend repair_buffers [$load getName]
+                lappend pending [[$load findITerm X] getNet]
+            }
+        }
+    }
+}
+if {[llength $repair_buffers]} {
+    remove_buffers {*}$repair_buffers
+}
+puts "cts: [llength $repair_buffers] repair buffers removed from gated clock nets"
+
 # every clock gate at the centre of the bank that it clocks, so that the
 # gate is the root of its bank's subtree
 foreach inst [$block getInsts] {

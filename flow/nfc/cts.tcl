@@ -1,7 +1,6 @@
 source $::env(NFC_ROOT)/flow/nfc/load.tcl
 source $::env(NFC_ROOT)/flow/nfc/regions.tcl
 load_corners
-estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -111,6 +110,7 @@ if {[llength $repair_buffers]} {
     remove_buffers {*}$repair_buffers
 }
 puts "cts: [llength $repair_buffers] repair buffers removed from gated clock nets"
+estimate_parasitics -placement
 
 # every clock gate at the centre of the bank that it clocks, so that the
 # gate is the root of its bank's subtree

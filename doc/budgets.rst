@@ -219,6 +219,44 @@ the first build on these budgets. The same constraint covers ``scan_en``, so the
 flow also holds every scan-enable pin 0.4 ns, which sign-off, with the enable
 held constant in each mode, does not time.
 
-The "after" column of the budget table comes from the next assembled run,
-which is built from these constraints. The partition's signed-off database of
-commit be34485 predates them.
+After the rebudget
+------------------
+
+The first assembled run on the frozen constraints is ``nfc-strip`` (commit 5472116): the partition
+of ``nfc_channel-diodes`` in all four positions under the top with the slice storage, regions and
+clock trunks, both with extracted parasitics. Flat timing passes in every instance, at slow and
+fast and in both modes (``tests/flat_sta``): setup +0.469 ns in the partitions and +0.117 ns in the
+top, hold +0.125 ns in the partitions and +0.023 ns in the top at the fast corner. Against the
+frozen budgets, 39 of 136 rows are over, in three groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget, max / min
+     - worst flat delay outside
+     - cause in the top
+   * - ``cmd_*``, ``wr_*``, ``rd_credit``, ``cpl_credit`` inputs
+     - 4.25 / 0 ns
+     - min -0.309 ns (``wr_valid``, ``u_chan0``)
+     - the slice registers that drive them sit in gated banks, whose short trees clock them up to
+       0.78 ns before the partition's port registers, though each quarter's mean is balanced
+   * - ``phy_*`` outputs
+     - 4.0 / 0 ns
+     - max 4.067 ns (``phy_cle``, ``u_chan0``)
+     - the top's mean register latency, from which its port budgets count, is 0.126 ns below the
+       partition's after extraction (2.902 against 3.028 ns at slow), though the tree balanced
+       them on placement parasitics
+   * - ``phy_*`` inputs
+     - 4.4 / -0.1 ns
+     - min -0.127 ns (``phy_din``, ``u_chan0``)
+     - the same 0.126 ns
+
+The constraint set stays frozen, so these are fixed in the top: each clock gate's bank balanced to
+its quarter, and the quarters balanced on extracted rather than placement parasitics. Neither fix
+has been built yet. The whole table, with the flat delays of ``nfc-route-second`` before the
+rebudget beside those of ``nfc-strip``, is written by ``tests/budget_table/run.sh``:
+
+.. csv-table:: Budget against flat delay, before and after the rebudget
+   :file: ../runs/nfc-strip/budget_table.csv
+   :header-rows: 1

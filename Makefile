@@ -134,7 +134,7 @@ gds = cd $(BUILD)/$(1) && \
 # last few misses. It copies the database through when nothing misses.
 ECO_SCRIPTS := $(S)/load.tcl $(S)/eco.tcl $(S)/extract.tcl
 ECO_nfc_channel := ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_DIODE=sg13g2_antennanp
-ECO_nfc := ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_DIODE=sg13g2_antennanp \
+ECO_nfc := ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_DIODE=sg13g2_antennanp ECO_SRAM_NET_CELLS=all \
 	GRT_LAYER_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15"
 
 define backend

@@ -119,6 +119,26 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0
      - 0
      - 468,569 um2, 59.4%
+   * - (comparison in ``nfc-strip``)
+     - ``nfc``
+     - 81604f5, ECO of 1f620ae
+     - GDS stage input, ECO, extracted (flow)
+     - +0.072
+     - 0
+     - +0.039 (fast)
+     - 0
+     - 
+     - 
+   * - ``nfc-strip``
+     - ``nfc``
+     - 5472116 (flow of d7f5a32 and the final stage's rename)
+     - GDS, make signoff, extracted
+     - +0.117 (flow)
+     - 0
+     - +0.025 (fast, flow)
+     - 0
+     - see record
+     - 560,314 um2 placed cells, 81.9%
 
 The database of ``nfc_channel-rebudget`` gave SIGNOFF PASS in a whole ``signoff run --record`` from a
 clean checkout of commit c131e2e; its figures are in ``signoff.csv``. The earlier passes of

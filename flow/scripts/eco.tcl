@@ -49,6 +49,11 @@ proc misses {} {
     if {[sta::max_capacitance_violation_count] > 0} {
         lappend found capacitance
     }
+    utl::redirectStringBegin
+    report_check_types -max_fanout -violators
+    if {[regexp -all -line {VIOLATED} [utl::redirectStringEnd]]} {
+        lappend found fanout
+    }
     return $found
 }
 
@@ -226,14 +231,17 @@ proc route {args} {
     }
 }
 
-# Every register that an SRAM data or control pin drives, or that drives one,
-# moves next to its pin when it lies farther than the limit. The placer left
-# a page-buffer read register 287 um from its A_DOUT pin, and its wire then
-# loaded the pin with 80 fF against 64.
+# Every register on an SRAM data or control pin's net, and at a level that
+# asks for all of them every buffer and diode too, moves next to the pin when
+# it lies farther than the limit. The placer left a
+# page-buffer read register 287 um from its A_DOUT pin, and its wire then
+# loaded the pin with 80 fF against 64; at the top, repair buffers and diodes
+# 250 to 300 um away did the same to 16 outputs of both SRAMs.
 proc sram_registers_to_pins {limit} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set halo [expr {round($::env(MACRO_HALO_Y) * $dbu)}]
+    set every [expr {[info exists ::env(ECO_SRAM_NET_CELLS)] && $::env(ECO_SRAM_NET_CELLS) eq "all"}]
     set moved 0
     foreach sram [$block getInsts] {
         if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
@@ -250,7 +258,11 @@ proc sram_registers_to_pins {limit} {
             set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
             foreach other [$net getITerms] {
                 set cell [$other getInst]
-                if {$cell eq $sram || [$cell findITerm CLK] eq "NULL" || [[$other getMTerm] getName] ni {D Q}} {
+                set term [[$other getMTerm] getName]
+                set register [expr {[$cell findITerm CLK] ne "NULL" && $term in {D Q}}]
+                set buffer [expr {$every && [string match sg13g2_buf_* [[$cell getMaster] getName]] && $term in {A X}}]
+                set diode [expr {$every && [string match sg13g2_antenna* [[$cell getMaster] getName]]}]
+                if {$cell eq $sram || !($register || $buffer || $diode)} {
                     continue
                 }
                 lassign [$cell getLocation] x y
@@ -273,6 +285,53 @@ proc sram_registers_to_pins {limit} {
     return $moved
 }
 
+# A buffer that drives more than the kit's fanout of 8 gets a twin on the
+# same input, which takes the loads on one side of the load's median. The
+# tree builder left roots of 16 on some gated clock nets, and the twin keeps
+# their arrival.
+proc split_fanout {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : 0}}] 0]
+        if {[llength $loads] <= $limit || [llength [$net getBTerms]]} {
+            continue
+        }
+        set keyed [lsort -integer -index 0 [lmap iterm $loads {
+            list [lindex [[$iterm getInst] getLocation] 0] $iterm}]]
+        set moved [lrange $keyed [expr {[llength $keyed] / 2}] end]
+        set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_twin"]
+        set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+        $twin_net setSigType [$net getSigType]
+        [$twin findITerm A] connect [[$inst findITerm A] getNet]
+        [$twin findITerm X] connect $twin_net
+        set x 0
+        set y 0
+        foreach entry $moved {
+            set iterm [lindex $entry 1]
+            $iterm disconnect
+            $iterm connect $twin_net
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+        $twin setPlacementStatus PLACED
+        puts "eco: [$inst getName] drove [llength $loads], [llength $moved] moved to its twin"
+        incr split
+    }
+    global_connect
+    return $split
+}
+
 # repair against the extracted wires
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
@@ -282,7 +341,8 @@ remove_fillers
 global_route -start_incremental
 set cells_before [cell_places]
 set pins_before [net_pins]
-puts "eco: [sram_registers_to_pins 60] registers moved to their SRAM pins"
+puts "eco: [sram_registers_to_pins 60] cells moved to their SRAM pins"
+puts "eco: [split_fanout 8] buffers split for fanout"
 
 # Slews are held to the libraries' limits only. New nets have no parasitics
 # until the next extraction (EST-0027), so a tighter limit buffers hundreds

@@ -7,12 +7,12 @@ copies of the hardened channel partition ``nfc_channel`` (1,680 x 801.36 um), ``
 the partition's views are delivered as well, for hierarchical timing and for the checks of each
 instance.
 
-The figures on this page name the run that made them. The partition's figures come from
-``nfc_channel-rebudget`` (commit c131e2e), which gives SIGNOFF PASS. The top has not yet been built
-on that partition: every figure of the top comes from the older run ``nfc-route-second`` (commit
-be34485, on the partition of ``nfc_channel-freeze``) and will change with the final build. The
-top's timing views quoted here were written from the database of ``nfc-route-second`` with the
-partition's views of ``nfc_channel-rebudget``.
+The figures on this page name the run that made them. The delivered views come from the release
+build ``nfc-strip`` (commit 5472116), in which the top is built on the partition of
+``nfc_channel-diodes`` (SIGNOFF PASS at commit 1f620ae). The top's sign-off report of that build is
+not yet written, so its IR drop, workload power and cell count are still those of the earlier run
+``nfc-route-second`` (commit be34485, on the partition of ``nfc_channel-freeze``), and are marked
+so where they appear.
 
 Hand-off views
 --------------
@@ -69,8 +69,10 @@ Clocks
 ------
 
 ``clk`` (117.5 MHz) and ``ring_clk`` (25 MHz) enter at the centre of the north edge and are
-asynchronous to each other. The top's tree drives its own registers and the four partition clock
-pins, balanced against the insertion delay in the partition's timing view.
+asynchronous to each other. Each clock drives a buffer at its pin and a trunk along the strip to a
+tap over each partition's clock pin. A tap drives the partition's pin and the tree of the top's
+registers in that quarter of the strip, which is delayed until the quarter's mean register arrival
+equals the arrival at the partition's pin plus the partition's latency from its timing view.
 
 .. list-table:: Clock insertion delay, minimum to maximum, from the timing views
    :header-rows: 1
@@ -81,48 +83,55 @@ pins, balanced against the insertion delay in the partition's timing view.
      - fast
      - run
    * - ``nfc`` ``clk``
-     - 1.884 to 4.307 ns
-     - 1.225 to 2.858 ns
-     - 0.867 to 2.001 ns
-     - ``nfc-route-second``
+     - 2.391 to 3.998 ns
+     - 1.535 to 2.509 ns
+     - 1.066 to 1.677 ns
+     - ``nfc-strip``
    * - ``nfc`` ``ring_clk``
-     - 1.346 to 1.848 ns
-     - 0.876 to 1.252 ns
-     - 0.623 to 0.901 ns
-     - ``nfc-route-second``
+     - 1.832 to 2.051 ns
+     - 1.129 to 1.251 ns
+     - 0.732 to 0.808 ns
+     - ``nfc-strip``
    * - ``nfc_channel`` ``clk``
-     - 1.305 to 1.639 ns
-     - 0.825 to 1.055 ns
-     - 0.567 to 0.715 ns
-     - ``nfc_channel-rebudget``
+     - 1.327 to 1.643 ns
+     - 0.844 to 1.055 ns
+     - 0.584 to 0.717 ns
+     - ``nfc_channel-diodes``
    * - ``nfc_channel`` ``ring_clk``
-     - 0.518 to 0.699 ns
-     - 0.332 to 0.455 ns
-     - 0.230 to 0.312 ns
-     - ``nfc_channel-rebudget``
+     - 0.516 to 0.699 ns
+     - 0.329 to 0.453 ns
+     - 0.227 to 0.310 ns
+     - ``nfc_channel-diodes``
 
 Every port budget of ``nfc`` is measured from the mean clock arrival of the top's registers
 (``at_mean_arrival`` in the constraints), not from the pin. This mean is the balance point: the
 chip's tree must deliver ``clk`` to its registers that face ``nfc`` at the pin's arrival plus the
 mean, and the spread of the views' minimum and maximum around it is skew that the budgets already
-hold. The flat timing run (``tests/flat_sta``) on ``nfc-route-second`` measured the means below;
-typical was not run.
+hold. The flat timing run (``tests/flat_sta``) on the databases of ``nfc-strip`` measured the means
+below, over the registers at the partition boundary. Typical was not run.
 
-.. list-table:: Balance point, mean register clock latency after the ``nfc`` pin
+.. list-table:: Balance point, mean register clock latency after the ``nfc`` pin (``nfc-strip``)
    :header-rows: 1
 
    * - clock
      - slow
      - fast
    * - ``clk``, top registers
-     - 3.799 ns
-     - 1.689 ns
+     - 2.902 ns
+     - 1.276 ns
    * - ``clk``, partition registers (``u_chan0`` to ``u_chan3``)
-     - 3.429 to 3.589 ns
-     - 1.481 to 1.581 ns
+     - 2.924 to 3.028 ns
+     - 1.260 to 1.308 ns
    * - ``ring_clk``, top registers
-     - 2.160 ns
-     - 0.957 ns
+     - 2.518 ns
+     - 1.022 ns
+   * - ``ring_clk``, partition registers (``u_chan0``, ``u_chan1``, ``u_chan3``)
+     - 2.489 to 2.757 ns
+     - 1.003 to 1.073 ns
+
+The top's ``clk`` mean lies 0.126 ns below that of ``u_chan0`` at slow, because the quarters were
+balanced on placement parasitics. The flat run found ``ring_clk`` paths between the top and
+``u_chan0``, ``u_chan1`` and ``u_chan3`` only.
 
 Resets
 ------
@@ -169,10 +178,12 @@ Scan
 Full scan runs on eight top chains (``scan_in[7:0]``, ``scan_out[7:0]``), one clock domain each,
 shifted at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` high. Each partition has four
 chains of its own (chains 0 to 2 on ``clk``, chain 3 on ``ring_clk``), which the top stitches into
-its chains by placement. The order below is traced from each ``scan_in`` on the placed database of
-``nfc-route-second``. The partition chains are counted at their length in ``nfc_channel-rebudget``
-(1,069, 1,069, 1,070 and 330 flops, 3,538 in all), which has the RTL of the partition that
-``nfc-route-second`` was built on.
+its chains by placement. A partition segment that would end a chain is moved to the head of that
+chain, because a partition's last scan flop drives its output 2.9 ns after the clock, too late for
+the ``scan_out`` budget across the strip. Chain 7 holds partition segments only and is left as
+stitched. The order below is traced from each ``scan_in`` on the final netlist of ``nfc-strip``,
+and the partition chains are counted on that of ``nfc_channel-diodes`` (1,069, 1,069, 1,070 and 330
+flops, 3,538 in all).
 
 .. list-table::
    :header-rows: 1
@@ -183,38 +194,38 @@ its chains by placement. The order below is traced from each ``scan_in`` on the 
      - flops
    * - 0
      - ``clk``
-     - 219 top flops, ``u_chan0`` chains 2, 1, 0
-     - 3,427
+     - ``u_chan0`` chains 0, 1, 2, 310 top flops
+     - 3,518
    * - 1
      - ``clk``
-     - 1,494 top flops, ``u_chan1`` chains 1, 0, 189 top flops
-     - 3,821
+     - 1,862 top flops, ``u_chan1`` chains 0, 1, 11 top flops
+     - 4,011
    * - 2
      - ``clk``
-     - 1,584 top flops, ``u_chan1`` chain 2, 3 top flops
-     - 2,657
+     - ``u_chan1`` chain 2, 1,175 top flops
+     - 2,245
    * - 3
      - ``clk``
-     - 1,222 top flops, ``u_chan2`` chains 0, 1
-     - 3,360
+     - 1,340 top flops, ``u_chan2`` chain 1, 1 top flop, ``u_chan2`` chain 0, 148 top flops
+     - 3,627
    * - 4
      - ``clk``
-     - 2,070 top flops, ``u_chan2`` chain 2, 72 top flops, ``u_chan3`` chain 0, 2 top flops
-     - 4,283
+     - 1,149 top flops, ``u_chan2`` chain 2, 5 top flops, ``u_chan3`` chain 0, 8 top flops
+     - 3,301
    * - 5
      - ``clk``
-     - 59 top flops, ``u_chan3`` chains 1, 2, 65 top flops
-     - 2,263
+     - ``u_chan3`` chains 2, 1, 708 top flops
+     - 2,847
    * - 6
      - ``ring_clk``
-     - 120 top flops, ``u_chan1`` chain 3, 3 top flops, ``u_chan0`` chain 3
+     - ``u_chan0`` chain 3, ``u_chan1`` chain 3, 123 top flops
      - 783
    * - 7
      - ``ring_clk``
      - ``u_chan2`` chain 3, ``u_chan3`` chain 3
      - 660
 
-The eight chains hold 21,254 flops: 7,102 of the top and 3,538 in each partition.
+The eight chains hold 20,992 flops: 6,840 of the top and 3,538 in each partition.
 
 Supply
 ------
@@ -239,20 +250,21 @@ The static IR-drop limit of 3% per rail is shared between the levels, since thei
      - run
    * - ``nfc_channel``
      - 2%
-     - 0.035%
-     - ``nfc_channel-rebudget``
+     - 0.036%
+     - ``nfc_channel-diodes``
    * - ``nfc``, own grid
      - 1%
      - 0.074% on ``VDD`` (0.063% on ``VSS``)
-     - ``nfc-route-second``
+     - ``nfc-route-second`` (earlier run)
    * - both levels together
      - 3%
      - 0.108% on ``VDD``
-     - ``tests/ir_share`` on the two runs above
+     - ``tests/ir_share`` on ``nfc-route-second`` (earlier run) and ``nfc_channel-rebudget``
 
-The 3% covers the drop inside the block; the chip's grid up to the TopMetal2 pins needs a budget of
-its own. The workload power for the grid is 131.1 mW for the subsystem and 26.6 mW for each partition
-(``nfc-route-second``, ``nfc_channel-rebudget``).
+The 3% covers the drop inside the block. The chip's grid up to the TopMetal2 pins needs a budget of
+its own. The workload power for the grid is 26.65 mW for each partition (``nfc_channel-diodes``)
+and 131.1 mW for the subsystem (``nfc-route-second``, earlier run). The top's figures and the
+combined drop are not yet measured on ``nfc-strip``.
 
 Keep-outs and routing layers
 ----------------------------
@@ -285,12 +297,37 @@ Antenna
 
 Neither level's abstract states antenna areas, so a router outside a level cannot see the gates and
 wires behind its pins. The top therefore places a diode (``sg13g2_antennanp``) beside every partition
-input and beside every gate that a partition output drives: 1,267 diodes in ``nfc-route-second``.
-Inside the partition the router repairs antennas with the same diode. The kit's SRAM LEF gives the
-page buffers' inputs no gate area, so five page-buffer input pins, in the columns of the four gates
-that the stricter antenna deck flagged, get a diode of their own (commit c93c474, not yet built). Every input of
-``nfc`` drives a buffer or a register of the top next to its pin, so the chip must put a diode on
-each net that it routes to an ``nfc`` input, or check antennas on the merged GDS.
+input and beside every gate that a partition output drives. The router repairs antennas with the
+same diode at both levels.
+
+.. list-table:: Diodes
+   :header-rows: 1
+
+   * - level
+     - at partition pins
+     - at page-buffer pins
+     - from the router
+     - run
+   * - ``nfc``
+     - 1,268
+     - 
+     - 48
+     - ``nfc-strip``
+   * - ``nfc_channel``
+     - 
+     - 5
+     - 34
+     - ``nfc_channel-diodes``
+
+The kit's SRAM LEF gives the page buffers' inputs no gate area, so the router cannot see those
+gates. Five page-buffer input pins therefore get a diode of their own, in the columns of the four
+gates that the kit's stricter antenna deck flagged on the GDS of ``nfc_channel-freeze``. On the GDS
+of ``nfc_channel-diodes`` before its ECO, two of the four gates are clear, and one gate in the
+columns of ``A_ADDR[2]`` to ``A_ADDR[5]`` still reads 209 in ``u_page0`` and 224 in ``u_page1``
+against 200 (see Open items). The kit's own deck and the sign-off antenna check pass.
+
+Every input of ``nfc`` drives a buffer or a register of the top next to its pin, so the chip must
+put a diode on each net that it routes to an ``nfc`` input, or check antennas on the merged GDS.
 
 Constraints
 -----------
@@ -318,8 +355,10 @@ all four places. The set is used in these ways:
   budget with the flat delay outside the partition, per port and per instance.
 
 The partition's budgets were rebudgeted once from the flat run on ``nfc-route-second`` and are
-frozen. In that run the partitions had +0.578 ns of setup and +0.110 ns of hold in every position;
-the comparison with the frozen budgets waits for the next assembled run.
+frozen. In the flat run on ``nfc-strip`` every instance passes at slow and fast in both modes: the
+partitions have at least +0.469 ns of setup at slow and +0.125 ns of hold at fast, the top +0.117 ns
+and +0.023 ns. Against the frozen budgets 39 of 136 rows are over (see Open items). The constraint
+set stays as it is, and the misses are fixed in the top.
 
 Metal fill
 ----------
@@ -327,7 +366,9 @@ Metal fill
 Neither level's GDS carries metal or Activ fill, only filler cells in the rows. Fill is inserted at
 chip assembly with the kit's KLayout fill generator (``sg13g2_filler_ActGatP``,
 ``sg13g2_filler_Metal``, ``sg13g2_filler_TopMetal``), after which the density rules apply to the
-chip. The kit's density deck on the partition's GDS of ``nfc_channel-freeze`` gives:
+chip. The only densities measured so far are those of the kit's density deck on the partition's GDS
+of ``nfc_channel-freeze``. Neither the partition of ``nfc_channel-diodes`` nor the top of
+``nfc-strip`` has been measured.
 
 .. list-table::
    :header-rows: 1
@@ -361,8 +402,8 @@ chip. The kit's density deck on the partition's GDS of ``nfc_channel-freeze`` gi
      - 35%
 
 A run of the deck on the top's GDS of ``nfc-route-second`` was stopped after 24 minutes, in the
-second of its 800 um window rules, so the top's densities are not measured. The obstructions of the abstract cover the block, so the
-chip's fill generator must be allowed to fill over it.
+second of its 800 um window rules. The obstructions of the abstract cover the block, so the chip's
+fill generator must be allowed to fill over it.
 
 Firmware
 --------
@@ -382,33 +423,38 @@ Open items
    * - item
      - state
      - run
-   * - top setup
-     - -1.577 ns at 43 endpoints in ``u_cpl_q`` and ``u_axi_wr``, whose registers are spread over the
-       strip; the ECO stage stops in its detailed route
+   * - top electrical
+     - fanout up to 32 against 8 on 20 split and rebuffer cells that placement's repair put on gated
+       clock nets, and 16 on one tree root; load up to 98.4 fF against 64 at ``u_desc_ram``
+       ``A_DOUT[7]`` and four more of its outputs. The tree stage removes the split cells from
+       commit 9dd8cb8 on, and the ECO joins an SRAM pin's buffers and diodes to its registers from
+       commit aee4bbb on, neither built yet
+     - ``nfc-strip``
+   * - top clock slew
+     - over 150 ps at typical on the register clock pins behind those split cells, up to 0.553 ns at
+       ``u_wr_pipe0``, with the same cause and fix
+     - ``nfc-strip``
+   * - budget table
+     - 39 of 136 rows over the frozen budgets: the north inputs' minimum by up to 0.309 ns (slice
+       port registers in gated banks clocked up to 0.78 ns early), the PHY outputs' maximum by up to
+       0.067 ns and the PHY inputs' minimum by up to 0.027 ns (the top's mean latency 0.126 ns below
+       the partition's). The fixes in the top, each gated bank balanced to its quarter and the
+       quarters balanced on extracted parasitics, are not built
+     - ``nfc-strip``
+   * - top sign-off report
+     - not yet written for ``nfc-strip``, so the top's IR drop, workload power and cell count on this
+       page are those of the earlier run
      - ``nfc-route-second``
-   * - top hold
-     - -0.020 ns alone and -0.074 ns flat at fast, at slice registers that capture partition outputs
-     - ``nfc-route-second``
-   * - top electrical and clock slew
-     - an SRAM input's slew and another's load; clock slew at typical on 13 pins in ``u_axi_rd``
-     - ``nfc-route-second``
-   * - top on the frozen partition
-     - not built; every top figure on this page and the top's hand-off views come from the older run
-     - ``nfc-route-second``
-   * - top rtl check
-     - 14 registers of the RTL merged by synthesis and left without a partner
-     - ``nfc-route-second``
-   * - budget table after the rebudget
-     - waits for the assembled run on the frozen partition
-     - 
    * - fill and density
-     - every metal layer and Activ of the partition below the kit's minimum; no fill inserted; the
-       top's GDS not measured
+     - every metal layer and Activ of the partition below the kit's minimum, no fill inserted; the
+       partition of ``nfc_channel-diodes`` and the top not measured
      - ``nfc_channel-freeze``
    * - page-buffer antenna
-     - four SRAM input gates at 202 to 225 against 200 in the stricter deck; diodes added at commit
-       c93c474, not yet built
-     - ``nfc_channel-freeze``
+     - stricter deck: the gate at 397.3 um from the macro's west edge reads 209 in ``u_page0`` and 224
+       in ``u_page1`` against 200, because the diodes at ``A_ADDR[5]`` and ``A_BIST_ADDR[5]`` are not
+       on its net, and a hold buffer's input (``hold12142``) reads 203. The deck was run before the
+       ECO and not again after it
+     - ``nfc_channel-diodes``
    * - antenna at the block's pins
      - no antenna areas in either abstract; the chip must add diodes at ``nfc``'s inputs
      - 
@@ -417,9 +463,9 @@ Open items
      - 
    * - timing views
      - ``VDD`` and ``VSS`` appear as plain input pins of zero capacitance, without ``pg_pin``
-       groups; the top's views serve floorplanning until the top meets timing
+       groups; the top's views serve floorplanning until the top passes sign-off
      - 
    * - cell counts
-     - above the plan (partition 19,619 logic cells against about 17,000, top 18,919 against about
-       12,000)
-     - ``nfc_channel-rebudget``, ``nfc-route-second``
+     - above the plan: partition 19,619 logic cells against about 17,000, top 18,919 against about
+       12,000
+     - ``nfc_channel-diodes``, ``nfc-route-second`` (earlier run)

@@ -192,8 +192,11 @@ check:
 # whole sign-off runs, each level from its final database and GDS
 .PHONY: signoff-nfc_channel
 signoff: signoff-nfc_channel
+# each run's exit status is kept, so that the top's run and the own checks
+# still run after a failure, and the last step fails for it
 signoff-nfc_channel: nfc_channel-views
-	signoff run signoff/nfc_channel.toml --record -j $(THREADS) --out $(BUILD)/signoff/nfc_channel
+	signoff run signoff/nfc_channel.toml --record -j $(THREADS) --out $(BUILD)/signoff/nfc_channel; \
+	  echo $$? > $(BUILD)/signoff/nfc_channel.status
 
 clean:
 	rm -rf $(BUILD)/nfc_channel $(BUILD)/nfc $(BUILD)/model
@@ -278,7 +281,8 @@ pin-order: nfc_channel-final nfc-final
 .PHONY: signoff-nfc
 signoff: signoff-nfc
 signoff-nfc: signoff-nfc_channel nfc-final
-	signoff run signoff/nfc.toml --record -j $(THREADS) --out $(BUILD)/signoff/nfc
+	signoff run signoff/nfc.toml --record -j $(THREADS) --out $(BUILD)/signoff/nfc; \
+	  echo $$? > $(BUILD)/signoff/nfc.status
 
 # the project's own checks of what sign-off does not measure, every one run
 # even after a failure
@@ -296,4 +300,9 @@ signoff: owncheck
 owncheck: signoff-nfc
 	@failed=0; for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; bash -c "$$check" || { echo "OWN CHECK FAILED: $$check"; failed=1; }; \
+	done; \
+	for level in nfc_channel nfc; do \
+	  status=$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null || echo missing); \
+	  echo "signoff run of $$level: exit $$status"; \
+	  [ "$$status" = 0 ] || failed=1; \
 	done; exit $$failed

@@ -131,16 +131,29 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 
    * - ``nfc-strip``
      - ``nfc``
-     - 5472116 (flow of d7f5a32 and the final stage's rename)
-     - GDS, make signoff, extracted
-     - +0.117 (flow)
+     - 5472116
+     - GDS, ``make signoff``, extracted
+     - +0.117
      - 0
-     - +0.025 (fast, flow)
+     - +0.013 (fast)
      - 0
-     - see record
-     - 560,314 um2 placed cells, 81.9%
+     - 0
+     - 758,940 um2, 84.6%
+   * - ``nfc-strip-eco``
+     - ``nfc``
+     - aee4bbb (tree and ECO stages run directly)
+     - GDS, ``signoff run`` without record, extracted (flow)
+     - +0.119
+     - 0
+     - +0.027 (fast)
+     - 0
+     - 
+     - 
 
-The database of ``nfc_channel-rebudget`` gave SIGNOFF PASS in a whole ``signoff run --record`` from a
+The ``make signoff`` run of commit 5472116 (``nfc-strip``) gave SIGNOFF PASS for the partition of
+``nfc_channel-diodes`` and SIGNOFF FAIL for the top, whose only open classes were clock slew and
+electrical; its figures are in ``signoff.csv``. Earlier, the database of ``nfc_channel-rebudget``
+gave SIGNOFF PASS in a whole ``signoff run --record`` from a
 clean checkout of commit c131e2e; its figures are in ``signoff.csv``. The earlier passes of
 ``nfc_channel-freeze`` (be34485, before the rebudget) and ``nfc_channel-hold-margin`` (05efa48,
 die-queue depth 4) are superseded. The top of ``nfc-route-second`` was built on the partition of

@@ -89,3 +89,87 @@ Two faults of the flow showed in this run and are fixed after it:
   one with 32 clock pins against the kit's fanout limit of 8, and the tree builder took them for
   sinks. The tree stage now removes them before it builds the trees (commit 9dd8cb8); this run
   predates that.
+
+Sign-off
+--------
+
+``make signoff`` ran on a clean clone of commit 5472116, with the build of this run in place, which
+the content stamps found current for every stage. The partition gave **SIGNOFF PASS** (29 checks).
+The top's run (``signoff_top_summary.txt``) gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL nfc (not signed off): 25 passed; failed: rtl, structure, slack, record;
+        open: clocks, electrical; not applicable: frozen, rebuilt, faults
+
+Slack, structure, rtl and record failed only because the pending list still held rows for them
+from the first assembled run ("nothing fails under the pending row ...: remove the row"): setup is
++0.117 ns at slow, hold +0.029 / +0.024 / +0.013 ns at slow / typical / fast in both modes, and the
+final netlist matches the RTL now that synthesis keeps the state encodings. DRC found no marker
+(95 minutes), LVS matched, IR drop was 0.060%, the workload drew 127.3 mW, and the top counts
+15,522 logic cells and 28,134 placed cells at 84.6% utilization. Two classes were open:
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 553.49 ps (at most 150), u_wr_pipe0.out_data[3]$_DFF_P_/CLK; 355 of 6840 pins over
+   fail fanout/func/slow_1p08V_125C: 21 pins over; worst split/X 32 (at most 8), split3967/X 32 (at most 8)
+   fail capacitance/func/slow_1p08V_125C: 14 pins over; worst u_desc_ram.u_macro/A_DOUT[7] 98.38 fF (at most 64)
+
+``make signoff`` then stopped, so the own checks ran by hand on the same build, as the Makefile
+lists them: both floorplan checks passed (regions and pin order included), scan flush 9 and 17
+checks, four-state reset 67, flat timing 32, IR-drop share 0.094% on VDD and 0.083% on VSS in all,
+and the budget table failed 39 of 128 timed rows. The Makefile now keeps each run's status and
+runs the own checks after a failure.
+
+ECO probe (``nfc-strip-eco``)
+-----------------------------
+
+The same placement was taken through the tree again with the split and rebuffer cells removed
+(commit 9dd8cb8), and the ECO stage of commit aee4bbb moved 160 cells on SRAM pin nets next to their
+pins and split four buffers over the fanout limit. Its ECO and final stages were run directly on
+that database, not through ``make``, and its top was checked with ``signoff run`` (without
+``--record``) at that commit. Every check that had finished by this record passed except clock slew
+at typical, now on 10 pins:
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 311.31 ps (at most 150), u_cmd_data_pipe3.out_data[61]$_DFF_P_/CLK; 10 of 6840 pins over
+   fail pending/*: nothing fails under the pending row nfc:electrical: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``nfc-strip``
+     - ``nfc-strip-eco``
+   * - setup WNS slow, extracted (flow)
+     - +0.117 ns
+     - +0.119 ns
+   * - hold WNS slow / typ / fast (flow)
+     - +0.067 / +0.045 / +0.025 ns
+     - +0.188 / +0.083 / +0.027 ns
+   * - ``clk`` insertion at slow, placement parasitics
+     - 2.510 to 4.055 ns
+     - 2.500 to 3.710 ns
+   * - hold buffers after the tree
+     - 1,450
+     - 1,392
+   * - clock pins over 150 ps at typical (sign-off)
+     - 355, up to 553 ps
+     - 10, up to 311 ps
+   * - electrical (sign-off)
+     - 21 fanout, 14 load misses
+     - pass
+   * - flat timing, slow / fast
+     - pass, top hold +0.023 ns at fast
+     - pass, top hold +0.045 ns at fast
+   * - budget table rows over
+     - 39 of 136
+     - 32 of 136
+
+The budget table's misses have two causes in the top, both in its clock: the slice registers of
+the gated banks that drive the partition's north inputs are clocked up to 0.79 ns before the
+partition's port registers, and the top's mean register latency, from which its port budgets count,
+ends 0.13 ns below the partition's after extraction, though the tree balanced both on placement
+parasitics. The fix is in the tree stage: each clock gate's bank balanced to its quarter, and the
+quarters balanced against extracted rather than placement parasitics. It is not built yet.

@@ -6,75 +6,93 @@ four SLC dies each, corrects every 512-byte sector with a BCH code (t = 4), move
 the buffer DRAM over one 64-bit AXI4 master, and posts a 32-bit completion for every descriptor. The
 channel logic is one hardened partition, `nfc_channel`, placed four times under a top strip.
 
-![routed channel partition](runs/nfc_channel-rebudget/layout_small.png)
+![routed subsystem: the strip over the four channel partitions](runs/nfc-strip/routed_small.png)
 
-The design is **not signed off**: the channel partition is, the top is not. The RTL is frozen at a
-die-queue depth of 2, and the partition outline is fixed from 52% utilization (1,660.8 x 778.68 um
-core, 1,680 x 801.36 um outline); the specification derives both. The partition's port budgets were
-rebudgeted once from the first assembled flat run and frozen, and on them the partition gives
-**SIGNOFF PASS** in a whole `signoff run signoff/nfc_channel.toml --record` from a clean checkout of
-commit c131e2e (recorded in `runs/signoff.csv`). The top is routed with a GDS and has had one whole
-sign-off run, on the partition as it was before the rebudget (commit be34485): DRC, LVS, IR drop and
-the partition levels pass, and setup after extraction misses by 1.577 ns inside two units of the
-strip. Figures below name their run and commit; `runs/README.rst` lists every run.
+The design is **not signed off**. One `make signoff` from a clean checkout of commit 5472116 (run
+`nfc-strip`, with the builds of both levels in place from runs on identical inputs, which the content
+stamps found current) gave **SIGNOFF PASS** for the channel partition and SIGNOFF FAIL for the top. That failure lists two open classes, clock slew and electrical, and four
+checks that passed but still had a stale row in the pending list (slack, structure, rtl, record).
+Figures below name their run and commit; `runs/README.rst` lists every run.
+
+The top's data path was changed after its first assembled run: each channel's skid FIFO and held
+completions moved into its own slice, every long path got pipeline registers and every SRAM pin a
+register, and the strip got placement regions and clock trunks balanced to the partitions (design
+review rows DR-12, DR-13, R3-1 and R3-2). Setup at the top went from -1.577 ns to +0.117 ns, extracted.
 
 Closed:
-- specification (`doc/plan.rst`), interface specification, port budgets with the rebudget,
-  integration notes, and the review table with a test or run for every finding
-- two Murphi models of the messages and the scheduler pipeline (`make model`, both pass)
-- RTL of both levels, every unit of the plan, frozen; BCH unit test
-- self-checking benches of both levels (11 runs at the channel, 9 at the top) with every
-  design-review case; coverage and mutants at both levels, in CI
-- constraints by mode with written reasons; the partition to GDS and hand-off views; the top to GDS
-- the partition's sign-off (SIGNOFF PASS, c131e2e): both modes, three corners, DRC, LVS, IR drop,
-  power, equivalence, gate simulation, crossings
-- the top's first whole sign-off run, every miss listed; flat timing across both levels and the
-  budget table on routed netlists with extracted parasitics, and the rebudget from it
-- scan chains flushed at both levels, four-state reset check at both levels, floorplan check
+- specification (`doc/plan.rst`), interface specification, port budgets with the rebudget and the
+  budget table, pin order, integration notes, and the review table with a test or run for every
+  finding
+- two Murphi models of the messages and the scheduler pipeline (`make model`, both pass); the
+  change of the top's data path changes no message at the partition boundary
+- RTL of both levels; BCH unit test
+- self-checking benches of both levels (11 runs at the channel, 11 at the top) with every
+  design-review case, throughput at die-queue depths 2, 4 and 8 with and without AXI4 stalls;
+  coverage and mutants at both levels, in CI
+- the partition's sign-off: SIGNOFF PASS in the `make signoff` run at 5472116, both modes, three
+  corners, DRC, LVS, IR drop, power, equivalence, comparison with the RTL, gate simulation,
+  crossings, mutants and coverage
+- the top's sign-off checks other than electrical and clocks (see below), flat setup and hold in
+  all four positions at slow and fast in both modes, scan flush and four-state reset at both
+  levels, IR-drop share, floorplan and pin order
+- the ECO stage between routing and the final stage at both levels (`make nfc-eco`,
+  `make nfc_channel-eco`); the hand-off views (`make handoff`)
 
 Open (each in `signoff/pending` with its figure):
-- top setup after extraction: -1.577 ns at 43 endpoints inside `u_cpl_q` and `u_axi_wr`, whose
-  registers the placer spreads over 2.7 to 3.6 mm of the strip; hold -0.020 ns (top alone) and
-  -0.074 ns (flat) at the fast corner; an SRAM pin's slew and another's load; clock slew at typical
-  on 13 pins. A first try at placement fences stopped in repair. The ECO stage between route
-  and final (`make nfc-eco`, `make nfc_channel-eco`) routes clean on that database and takes setup
-  to -0.795 ns and hold to +0.037 ns (`nfc-eco-trial`), but leaves the two SRAM pins' slew and load
-- the top's rtl check: synthesis merges 14 registers of the RTL, which then have no partner
-- the top after the fixes of commit 2a22dc2 (tie nets, constant AXI4 fields, reset and scan
-  entries) and on the rebudgeted partition is not built yet; the "after" column of the budget
-  table waits for that assembled run, and the top's run is not yet recorded in `runs/signoff.csv`
-- the partition's GDS of `nfc_channel-freeze`, checked with the kit's density deck and a stricter
-  antenna deck outside sign-off: every metal layer is below its minimum density (no metal fill),
-  and four SRAM input gates reach antenna ratios of 202 to 225 against 200
-- the cell counts are above the plan (partition 19,619 logic cells against about 17,000, top 18,919
-  against about 12,000), and the locked planned sizes (34,000 and 24,000) are twice the
-  requirements' figures
-- the channel bench leaves four mutants that no port shows (one ring-clock cycle of commit delay,
-  a register that reset already clears, a half-cycle clock-gate fault, a state the scheduler never
-  reaches); the top bench leaves two
-
+- top clock slew at typical: 355 register clock pins over 150 ps, up to 0.553 ns, in `nfc-strip`,
+  behind split and rebuffer cells that placement's repair put on gated clock nets. The tree stage
+  removes them from commit 9dd8cb8 on; the build of that flow (`nfc-strip-eco`, commit aee4bbb,
+  run through `signoff run` without `make signoff`) leaves 10 pins at up to 0.311 ns
+  (`u_cmd_data_pipe3`)
+- the budget table: 39 of 136 rows over the frozen budgets in `nfc-strip` and 32 in
+  `nfc-strip-eco`. The north inputs' minimum misses by up to 0.31 ns because the slice registers in
+  gated banks are clocked up to 0.79 ns before the partition's port registers, and the PHY ports'
+  maximum and minimum by up to 0.09 ns because the top's mean register latency ends 0.13 ns below
+  the partition's after extraction. Flat setup and hold pass in all four positions
+- electrical at the top in `nfc-strip` (fanout 32 against 8 on those split cells, SRAM output loads
+  up to 98.4 fF against 64): cleared in `nfc-strip-eco`, where electrical passes, by the tree fix
+  and the ECO stage, which now moves the buffers and diodes on an SRAM pin's net next to the pin and
+  splits a buffer over the fanout limit. No `make signoff` has been run on that flow yet
+- `make signoff` of commit 5472116 stopped after the top's failed run, so the own checks of that
+  run were run by hand on the same build (figures below); `make signoff` now runs them after a
+  failure
+- outside sign-off, on the partition's GDS: the kit's density deck fails every metal layer (no metal
+  fill is inserted; fill is done at chip assembly), and a stricter copy of the antenna deck still
+  reads 209 and 224 at two page-buffer gates and 203 at one hold buffer after the diodes
+- no `v1.0` tag: the release needs one `make signoff` of the release commit that the README agrees
+  with
+- surviving mutants that no port shows: the channel bench catches 27 of 30 (19 of 20 control), the
+  top bench 27 of 30 (20 of 20 control); the reasons are in the run records
 ## Targets and results
+
+`nfc-strip` is the `make signoff` run of commit 5472116; `nfc-strip-eco` is the same placement with
+the tree and ECO fixes of commit aee4bbb, run through `signoff run` only. The sizes in the locked
+limits are bounds, set at twice the requirements' estimates; the planned sizes are the measured
+counts that the specification gives.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| core clock, partition setup at slow, extracted | 8.51 ns, slack >= 0 | +0.609 ns | `nfc_channel-rebudget` (c131e2e), SIGNOFF PASS |
-| partition hold, slow / typ / fast, extracted | >= 0 | +0.326 / +0.191 / +0.092 ns | `nfc_channel-rebudget` (c131e2e) |
-| partition shift mode, setup / hold | >= 0 | +4.524 / +0.092 ns | `nfc_channel-rebudget` (c131e2e) |
-| partition in all four positions, flat | >= 0 | setup +0.578 ns, hold +0.110 ns | `tests/flat_sta` on `nfc-route-second` (be34485) |
-| top setup at slow, extracted | >= 0 | -1.577 ns (open) | `nfc-route-second` (be34485) |
-| top hold, extracted, fast | >= 0 | -0.020 ns alone, -0.074 ns flat (open) | `nfc-route-second` (be34485) |
-| read throughput, cycles a page | <= 5,300 | 5,185 (channel bench), 5,181 (top bench, all four channels) | `signoff run` bench (c131e2e, be34485) |
-| throughput at die-queue depths 2, 4, 8 | <= 5,300 | 5,181 at each, random and runs of four | `tests/throughput_depths.sh` (08ea5f3) |
-| command latency, idle die, free bus | <= 6 cycles | 5 | channel bench (c131e2e) |
-| DRC, LVS, partition / top | clean | 0 markers, match / 0 markers, match | `nfc_channel-rebudget`, `nfc-route-second` |
-| static IR drop, partition / top | <= 2% / <= 1%, 3% in all | 0.035% / 0.074%, 0.108% in all on VDD | `nfc_channel-rebudget`, `nfc-route-second`, `tests/ir_share` |
-| partition utilization | 52% | 52.0% (scan netlist and macros over core), 59.4% final | CI floorplan check, `nfc_channel-rebudget` |
-| channels between partitions | <= 25 um | 20 um | floorplan check on `nfc-route-second` |
-| partition size | about 17,000 cells | 19,619 logic cells, 26,827 placed | `nfc_channel-rebudget` |
-| top size | about 12,000 cells | 18,919 logic cells, 34,070 placed | `nfc-route-second` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | channel 27 / 19, top 28 / 20 | `nfc_channel-rebudget`, `nfc-route-second` |
-| coverage, lines / branches | 90% / 90% | channel 99.2% / 98.9%, top 100% / 100% | `nfc_channel-rebudget`, `signoff run --only coverage` (08ea5f3) |
-| power, workload | | partition 26.6 mW, subsystem 131.1 mW | `nfc_channel-rebudget`, `nfc-route-second` |
+| partition setup at slow, extracted | 8.51 ns, slack >= 0 | +0.662 ns | `nfc-strip` (5472116), SIGNOFF PASS |
+| partition hold, slow / typ / fast | >= 0 | +0.360 / +0.181 / +0.085 ns | `nfc-strip` (5472116) |
+| top setup at slow, extracted | >= 0 | +0.117 ns (was -1.577 in `nfc-route-second`) | `nfc-strip` (5472116) |
+| top hold, slow / typ / fast | >= 0 | +0.029 / +0.024 / +0.013 ns | `nfc-strip` (5472116) |
+| flat, all four positions, slow / fast | >= 0 | setup +0.469 ns in the partitions, +0.117 ns in the top; hold +0.125 / +0.023 ns | `tests/flat_sta` on `nfc-strip` |
+| budget table | every row within its budget | 39 of 136 over (32 in `nfc-strip-eco`) | `tests/budget_table` on `nfc-strip` (open) |
+| scan flush, four-state reset | every chain, no unknown control output | 9 and 17 checks pass, 67 pass | `tests/scan_flush`, `tests/reset_x` on `nfc-strip` |
+| top clock slew at typical | <= 150 ps | 553 ps on 355 pins (311 ps on 10 in `nfc-strip-eco`) | `nfc-strip` (open) |
+| top electrical (slew, load, fanout) | within limits | 21 fanout and 14 SRAM load misses (none in `nfc-strip-eco`) | `nfc-strip` (open) |
+| read throughput, cycles a page | <= 5,300 | 5,185 (channel bench), 5,181 (top bench), 5,173 with AXI4 stalls | `nfc-strip` bench |
+| throughput at die-queue depths 2, 4, 8 | <= 5,300 | 5,181 at each, random, runs of four and stalled | `tests/throughput_depths.sh` (81604f5) |
+| command latency, idle die, free bus | <= 6 cycles | 5 | channel bench, `nfc-strip` |
+| DRC, LVS, partition / top | clean | 0 markers, match / 0 markers, match | `nfc-strip` |
+| static IR drop, partition / top | <= 2% / <= 1%, 3% in all | 0.036% / 0.060%, 0.094% in all on VDD | `nfc-strip`, `tests/ir_share` |
+| partition utilization | 52% | 52.0% (scan netlist and macros over core), 59.4% final | CI floorplan check, `nfc-strip` |
+| channels between partitions | <= 25 um | 20 um | floorplan check on `nfc-strip` |
+| partition size | about 17,000 cells | 19,619 logic cells, 26,838 placed | `nfc-strip` |
+| top size | about 12,000 cells | 15,522 logic cells, 28,134 placed | `nfc-strip` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | channel 27 / 19, top 27 / 20 | `nfc-strip` |
+| coverage, lines / branches | 90% / 90% | channel 99.2% / 98.9%, top 100% / 100% | `nfc-strip` |
+| power, workload | | partition 26.65 mW, subsystem 127.3 mW | `nfc-strip` |
 
 ## Building and testing
 

@@ -9,10 +9,8 @@ instance.
 
 The figures on this page name the run that made them. The delivered views come from the release
 build ``nfc-strip`` (commit 5472116), in which the top is built on the partition of
-``nfc_channel-diodes`` (SIGNOFF PASS at commit 1f620ae). The top's sign-off report of that build is
-not yet written, so its IR drop, workload power and cell count are still those of the earlier run
-``nfc-route-second`` (commit be34485, on the partition of ``nfc_channel-freeze``), and are marked
-so where they appear.
+``nfc_channel-diodes`` (SIGNOFF PASS at commit 1f620ae, and again in the ``make signoff`` run of
+``nfc-strip``).
 
 Hand-off views
 --------------
@@ -254,17 +252,16 @@ The static IR-drop limit of 3% per rail is shared between the levels, since thei
      - ``nfc_channel-diodes``
    * - ``nfc``, own grid
      - 1%
-     - 0.074% on ``VDD`` (0.063% on ``VSS``)
-     - ``nfc-route-second`` (earlier run)
+     - 0.060% on ``VDD`` (0.048% on ``VSS``)
+     - ``nfc-strip``
    * - both levels together
      - 3%
-     - 0.108% on ``VDD``
-     - ``tests/ir_share`` on ``nfc-route-second`` (earlier run) and ``nfc_channel-rebudget``
+     - 0.094% on ``VDD`` (0.083% on ``VSS``)
+     - ``tests/ir_share`` on ``nfc-strip``
 
 The 3% covers the drop inside the block. The chip's grid up to the TopMetal2 pins needs a budget of
 its own. The workload power for the grid is 26.65 mW for each partition (``nfc_channel-diodes``)
-and 131.1 mW for the subsystem (``nfc-route-second``, earlier run). The top's figures and the
-combined drop are not yet measured on ``nfc-strip``.
+and 127.3 mW for the subsystem (``nfc-strip``).
 
 Keep-outs and routing layers
 ----------------------------
@@ -441,10 +438,6 @@ Open items
        the partition's). The fixes in the top, each gated bank balanced to its quarter and the
        quarters balanced on extracted parasitics, are not built
      - ``nfc-strip``
-   * - top sign-off report
-     - not yet written for ``nfc-strip``, so the top's IR drop, workload power and cell count on this
-       page are those of the earlier run
-     - ``nfc-route-second``
    * - fill and density
      - every metal layer and Activ of the partition below the kit's minimum, no fill inserted; the
        partition of ``nfc_channel-diodes`` and the top not measured
@@ -466,6 +459,6 @@ Open items
        groups; the top's views serve floorplanning until the top passes sign-off
      - 
    * - cell counts
-     - above the plan: partition 19,619 logic cells against about 17,000, top 18,919 against about
+     - above the plan: partition 19,619 logic cells against about 17,000, top 15,522 against about
        12,000
-     - ``nfc_channel-diodes``, ``nfc-route-second`` (earlier run)
+     - ``nfc-strip``

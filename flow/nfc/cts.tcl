@@ -238,6 +238,7 @@ dict set quarter_nets ring_clk [clock_trunk ring_clk ring_clk sg13g2_buf_8 $lane
 # trees below the quarter buffers and every clock gate, with leaves of at
 # most eight sinks for the kit's fanout limit
 set tree_nets [concat [dict values [dict get $quarter_nets clk]] [dict values [dict get $quarter_nets ring_clk]]]
+set quarter_count [llength $tree_nets]
 foreach inst [$block getInsts] {
     set gated [$inst findITerm GCLK]
     if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
@@ -250,6 +251,78 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -repair_clock_nets
+
+proc timing_pin {iterm} {
+    return [get_pins [string map {\\ "" \[ \\[ \] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+proc is_register {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[$inst findITerm CLK] ne "NULL" && ![string match sg13g2_slgcp* $master]}]
+}
+
+# The gated trees are too small for the tree builder's sink clustering, and
+# their leaves took registers up to 1 mm apart (u_cmd_data_pipe3, whose
+# stage spans two partitions), at 340 ps of clock slew at typical. Registers
+# more than two cluster diameters from their leaf's buffer get a buffer at
+# their centre, for up to eight within one diameter.
+set diameter [expr {round($::env(CTS_CLUSTER_DIAMETER) * $dbu)}]
+set split_leaves 0
+foreach root [lrange $tree_nets $quarter_count end] {
+    set nets [list [$block findNet $root]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver ""
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[regexp {^sg13g2_buf} [[$load getMaster] getName]]} {
+                lappend nets [[$load findITerm X] getNet]
+            } elseif {[is_register $load]} {
+                lassign [$load getLocation] x y
+                if {abs($x - $driver_x) + abs($y - $driver_y) > 2 * $diameter} {
+                    lappend far [list $x $y $iterm]
+                }
+            }
+        }
+        set far [lsort -integer -index 0 $far]
+        while {[llength $far]} {
+            lassign [lindex $far 0] seed_x seed_y
+            set group {}
+            set rest {}
+            foreach entry $far {
+                lassign $entry x y iterm
+                if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $diameter} {
+                    lappend group $entry
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set far $rest
+            set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group] / $dbu}]
+            set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group] / $dbu}]
+            set pins [lmap entry $group {timing_pin [lindex $entry 2]}]
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+                -location [list $x $y] -buffer_name clock_leaf_$split_leaves -net_name clock_leaf_$split_leaves
+            incr split_leaves
+        }
+    }
+}
+puts "cts: $split_leaves buffers for registers far from their leaf"
 
 # Each quarter's registers are delayed to the latency of the partition's
 # port registers under it: the arrival at the partition's clock pin plus
@@ -361,6 +434,122 @@ dict for {port quarters} $quarter_nets {
 }
 puts "cts: $inserted delay cells ahead of the quarters"
 
+# The tree builder takes each clock gate's clock pin for one more sink of
+# the quarter's tree, so a gated bank sits a gate and its own tree later
+# than the registers on the quarter's leaves. The quarter's mean follows the
+# gated banks, which leaves the ungated registers up to 0.49 ns early
+# (cmd_valid, wr_valid, rd_credit and cpl_credit into the partitions) and
+# the banks themselves within -0.12 to +0.03 ns. Every gate's bank and every
+# leaf's ungated registers are delayed towards the quarter's target while
+# the difference still takes the shortest cell (0.12 ns), with delay cells
+# ahead of the gate's clock pin or of the leaf's buffer, or of a buffer of
+# their own where the leaf also drives gates.
+proc quarter_groups {net_name} {
+    set block [ord::get_db_block]
+    set groups {}
+    set nets [list [$block findNet $net_name]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set registers {}
+        set shared 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                lappend nets [[$load findITerm X] getNet]
+                incr shared
+            } elseif {[string match sg13g2_slgcp* $master]} {
+                set gated [[$load findITerm GCLK] getNet]
+                if {$gated ne "NULL"} {
+                    lappend groups [list $iterm [tree_sinks [$gated getName]] 0]
+                }
+                incr shared
+            } elseif {[is_register $load]} {
+                lappend registers $iterm
+            } else {
+                incr shared
+            }
+        }
+        if {[llength $registers]} {
+            set pins [lmap iterm $registers {timing_pin $iterm}]
+            if {$shared || [$net getName] eq $net_name || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} {
+                lappend groups [list $pins $pins 1]
+            } else {
+                lappend groups [list [$driver findITerm A] $pins 0]
+            }
+        }
+    }
+    return $groups
+}
+
+set bank_cells 0
+set bank_buffers 0
+dict for {port quarters} $quarter_nets {
+    set latency [view_latency $port]
+    dict for {index quarter_net} $quarters {
+        set target [expr {[get_property [get_pins u_chan$index/$port] arrival_max_rise] + $latency}]
+        set groups [quarter_groups ${port}_quarter$index]
+        for {set round 0} {$round < 8} {incr round} {
+            set changed 0
+            for {set number 0} {$number < [llength $groups]} {incr number} {
+                lassign [lindex $groups $number] anchor sinks own
+                if {![llength $sinks]} {
+                    continue
+                }
+                set difference [expr {$target - [mean [sink_arrivals $sinks]]}]
+                if {$own} {
+                    set cells {sg13g2_buf_4 0.12}
+                } else {
+                    set cells $delay_cells
+                }
+                set cell ""
+                foreach {name delay} $cells {
+                    if {$delay <= $difference - 0.02} {
+                        set cell $name
+                        break
+                    }
+                }
+                if {$cell eq ""} {
+                    continue
+                }
+                set name ${port}_bank${index}_[incr bank_cells]
+                if {$own} {
+                    set x [expr {[mean [lmap pin $sinks {lindex [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] 0}]] / $dbu}]
+                    set y [expr {[mean [lmap pin $sinks {lindex [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] 1}]] / $dbu}]
+                    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $sinks 0]] -load_pins $sinks \
+                        -location [list $x $y] -buffer_name $name -net_name $name
+                    set clock_net [[[sta::sta_to_db_inst [get_cells -of_objects [lindex $sinks 0]]] findITerm CLK] getNet]
+                    foreach iterm [$clock_net getITerms] {
+                        if {[$iterm isOutputSignal]} {
+                            set anchor [[$iterm getInst] findITerm A]
+                        }
+                    }
+                    incr bank_buffers
+                } else {
+                    lassign [[$anchor getInst] getLocation] x y
+                    insert_buffer -buffer_cell $cell -load_pins [timing_pin $anchor] \
+                        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+                }
+                lset groups $number [list $anchor $sinks 0]
+                incr changed
+            }
+            if {!$changed} {
+                break
+            }
+            estimate_parasitics -placement
+        }
+    }
+}
+puts "cts: $bank_cells cells ahead of gated banks and leaves, $bank_buffers of them buffers of their own"
+
 # insertion delay, and each quarter's registers against the partition's
 # port registers, at the slow corner
 set lines {}
@@ -385,14 +574,15 @@ close $report
 puts [join $lines \n]
 
 # each SRAM on the register tree's leaf nearest its clock pin that still has
-# room, which the tree builder names after the clock net
+# room, which the tree builder names after the clock net, or on the buffer
+# of a leaf's registers delayed above
 foreach {inst root} $srams {
     set clock_pin [$inst findITerm A_CLK]
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 0
     foreach net [$block getNets] {
-        if {![regexp "^clknet_.*_${root}_quarter\\d+" [$net getName]] || [string match *ring_clk* [$net getName]]} {
+        if {![regexp "^(clknet_.*_${root}_quarter|${root}_bank)\\d+" [$net getName]] || [string match *ring_clk* [$net getName]]} {
             continue
         }
         set sinks 0

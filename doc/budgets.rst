@@ -252,9 +252,12 @@ frozen budgets, 39 of 136 rows are over, in three groups:
      - min -0.127 ns (``phy_din``, ``u_chan0``)
      - the same 0.126 ns
 
-The constraint set stays frozen, so these are fixed in the top: each clock gate's bank balanced to
-its quarter, and the quarters balanced on extracted rather than placement parasitics. Neither fix
-has been built yet. The whole table, with the flat delays of ``nfc-route-second`` before the
+The constraint set stays frozen, so these are fixed in the top's clock. The tree of commit 96b6ead
+balances each clock gate's bank and each leaf's ungated registers to the quarter's target. On the
+same placement, taken through routing and the ECO (run ``nfc-strip-banks``), 9 of 136 rows stay over,
+by at most 0.033 ns (``wr_data`` minimum on ``u_chan3``) and 0.009 ns (PHY outputs on ``u_chan0``),
+and the top's mean latency stands within 0.03 ns of the partitions'
+(``runs/nfc-strip/budget_table_banks.csv``). That build has not been through sign-off. The whole table, with the flat delays of ``nfc-route-second`` before the
 rebudget beside those of ``nfc-strip``, is written by ``tests/budget_table/run.sh``:
 
 .. csv-table:: Budget against flat delay, before and after the rebudget

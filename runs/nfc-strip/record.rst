@@ -173,3 +173,43 @@ partition's port registers, and the top's mean register latency, from which its 
 ends 0.13 ns below the partition's after extraction, though the tree balanced both on placement
 parasitics. The fix is in the tree stage: each clock gate's bank balanced to its quarter, and the
 quarters balanced against extracted rather than placement parasitics. It is not built yet.
+
+Balanced gated banks (``nfc-strip-banks``)
+------------------------------------------
+
+The tree stage of commit 96b6ead delays each clock gate's bank and each leaf's ungated registers
+towards the quarter's target, and gives the far registers of the gated trees buffers of their own.
+The measured cause: the tree builder takes a gate's clock pin for one more sink of the quarter, so
+a gated register comes one gate and its own tree later than a register on a quarter leaf, and the
+quarter's mean follows the gated majority; the four ungated port registers of each slice
+(``cmd_valid``, ``wr_valid``, ``rd_credit``, ``cpl_credit``) were 0.18 to 0.49 ns early. That tree
+was taken on the same placement through routing, the ECO and the final stage, each run directly,
+then through flat timing and the budget table; it has not been through sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``nfc-strip-eco``
+     - ``nfc-strip-banks``
+   * - setup WNS slow, hold WNS slow / typ / fast, extracted (flow)
+     - +0.119, +0.188 / +0.083 / +0.027 ns
+     - +0.093, +0.246 / +0.134 / +0.065 ns
+   * - hold buffers after the tree
+     - 1,392
+     - 1,366
+   * - clock pins over 140 ps at typical, flow's parasitics
+     - 10 over 150 ps in sign-off, up to 311 ps
+     - 2, up to 232 ps (``u_slice2``)
+   * - flow's electrical report
+     - clean
+     - slew 0.65 and 0.62 ns against 0.60 at two ``u_desc_ram`` inputs, one fanout of 9
+   * - top against partition mean latency, slow (flat)
+     - 2.887 against 2.964 to 3.023 ns
+     - 2.995 against 2.968 to 3.006 ns
+   * - budget table rows over
+     - 32 of 136
+     - 9 of 136, by at most 0.033 ns (``budget_table_banks.csv``)
+
+Flat setup and hold pass in all four positions at slow and fast in both modes on this build. The
+two slow SRAM inputs and the fanout of 9 are left for the ECO stage, which did not repair them.

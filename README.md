@@ -41,21 +41,22 @@ Closed:
 Open (each in `signoff/pending` with its figure):
 - top clock slew at typical: 355 register clock pins over 150 ps, up to 0.553 ns, in `nfc-strip`,
   behind split and rebuffer cells that placement's repair put on gated clock nets. The tree stage
-  removes them from commit 9dd8cb8 on; the build of that flow (`nfc-strip-eco`, commit aee4bbb,
-  run through `signoff run` without `make signoff`) leaves 10 pins at up to 0.311 ns
-  (`u_cmd_data_pipe3`)
-- the budget table: 39 of 136 rows over the frozen budgets in `nfc-strip` and 32 in
-  `nfc-strip-eco`. The north inputs' minimum misses by up to 0.31 ns because the slice registers in
-  gated banks are clocked up to 0.79 ns before the partition's port registers, and the PHY ports'
-  maximum and minimum by up to 0.09 ns because the top's mean register latency ends 0.13 ns below
-  the partition's after extraction. Flat setup and hold pass in all four positions
-- electrical at the top in `nfc-strip` (fanout 32 against 8 on those split cells, SRAM output loads
-  up to 98.4 fF against 64): cleared in `nfc-strip-eco`, where electrical passes, by the tree fix
-  and the ECO stage, which now moves the buffers and diodes on an SRAM pin's net next to the pin and
-  splits a buffer over the fanout limit. No `make signoff` has been run on that flow yet
-- `make signoff` of commit 5472116 stopped after the top's failed run, so the own checks of that
-  run were run by hand on the same build (figures below); `make signoff` now runs them after a
-  failure
+  removes them from commit 9dd8cb8 on: sign-off of that build (`nfc-strip-eco`, commit aee4bbb,
+  `signoff run` without `make signoff`) found 10 pins at up to 0.311 ns and every other check
+  passing, DRC included. The tree of commit 96b6ead, which also balances the gated banks
+  (`nfc-strip-banks`, not run through sign-off), leaves 2 pins at about 0.23 ns in the flow's
+  parasitics
+- the budget table: 39 of 136 rows over the frozen budgets in `nfc-strip`, 32 in `nfc-strip-eco`
+  and 9 in `nfc-strip-banks`, by at most 0.033 ns there. The misses came from the top's clock: slice
+  port registers clocked up to 0.49 ns early and a top mean latency 0.13 ns below the partitions';
+  the balanced banks bring both within 0.04 ns. Flat setup and hold pass in all four positions in
+  every one of these builds
+- electrical at the top: 21 fanout and 14 SRAM load misses in `nfc-strip`, none in sign-off of
+  `nfc-strip-eco`; the flow's own report of `nfc-strip-banks` shows two slow `u_desc_ram` inputs
+  (0.65 ns against 0.60) and one fanout of 9
+- no `make signoff` has run on the flow after 5472116; that run stopped after the top's failed run,
+  so its own checks were run by hand on the same build (figures below), and `make signoff` now runs
+  them after a failure
 - outside sign-off, on the partition's GDS: the kit's density deck fails every metal layer (no metal
   fill is inserted; fill is done at chip assembly), and a stricter copy of the antenna deck still
   reads 209 and 224 at two page-buffer gates and 203 at one hold buffer after the diodes
@@ -63,10 +64,12 @@ Open (each in `signoff/pending` with its figure):
   with
 - surviving mutants that no port shows: the channel bench catches 27 of 30 (19 of 20 control), the
   top bench 27 of 30 (20 of 20 control); the reasons are in the run records
+
 ## Targets and results
 
 `nfc-strip` is the `make signoff` run of commit 5472116; `nfc-strip-eco` is the same placement with
-the tree and ECO fixes of commit aee4bbb, run through `signoff run` only. The sizes in the locked
+the tree and ECO fixes of commit aee4bbb, run through `signoff run` only; `nfc-strip-banks` adds the
+balanced gated banks of commit 96b6ead, checked by the flow, flat timing and the budget table only. The sizes in the locked
 limits are bounds, set at twice the requirements' estimates; the planned sizes are the measured
 counts that the specification gives.
 
@@ -77,7 +80,7 @@ counts that the specification gives.
 | top setup at slow, extracted | >= 0 | +0.117 ns (was -1.577 in `nfc-route-second`) | `nfc-strip` (5472116) |
 | top hold, slow / typ / fast | >= 0 | +0.029 / +0.024 / +0.013 ns | `nfc-strip` (5472116) |
 | flat, all four positions, slow / fast | >= 0 | setup +0.469 ns in the partitions, +0.117 ns in the top; hold +0.125 / +0.023 ns | `tests/flat_sta` on `nfc-strip` |
-| budget table | every row within its budget | 39 of 136 over (32 in `nfc-strip-eco`) | `tests/budget_table` on `nfc-strip` (open) |
+| budget table | every row within its budget | 39 of 136 over (32 in `nfc-strip-eco`, 9 in `nfc-strip-banks`) | `tests/budget_table` on `nfc-strip` (open) |
 | scan flush, four-state reset | every chain, no unknown control output | 9 and 17 checks pass, 67 pass | `tests/scan_flush`, `tests/reset_x` on `nfc-strip` |
 | top clock slew at typical | <= 150 ps | 553 ps on 355 pins (311 ps on 10 in `nfc-strip-eco`) | `nfc-strip` (open) |
 | top electrical (slew, load, fanout) | within limits | 21 fanout and 14 SRAM load misses (none in `nfc-strip-eco`) | `nfc-strip` (open) |

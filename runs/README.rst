@@ -149,6 +149,16 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0
      - 
      - 
+   * - ``nfc-strip-banks``
+     - ``nfc``
+     - 96b6ead (stages run directly)
+     - GDS, flat timing and budget table, extracted (flow)
+     - +0.093
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 
+     - 
 
 The ``make signoff`` run of commit 5472116 (``nfc-strip``) gave SIGNOFF PASS for the partition of
 ``nfc_channel-diodes`` and SIGNOFF FAIL for the top, whose only open classes were clock slew and

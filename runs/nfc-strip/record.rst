@@ -128,8 +128,9 @@ The same placement was taken through the tree again with the split and rebuffer 
 (commit 9dd8cb8), and the ECO stage of commit aee4bbb moved 160 cells on SRAM pin nets next to their
 pins and split four buffers over the fanout limit. Its ECO and final stages were run directly on
 that database, not through ``make``, and its top was checked with ``signoff run`` (without
-``--record``) at that commit. Every check that had finished by this record passed except clock slew
-at typical, now on 10 pins:
+``--record``) at that commit. It ended with ``SIGNOFF FAIL nfc: 28 passed; failed: electrical,
+record; open: clocks``: electrical failed only on its stale pending row, record because the run did
+not record, and DRC found no marker. Clock slew at typical stayed open on 10 pins:
 
 .. code-block:: text
 

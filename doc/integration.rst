@@ -127,8 +127,10 @@ below, over the registers at the partition boundary. Typical was not run.
      - 2.489 to 2.757 ns
      - 1.003 to 1.073 ns
 
-The top's ``clk`` mean lies 0.126 ns below that of ``u_chan0`` at slow, because the quarters were
-balanced on placement parasitics. The flat run found ``ring_clk`` paths between the top and
+The top's ``clk`` mean lies 0.126 ns below that of ``u_chan0`` at slow in ``nfc-strip``, because
+the quarters were balanced on placement parasitics and on the gated majority of their registers.
+With the gated banks balanced (commit 96b6ead, run ``nfc-strip-banks``, not yet signed off) the top's
+mean is 2.995 ns against 2.968 to 3.006 ns in the partitions. The flat run found ``ring_clk`` paths between the top and
 ``u_chan0``, ``u_chan1`` and ``u_chan3`` only.
 
 Resets
@@ -354,7 +356,8 @@ all four places. The set is used in these ways:
 The partition's budgets were rebudgeted once from the flat run on ``nfc-route-second`` and are
 frozen. In the flat run on ``nfc-strip`` every instance passes at slow and fast in both modes: the
 partitions have at least +0.469 ns of setup at slow and +0.125 ns of hold at fast, the top +0.117 ns
-and +0.023 ns. Against the frozen budgets 39 of 136 rows are over (see Open items). The constraint
+and +0.023 ns. Against the frozen budgets 39 of 136 rows are over in ``nfc-strip`` and 9 in
+``nfc-strip-banks`` (see Open items). The constraint
 set stays as it is, and the misses are fixed in the top.
 
 Metal fill
@@ -435,9 +438,8 @@ Open items
      - 39 of 136 rows over the frozen budgets: the north inputs' minimum by up to 0.309 ns (slice
        port registers in gated banks clocked up to 0.78 ns early), the PHY outputs' maximum by up to
        0.067 ns and the PHY inputs' minimum by up to 0.027 ns (the top's mean latency 0.126 ns below
-       the partition's). The fixes in the top, each gated bank balanced to its quarter and the
-       quarters balanced on extracted parasitics, are not built
-     - ``nfc-strip``
+       the partition's). With the gated banks balanced, 9 rows stay over, by at most 0.033 ns
+     - ``nfc-strip``, ``nfc-strip-banks``
    * - fill and density
      - every metal layer and Activ of the partition below the kit's minimum, no fill inserted; the
        partition of ``nfc_channel-diodes`` and the top not measured

@@ -434,6 +434,37 @@ dict for {port quarters} $quarter_nets {
 }
 puts "cts: $inserted delay cells ahead of the quarters"
 
+# Registers that get a buffer of their own are taken in groups of up to
+# eight within one cluster diameter of the westernmost, each group on its
+# buffer at its centre. One buffer for a whole leaf's registers stood at
+# their mean, 280 um from one of them (u_slice2.top_cpl_valid, 229 ps of
+# clock slew at typical in nfc-strip-banks).
+proc location_clusters {iterms} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set diameter [expr {round($::env(CTS_CLUSTER_DIAMETER) * $dbu)}]
+    set left [lsort -integer -index 0 [lmap iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        list $x $y $iterm
+    }]]
+    set clusters {}
+    while {[llength $left]} {
+        lassign [lindex $left 0] seed_x seed_y
+        set cluster {}
+        set rest {}
+        foreach entry $left {
+            lassign $entry x y iterm
+            if {[llength $cluster] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $diameter} {
+                lappend cluster $iterm
+            } else {
+                lappend rest $entry
+            }
+        }
+        lappend clusters $cluster
+        set left $rest
+    }
+    return $clusters
+}
+
 # The tree builder takes each clock gate's clock pin for one more sink of
 # the quarter's tree, so a gated bank sits a gate and its own tree later
 # than the registers on the quarter's leaves. The quarter's mean follows the
@@ -481,7 +512,10 @@ proc quarter_groups {net_name} {
         if {[llength $registers]} {
             set pins [lmap iterm $registers {timing_pin $iterm}]
             if {$shared || [$net getName] eq $net_name || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} {
-                lappend groups [list $pins $pins 1]
+                foreach cluster [location_clusters $registers] {
+                    set pins [lmap iterm $cluster {timing_pin $iterm}]
+                    lappend groups [list $pins $pins 1]
+                }
             } else {
                 lappend groups [list [$driver findITerm A] $pins 0]
             }

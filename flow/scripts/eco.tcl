@@ -232,11 +232,13 @@ proc route {args} {
 }
 
 # Every register on an SRAM data or control pin's net, and at a level that
-# asks for all of them every buffer and diode too, moves next to the pin when
-# it lies farther than the limit. The placer left a
+# asks for all of them every buffer, hold delay cell and diode too, moves next
+# to the pin when it lies farther than the limit. The placer left a
 # page-buffer read register 287 um from its A_DOUT pin, and its wire then
 # loaded the pin with 80 fF against 64; at the top, repair buffers and diodes
-# 250 to 300 um away did the same to 16 outputs of both SRAMs.
+# 250 to 300 um away did the same to 16 outputs of both SRAMs, and hold delay
+# cells 400 um away drove two u_desc_ram inputs at 0.65 and 0.62 ns of slew
+# against 0.60 (nfc-strip-banks).
 proc sram_registers_to_pins {limit} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -260,7 +262,7 @@ proc sram_registers_to_pins {limit} {
                 set cell [$other getInst]
                 set term [[$other getMTerm] getName]
                 set register [expr {[$cell findITerm CLK] ne "NULL" && $term in {D Q}}]
-                set buffer [expr {$every && [string match sg13g2_buf_* [[$cell getMaster] getName]] && $term in {A X}}]
+                set buffer [expr {$every && [regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]] && $term in {A X}}]
                 set diode [expr {$every && [string match sg13g2_antenna* [[$cell getMaster] getName]]}]
                 if {$cell eq $sram || !($register || $buffer || $diode)} {
                     continue

@@ -471,10 +471,9 @@ proc location_clusters {iterms} {
 # gated banks, which leaves the ungated registers up to 0.49 ns early
 # (cmd_valid, wr_valid, rd_credit and cpl_credit into the partitions) and
 # the banks themselves within -0.12 to +0.03 ns. Every gate's bank and every
-# leaf's ungated registers are delayed towards the quarter's target while
-# the difference still takes the shortest cell (0.12 ns), with delay cells
-# ahead of the gate's clock pin or of the leaf's buffer, or of a buffer of
-# their own where the leaf also drives gates.
+# leaf's ungated registers are delayed towards the quarter's target, with
+# delay cells ahead of the gate's clock pin or of the leaf's buffer, or of a
+# buffer of their own where the leaf also drives gates.
 proc quarter_groups {net_name} {
     set block [ord::get_db_block]
     set groups {}
@@ -524,6 +523,14 @@ proc quarter_groups {net_name} {
     return $groups
 }
 
+# A bank takes the longest cell that ends at most 0.04 ns past the target.
+# With cells that had to end 0.02 ns short of it, a bank could stay up to
+# 0.14 ns early: u_slice3's wr_data bank stayed 0.091 ns early on placement
+# parasitics, and its data reached u_chan3 0.033 ns before the partition's
+# port registers at slow in the flat run, against a minimum budget of 0
+# (nfc-strip-banks). Banks now end within 0.08 ns early and 0.04 ns late of
+# their quarter's target.
+set ::bank_overshoot 0.04
 set bank_cells 0
 set bank_buffers 0
 dict for {port quarters} $quarter_nets {
@@ -546,7 +553,7 @@ dict for {port quarters} $quarter_nets {
                 }
                 set cell ""
                 foreach {name delay} $cells {
-                    if {$delay <= $difference - 0.02} {
+                    if {$delay <= $difference + $::bank_overshoot} {
                         set cell $name
                         break
                     }

@@ -1,6 +1,12 @@
-# every PHY port's buffer in the south band, right above its pin
+# every PHY port's buffer in the south band, right above its pin. An
+# output's buffer drives the pin's load: as sg13g2_buf_1 it took 0.35 ns at
+# slow against the 0.2 ns that the partition's PHY output budget leaves the
+# south band, and u_chan0's outputs missed their budget by up to 0.009 ns in
+# the flat run (nfc-strip-banks); it is sg13g2_buf_4. Inputs keep theirs,
+# since their minimum budget wants them no faster.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set output_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 foreach bterm [$block getBTerms] {
     if {![string match phy* [$bterm getName]]} {
         continue
@@ -15,6 +21,9 @@ foreach bterm [$block getBTerms] {
         error "port [$bterm getName] has [llength $buffers] buffers"
     }
     set buffer [lindex $buffers 0]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        $buffer swapMaster $output_buffer
+    }
     set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set x [expr {([$pin xMin] + [$pin xMax] - [[$buffer getMaster] getWidth]) / 2}]
     $buffer setLocation $x [$core yMin]

@@ -1,25 +1,15 @@
-# every PHY port's buffer in the south band, above its pin. An output's
-# buffer drives the pin's load: as sg13g2_buf_1 it took 0.35 ns at slow
-# against the 0.2 ns that the partition's PHY output budget leaves the south
-# band, and u_chan0's outputs missed their budget by up to 0.009 ns in the
-# flat run (nfc-strip-banks); it is sg13g2_buf_4. Inputs keep theirs, since
-# their minimum budget wants them no faster. The pins stand closer than an
-# sg13g2_buf_4 is wide, and with all buffers in the band's first row the
-# legalizer pushed 24 of them more than 20 um from their pins: each buffer
-# takes the lowest row of the band where it overlaps no other.
+# every PHY port's buffer in the south band, right above its pin. An
+# output's buffer drives the pin's load: as sg13g2_buf_1 it took 0.35 ns at
+# slow against the 0.2 ns that the partition's PHY output budget leaves the
+# south band, and u_chan0's outputs missed their budget by up to 0.009 ns in
+# the flat run (nfc-strip-banks); it is sg13g2_buf_2, as wide as the pins'
+# pitch of 2.4 um, so that every buffer still sits in the band's first row,
+# within 20 um of its pin. An sg13g2_buf_4 is 3.84 um wide, and legalization
+# pushed 24 of them farther (floorplan check in CI on f562c58). Inputs keep
+# theirs, since their minimum budget wants them no faster.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set output_buffer [[ord::get_db] findMaster sg13g2_buf_4]
-set band_rows {}
-foreach row [$block getRows] {
-    set y [lindex [$row getOrigin] 1]
-    if {$y < [$core yMin] + $::env(SOUTH_BAND_ROWS) * [[$row getSite] getHeight]} {
-        lappend band_rows [list $y $row]
-    }
-}
-set band_rows [lsort -integer -index 0 -unique $band_rows]
-set site [[[lindex $band_rows 0 1] getSite] getWidth]
-set taken [dict create]
+set output_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 foreach bterm [$block getBTerms] {
     if {![string match phy* [$bterm getName]]} {
         continue
@@ -37,33 +27,10 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT"} {
         $buffer swapMaster $output_buffer
     }
-    set width [[$buffer getMaster] getWidth]
     set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
-    set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site) * $site}]
-    set placed 0
-    foreach entry $band_rows {
-        lassign $entry y row
-        set free 1
-        foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
-            lassign $span left right
-            if {$x < $right && $x + $width > $left} {
-                set free 0
-                break
-            }
-        }
-        if {$free} {
-            dict lappend taken $y [list $x [expr {$x + $width}]]
-            $buffer setOrient [$row getOrient]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set placed 1
-            break
-        }
-    }
-    if {!$placed} {
-        error "no room in the south band for the buffer of [$bterm getName]"
-    }
+    set x [expr {([$pin xMin] + [$pin xMax] - [[$buffer getMaster] getWidth]) / 2}]
+    $buffer setLocation $x [$core yMin]
+    $buffer setPlacementStatus PLACED
 }
 
 # A chain that ends in a partition would drive its scan_out port from the

@@ -86,7 +86,10 @@ global_connect
 # Repair after placement buffered some gated clock nets as data nets, with
 # split and rebuffer cells that drove up to 32 clock pins each and that the
 # tree builder then took for sinks. They are removed, so that each gate's
-# tree reaches its registers.
+# tree reaches its registers. A clone buffer counts too: the tree builder
+# skipped u_cpl_pipe0.stage[2].data_clk for one (CTS-0105), and its
+# sg13g2_slgcp_1 then drove 11 pins, 5 registers among them at 617 ps of
+# clock slew at typical (first top run of nfc-release).
 set repair_buffers {}
 foreach inst [$block getInsts] {
     set gated [$inst findITerm GCLK]
@@ -99,7 +102,9 @@ foreach inst [$block getInsts] {
         set pending [lrange $pending 1 end]
         foreach iterm [$net getITerms] {
             set load [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(split|rebuffer)\d*$} [$load getName]]} {
+            set load_name [$load getName]
+            if {[$iterm isInputSignal] && ([regexp {^(split|rebuffer)\d*$} $load_name]
+                || ([regexp {^clone\d*$} $load_name] && [string match sg13g2_buf_* [[$load getMaster] getName]]))} {
                 lappend repair_buffers [$load getName]
                 lappend pending [[$load findITerm X] getNet]
             }

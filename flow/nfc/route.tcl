@@ -63,6 +63,58 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
+
+# Hold repair drives some SRAM inputs from delay cells, whose output is
+# slow on a long wire: hold7799 (sg13g2_dlygate4sd3_1) drove u_cpl_ram
+# A_DIN[10] and a scan input 90 um beyond it, and the pin saw 0.606 ns of
+# slew at slow against its limit of 0.595 (first top run of nfc-release).
+# Each SRAM input that a delay cell drives gets a buffer of its own next to
+# the pin, outside the macro's halo; the delay cell keeps its other loads.
+proc buffer_sram_inputs {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($::env(MACRO_HALO_Y) * $dbu)}]
+    set height [[[ord::get_db] findMaster sg13g2_buf_2] getHeight]
+    set added 0
+    foreach sram [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
+            continue
+        }
+        set outline [$sram getBBox]
+        foreach iterm [$sram getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+                continue
+            }
+            set delay_cell 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [string match sg13g2_dlygate* [[[$other getInst] getMaster] getName]]} {
+                    set delay_cell 1
+                }
+            }
+            if {!$delay_cell} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$y - [$outline yMin] > [$outline yMax] - $y} {
+                set y [expr {[$outline yMax] + $halo}]
+            } else {
+                set y [expr {[$outline yMin] - $halo - $height}]
+            }
+            # an SRAM's instance name holds no bracket, and its bus pin is
+            # found by its plain name
+            set pin [get_pins "[$sram getName]/[[$iterm getMTerm] getName]"]
+            insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $pin] -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name sram_input_$added -net_name sram_input_$added
+            incr added
+        }
+    }
+    return $added
+}
+puts "route: [buffer_sram_inputs] SRAM inputs driven by delay cells get a buffer of their own"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_report congestion_repaired.rpt]

@@ -252,14 +252,43 @@ frozen budgets, 39 of 136 rows are over, in three groups:
      - min -0.127 ns (``phy_din``, ``u_chan0``)
      - the same 0.126 ns
 
-The constraint set stays frozen, so these are fixed in the top's clock. The tree of commit 96b6ead
-balances each clock gate's bank and each leaf's ungated registers to the quarter's target. On the
-same placement, taken through routing and the ECO (run ``nfc-strip-banks``), 9 of 136 rows stay over,
-by at most 0.033 ns (``wr_data`` minimum on ``u_chan3``) and 0.009 ns (PHY outputs on ``u_chan0``),
-and the top's mean latency stands within 0.03 ns of the partitions'
-(``runs/nfc-strip/budget_table_banks.csv``). That build has not been through sign-off. The whole table, with the flat delays of ``nfc-route-second`` before the
-rebudget beside those of ``nfc-strip``, is written by ``tests/budget_table/run.sh``:
+The constraint set stays frozen, so these were fixed in the top's clock and south band: each clock
+gate's bank and each leaf's ungated registers are delayed to the quarter's target (commits 96b6ead
+and 3a0c99d), and each PHY output's south band buffer is ``sg13g2_buf_2`` (d6d97d2). In the release
+build ``nfc-release`` (commit 762e5c4) flat timing passes in every instance at slow and fast in
+both modes (setup +0.403 ns in the partitions and +0.157 ns in the top at slow, hold +0.125 ns and
++0.071 ns at fast), every one of the 128 timed rows is within its budget, and the
+8 rows without a timed path are ``rd_last``, a partition output that the top leaves unread, and
+``scan_en`` in shift mode, where sign-off holds it constant. The smallest margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget, max / min
+     - flat delay outside, worst bit
+     - margin
+   * - ``phy_*`` outputs, ``u_chan0``
+     - 4.0 / 0 ns
+     - max 3.910 ns (``phy_cle``)
+     - +0.090 ns
+   * - ``cpl_credit`` input, ``u_chan0``
+     - 4.25 / 0 ns
+     - min 0.015 ns
+     - +0.015 ns
+   * - ``wr_valid`` input, ``u_chan2``
+     - 4.25 / 0 ns
+     - min 0.018 ns
+     - +0.018 ns
+   * - ``phy_*`` inputs, ``u_chan0``
+     - 4.4 / -0.1 ns
+     - min -0.075 ns (``phy_din``)
+     - +0.025 ns
+
+The whole table, with the flat delays of ``nfc-route-second`` before the rebudget beside those of
+``nfc-release`` after it, is written by ``tests/budget_table/run.sh`` (``runs/nfc-release/budget_table.csv``);
+the tables of ``nfc-strip`` and ``nfc-strip-banks`` stay in ``runs/nfc-strip``:
 
 .. csv-table:: Budget against flat delay, before and after the rebudget
-   :file: ../runs/nfc-strip/budget_table.csv
+   :file: ../runs/nfc-release/budget_table.csv
    :header-rows: 1

@@ -8,9 +8,9 @@ the partition's views are delivered as well, for hierarchical timing and for the
 instance.
 
 The figures on this page name the run that made them. The delivered views come from the release
-build ``nfc-strip`` (commit 5472116), in which the top is built on the partition of
-``nfc_channel-diodes`` (SIGNOFF PASS at commit 1f620ae, and again in the ``make signoff`` run of
-``nfc-strip``).
+build ``nfc-release`` (commit 762e5c4), a ``make signoff`` run from a clean checkout, in which both
+levels were built from synthesis (the partition in the build of commit d6d97d2, whose stamps the
+release commit found current).
 
 Hand-off views
 --------------
@@ -81,57 +81,59 @@ equals the arrival at the partition's pin plus the partition's latency from its 
      - fast
      - run
    * - ``nfc`` ``clk``
-     - 2.391 to 3.998 ns
-     - 1.535 to 2.509 ns
-     - 1.066 to 1.677 ns
-     - ``nfc-strip``
+     - 2.760 to 3.740 ns
+     - 1.760 to 2.441 ns
+     - 1.217 to 1.680 ns
+     - ``nfc-release``
    * - ``nfc`` ``ring_clk``
-     - 1.832 to 2.051 ns
-     - 1.129 to 1.251 ns
-     - 0.732 to 0.808 ns
-     - ``nfc-strip``
+     - 1.828 to 2.044 ns
+     - 1.130 to 1.251 ns
+     - 0.732 to 0.806 ns
+     - ``nfc-release``
    * - ``nfc_channel`` ``clk``
      - 1.327 to 1.643 ns
      - 0.844 to 1.055 ns
      - 0.584 to 0.717 ns
-     - ``nfc_channel-diodes``
+     - ``nfc-release``
    * - ``nfc_channel`` ``ring_clk``
      - 0.516 to 0.699 ns
      - 0.329 to 0.453 ns
      - 0.227 to 0.310 ns
-     - ``nfc_channel-diodes``
+     - ``nfc-release``
+
+These are the figures that ``tests/handoff/handoff_check.py`` reads from the delivered views of
+the release build (``make handoff``).
 
 Every port budget of ``nfc`` is measured from the mean clock arrival of the top's registers
 (``at_mean_arrival`` in the constraints), not from the pin. This mean is the balance point: the
 chip's tree must deliver ``clk`` to its registers that face ``nfc`` at the pin's arrival plus the
 mean, and the spread of the views' minimum and maximum around it is skew that the budgets already
-hold. The flat timing run (``tests/flat_sta``) on the databases of ``nfc-strip`` measured the means
-below, over the registers at the partition boundary. Typical was not run.
+hold. The flat timing run (``tests/flat_sta``) on the databases of ``nfc-release`` measured the
+means below, over the registers at the partition boundary. Typical was not run.
 
-.. list-table:: Balance point, mean register clock latency after the ``nfc`` pin (``nfc-strip``)
+.. list-table:: Balance point, mean register clock latency after the ``nfc`` pin (``nfc-release``)
    :header-rows: 1
 
    * - clock
      - slow
      - fast
    * - ``clk``, top registers
-     - 2.902 ns
-     - 1.276 ns
+     - 3.037 ns
+     - 1.336 ns
    * - ``clk``, partition registers (``u_chan0`` to ``u_chan3``)
-     - 2.924 to 3.028 ns
-     - 1.260 to 1.308 ns
+     - 2.989 to 3.041 ns
+     - 1.295 to 1.314 ns
    * - ``ring_clk``, top registers
-     - 2.518 ns
-     - 1.022 ns
+     - 2.606 ns
+     - 1.054 ns
    * - ``ring_clk``, partition registers (``u_chan0``, ``u_chan1``, ``u_chan3``)
-     - 2.489 to 2.757 ns
-     - 1.003 to 1.073 ns
+     - 2.485 to 2.732 ns
+     - 1.002 to 1.075 ns
 
-The top's ``clk`` mean lies 0.126 ns below that of ``u_chan0`` at slow in ``nfc-strip``, because
-the quarters were balanced on placement parasitics and on the gated majority of their registers.
-With the gated banks balanced (commit 96b6ead, run ``nfc-strip-banks``, not yet signed off) the top's
-mean is 2.995 ns against 2.968 to 3.006 ns in the partitions. The flat run found ``ring_clk`` paths between the top and
-``u_chan0``, ``u_chan1`` and ``u_chan3`` only.
+The top's tree delays each quarter of the strip, and each clock gate's bank in it, to the
+latency of the partition's port registers under it, so the top's ``clk`` mean stands within
+0.05 ns of every partition's at slow and within 0.045 ns at fast. The flat run found ``ring_clk``
+paths between the top and ``u_chan0``, ``u_chan1`` and ``u_chan3`` only.
 
 Resets
 ------
@@ -181,9 +183,10 @@ chains of its own (chains 0 to 2 on ``clk``, chain 3 on ``ring_clk``), which the
 its chains by placement. A partition segment that would end a chain is moved to the head of that
 chain, because a partition's last scan flop drives its output 2.9 ns after the clock, too late for
 the ``scan_out`` budget across the strip. Chain 7 holds partition segments only and is left as
-stitched. The order below is traced from each ``scan_in`` on the final netlist of ``nfc-strip``,
-and the partition chains are counted on that of ``nfc_channel-diodes`` (1,069, 1,069, 1,070 and 330
-flops, 3,538 in all).
+stitched. The order below was traced from each ``scan_in`` on the final netlist of ``nfc-strip``.
+On ``nfc-release`` the floorplan check counts the same top flops and partition chains in every
+chain, and scan flush traces every chain of both levels at the lengths below (the partition's chains hold 1,069, 1,069,
+1,070 and 330 flops, 3,538 in all).
 
 .. list-table::
    :header-rows: 1
@@ -250,20 +253,20 @@ The static IR-drop limit of 3% per rail is shared between the levels, since thei
      - run
    * - ``nfc_channel``
      - 2%
-     - 0.036%
-     - ``nfc_channel-diodes``
+     - 0.036% on ``VSS`` (0.034% on ``VDD``)
+     - ``nfc-release``
    * - ``nfc``, own grid
      - 1%
-     - 0.060% on ``VDD`` (0.048% on ``VSS``)
-     - ``nfc-strip``
+     - 0.054% on ``VSS`` (0.054% on ``VDD``)
+     - ``nfc-release``
    * - both levels together
      - 3%
-     - 0.094% on ``VDD`` (0.083% on ``VSS``)
-     - ``tests/ir_share`` on ``nfc-strip``
+     - 0.090% on ``VSS`` (0.088% on ``VDD``)
+     - ``tests/ir_share`` on ``nfc-release``
 
 The 3% covers the drop inside the block. The chip's grid up to the TopMetal2 pins needs a budget of
-its own. The workload power for the grid is 26.65 mW for each partition (``nfc_channel-diodes``)
-and 127.3 mW for the subsystem (``nfc-strip``).
+its own. The workload power for the grid is 26.65 mW for each partition and 129.3 mW for the
+subsystem (``nfc-release``).
 
 Keep-outs and routing layers
 ----------------------------
@@ -310,20 +313,21 @@ same diode at both levels.
    * - ``nfc``
      - 1,268
      - 
-     - 48
-     - ``nfc-strip``
+     - 57 (31 and 5 in routing, 21 in the ECO)
+     - ``nfc-release``
    * - ``nfc_channel``
      - 
      - 5
-     - 34
-     - ``nfc_channel-diodes``
+     - 34 (28 in routing, 6 in the ECO)
+     - ``nfc-release``, as in ``nfc_channel-diodes``
 
 The kit's SRAM LEF gives the page buffers' inputs no gate area, so the router cannot see those
 gates. Five page-buffer input pins therefore get a diode of their own, in the columns of the four
 gates that the kit's stricter antenna deck flagged on the GDS of ``nfc_channel-freeze``. On the GDS
 of ``nfc_channel-diodes`` before its ECO, two of the four gates are clear, and one gate in the
 columns of ``A_ADDR[2]`` to ``A_ADDR[5]`` still reads 209 in ``u_page0`` and 224 in ``u_page1``
-against 200 (see Open items). The kit's own deck and the sign-off antenna check pass.
+against 200, and the deck reads the same on the partition of ``nfc-release`` (see Open items). The
+kit's own deck and the sign-off antenna check pass.
 
 Every input of ``nfc`` drives a buffer or a register of the top next to its pin, so the chip must
 put a diode on each net that it routes to an ``nfc`` input, or check antennas on the merged GDS.
@@ -354,11 +358,11 @@ all four places. The set is used in these ways:
   budget with the flat delay outside the partition, per port and per instance.
 
 The partition's budgets were rebudgeted once from the flat run on ``nfc-route-second`` and are
-frozen. In the flat run on ``nfc-strip`` every instance passes at slow and fast in both modes: the
-partitions have at least +0.469 ns of setup at slow and +0.125 ns of hold at fast, the top +0.117 ns
-and +0.023 ns. Against the frozen budgets 39 of 136 rows are over in ``nfc-strip`` and 9 in
-``nfc-strip-banks`` (see Open items). The constraint
-set stays as it is, and the misses are fixed in the top.
+frozen. In the flat run on ``nfc-release`` every instance passes at slow and fast in both modes: the
+partitions have at least +0.403 ns of setup at slow and +0.125 ns of hold at fast, the top +0.157 ns
+and +0.071 ns. Against the frozen budgets every one of the 128 timed rows of the budget table is
+within its budget, the closest by +0.015 ns (``cpl_credit`` into ``u_chan0``, minimum); the port
+budgets document gives the table. The constraint set is used unchanged in all four positions.
 
 Metal fill
 ----------
@@ -366,44 +370,58 @@ Metal fill
 Neither level's GDS carries metal or Activ fill, only filler cells in the rows. Fill is inserted at
 chip assembly with the kit's KLayout fill generator (``sg13g2_filler_ActGatP``,
 ``sg13g2_filler_Metal``, ``sg13g2_filler_TopMetal``), after which the density rules apply to the
-chip. The only densities measured so far are those of the kit's density deck on the partition's GDS
-of ``nfc_channel-freeze``. Neither the partition of ``nfc_channel-diodes`` nor the top of
-``nfc-strip`` has been measured.
+chip. The kit's density deck (``run_drc.py --density_only``) measured the GDS of both levels of
+the release build ``nfc-release``. It took 5 minutes on the partition and 42 minutes on the top,
+on one thread each.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
-     - density
+     - ``nfc_channel``
+     - ``nfc``, partitions and SRAMs merged
      - kit's minimum
+   * - Activ
+     - 33.02%
+     - 31.62%
+     - 35%
+   * - GatPoly
+     - 23.13%
+     - 22.47%
+     - 15%
    * - Metal1
-     - 27.2%
+     - 27.27%
+     - 25.44%
      - 35%
    * - Metal2
-     - 14.4%
+     - 14.49%
+     - 12.19%
      - 35%
    * - Metal3
-     - 17.1%
+     - 17.27%
+     - 16.10%
      - 35%
    * - Metal4
-     - 14.5%
+     - 14.50%
+     - 12.00%
      - 35%
    * - Metal5
-     - 9.9%
+     - 9.87%
+     - 11.81%
      - 35%
    * - TopMetal1
-     - 11.5%
+     - 11.46%
+     - 10.99%
      - 25%
    * - TopMetal2
      - 0%
+     - 16.22%
      - 25%
-   * - Activ
-     - 33.0%
-     - 35%
 
-A run of the deck on the top's GDS of ``nfc-route-second`` was stopped after 24 minutes, in the
-second of its 800 um window rules. The obstructions of the abstract cover the block, so the chip's
-fill generator must be allowed to fill over it.
+Every layer but GatPoly is under the kit's minimum over the whole layout, and the deck also flags
+its window rules (``AFil.g``, ``M1Fil.h`` to ``M5Fil.h``, ``M1.j`` to ``M5.j``, ``TM1.c``,
+``TM2.c``) on both levels. The obstructions of the abstract cover the block, so the chip's fill
+generator must be allowed to fill over it.
 
 Firmware
 --------
@@ -423,33 +441,17 @@ Open items
    * - item
      - state
      - run
-   * - top electrical
-     - fanout up to 32 against 8 on 20 split and rebuffer cells that placement's repair put on gated
-       clock nets, and 16 on one tree root; load up to 98.4 fF against 64 at ``u_desc_ram``
-       ``A_DOUT[7]`` and four more of its outputs. The tree stage removes the split cells from
-       commit 9dd8cb8 on, and the ECO joins an SRAM pin's buffers and diodes to its registers from
-       commit aee4bbb on, neither built yet
-     - ``nfc-strip``
-   * - top clock slew
-     - over 150 ps at typical on the register clock pins behind those split cells, up to 0.553 ns at
-       ``u_wr_pipe0``, with the same cause and fix
-     - ``nfc-strip``
-   * - budget table
-     - 39 of 136 rows over the frozen budgets: the north inputs' minimum by up to 0.309 ns (slice
-       port registers in gated banks clocked up to 0.78 ns early), the PHY outputs' maximum by up to
-       0.067 ns and the PHY inputs' minimum by up to 0.027 ns (the top's mean latency 0.126 ns below
-       the partition's). With the gated banks balanced, 9 rows stay over, by at most 0.033 ns
-     - ``nfc-strip``, ``nfc-strip-banks``
    * - fill and density
-     - every metal layer and Activ of the partition below the kit's minimum, no fill inserted; the
-       partition of ``nfc_channel-diodes`` and the top not measured
-     - ``nfc_channel-freeze``
+     - every metal layer and Activ of both levels below the kit's minimum, with the window rules
+       flagged; no fill is inserted, and fill is done at chip assembly
+     - kit's density deck on ``nfc-release``
    * - page-buffer antenna
-     - stricter deck: the gate at 397.3 um from the macro's west edge reads 209 in ``u_page0`` and 224
-       in ``u_page1`` against 200, because the diodes at ``A_ADDR[5]`` and ``A_BIST_ADDR[5]`` are not
-       on its net, and a hold buffer's input (``hold12142``) reads 203. The deck was run before the
-       ECO and not again after it
-     - ``nfc_channel-diodes``
+     - stricter deck on the partition's GDS of ``nfc-release``, after its ECO: cumulative metal
+       ratios of 209.0 at a page-buffer gate at x = 406.9 um and 224.2 at one at x = 1,283.2 um
+       (both at y = 162 um, in ``u_page0`` and ``u_page1``), and 203.3 at a gate at (443.2,
+       402.7) um, against 200; the same figures as on ``nfc_channel-diodes`` before its ECO. The
+       diodes at ``A_ADDR[5]`` and ``A_BIST_ADDR[5]`` are not on the page-buffer gates' nets
+     - ``nfc-release``
    * - antenna at the block's pins
      - no antenna areas in either abstract; the chip must add diodes at ``nfc``'s inputs
      - 
@@ -458,9 +460,9 @@ Open items
      - 
    * - timing views
      - ``VDD`` and ``VSS`` appear as plain input pins of zero capacitance, without ``pg_pin``
-       groups; the top's views serve floorplanning until the top passes sign-off
+       groups
      - 
    * - cell counts
      - above the plan: partition 19,619 logic cells against about 17,000, top 15,522 against about
-       12,000
-     - ``nfc-strip``
+       12,000; both within the locked bound of twice the estimate
+     - ``nfc-release``

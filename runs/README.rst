@@ -159,15 +159,47 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0
      - 
      - 
+   * - ``nfc-signoff-buf4``
+     - ``nfc``
+     - f562c58 (partition current through routing, top from global placement)
+     - GDS, ``make signoff`` stopped before the top's DRC, extracted
+     - +0.196 (flow)
+     - 0
+     - +0.033 (fast, flow)
+     - 0
+     - not run
+     - 
+   * - (first build from synthesis)
+     - ``nfc_channel``, ``nfc``
+     - d6d97d2, both levels from an empty build folder
+     - GDS, ``make signoff``, top stopped in DRC, extracted
+     - +0.662 / +0.176 (flow)
+     - 0
+     - +0.085 / +0.060 (fast, flow)
+     - 0
+     - 0 (partition); top not finished
+     - 
+   * - ``nfc-release``
+     - ``nfc_channel``, ``nfc``
+     - 762e5c4, top from the tree stage on the build of d6d97d2
+     - GDS, ``make signoff``, extracted
+     - +0.662 / +0.157
+     - 0
+     - +0.085 / +0.071 (fast)
+     - 0
+     - 0 / 0
+     - 468,569 um2, 59.4% / 775,415 um2, 84.8%
 
-The ``make signoff`` run of commit 5472116 (``nfc-strip``) gave SIGNOFF PASS for the partition of
-``nfc_channel-diodes`` and SIGNOFF FAIL for the top, whose only open classes were clock slew and
-electrical; its figures are in ``signoff.csv``. Earlier, the database of ``nfc_channel-rebudget``
-gave SIGNOFF PASS in a whole ``signoff run --record`` from a
-clean checkout of commit c131e2e; its figures are in ``signoff.csv``. The earlier passes of
-``nfc_channel-freeze`` (be34485, before the rebudget) and ``nfc_channel-hold-margin`` (05efa48,
-die-queue depth 4) are superseded. The top of ``nfc-route-second`` was built on the partition of
-``nfc_channel-freeze``; its DRC found no marker in 95 minutes.
+``nfc-release`` is the ``make signoff`` run of commit 762e5c4 from a clean clone: both levels
+passed their sign-off runs and every own check (SIGNOFF PASS for ``nfc_channel``, 29 checks, and ``nfc``, 30 checks), and its figures are in
+``signoff.csv``; its record also covers ``nfc-signoff-buf4`` and the first build from synthesis.
+Earlier, the ``make signoff`` run of commit 5472116 (``nfc-strip``) gave SIGNOFF PASS for the
+partition and SIGNOFF FAIL for the top, whose only open classes were clock slew and electrical, and
+the database of ``nfc_channel-rebudget`` gave SIGNOFF PASS in a whole ``signoff run --record`` from
+a clean checkout of commit c131e2e. The earlier passes of ``nfc_channel-freeze`` (be34485, before
+the rebudget) and ``nfc_channel-hold-margin`` (05efa48, die-queue depth 4) are superseded. The top
+of ``nfc-route-second`` was built on the partition of ``nfc_channel-freeze``; its DRC found no
+marker in 95 minutes.
 
 Records without a row in the table: ``nfc_channel-frontend-read`` (a simulation and synthesis mismatch
 in the key-equation solver, found by the mutant check) and ``nfc_channel-grid-metal5`` (Metal5 straps

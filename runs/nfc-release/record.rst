@@ -294,5 +294,16 @@ checks and failed record only, because it compared the build with the figures of
            fail excepted_endpoints: 2480, recorded as 2476 (within 0.02)
    SIGNOFF FAIL nfc (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
 
-The same command, run again after the record, is in progress.
+The same command, run again after the record (``top_release.txt``), gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1039 s
+   PASS  drc          3 of 3 items passed, 1044 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS nfc: 31 passed; not applicable: frozen, rebuilt, faults
+
+Tag ``v1.0`` is on the commit that records these runs. It differs from 762e5c4 only in ``runs/``,
+``doc/``, the README and ``signoff/pending``, whose one row, for the budget table, was dropped
+because the table passes.
 

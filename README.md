@@ -12,10 +12,9 @@ Both levels are **signed off**. One `make signoff` from a clean checkout of comm
 `nfc-release`) gave **SIGNOFF PASS** for the channel partition `nfc_channel` and for the subsystem
 `nfc`, and every one of the project's own checks passed on the same build: scan flush, four-state
 reset, flat timing in all four positions, the budget table, the IR-drop share and the floorplan
-checks of both levels. `signoff run --release` gave SIGNOFF PASS for `nfc_channel`; its run for `nfc` is described in
-Release 1.0. The figures are in
-`runs/signoff.csv`. Tag `v1.0` is not set yet: it waits for the top's release run (see Release
-1.0).
+checks of both levels. `signoff run --release` gave SIGNOFF PASS for both levels, on the same
+builds. The figures are in `runs/signoff.csv`. Tag `v1.0` is on the commit that records the release
+runs; it differs from 762e5c4 only in records and documents (see Release 1.0).
 
 Figures below name their run and commit; `runs/README.rst` lists every run, and
 `runs/nfc-release/record.rst` records the release build.
@@ -93,8 +92,7 @@ estimates; the planned sizes are the measured counts that the specification give
 
 ## Release 1.0
 
-Tag `v1.0` will mark the first release of the subsystem, on a commit that records this run and
-differs from 762e5c4 only in records and documents. It is not set yet.
+Tag `v1.0` marks the first release of the subsystem.
 
 - Signed off: both levels, in the `make signoff` run of commit 762e5c4 from a clean checkout (run
   `nfc-release`). Partition: setup +0.662 ns at slow, hold +0.085 ns at fast, DRC 0 markers, LVS
@@ -104,8 +102,8 @@ differs from 762e5c4 only in records and documents. It is not set yet.
   checks (on the build of d6d97d2, whose partition the release build holds unchanged). `nfc`: a first run on the release build, started
   before the `make signoff` run had recorded the top's figures, passed 30 checks and failed record
   only, since it compared the new build with the figures of `nfc-strip` (cell area 775,415 against
-  758,940 um2, 2.2% off, and 2,480 against 2,476 excepted endpoints); the run after the record is
-  in progress and not yet recorded.
+  758,940 um2, 2.2% off, and 2,480 against 2,476 excepted endpoints). Run again after the record,
+  it gave SIGNOFF PASS, 31 checks (`runs/nfc-release/top_release.txt`).
 - Delivered: the GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF and
   the signed-off SDC of both levels (`make handoff`, built and checked from the release build), the
   constraint sets in `constraints/`, the pin order (`doc/pin_order.rst`), the budget table

@@ -639,6 +639,109 @@ Clock gates take ``scan_en`` as test enable, and ``scan_mode`` takes the reset s
 the reset path. Shift runs at 25 MHz on both clocks. A scan shift simulation flushes every chain of
 both levels.
 
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells, so that a late change of function can be made in metal
+alone. A cluster is sized for three kinds of fix: a next-state fix in a ``clk`` state machine (a
+flop with the design's reset, a few gates and a multiplexer), a hold fix, which in metal can only
+take a buffer or a delay cell that is already placed, and the change of revision 02h (a comparator
+and a clamp of ten bits, and a decode of eight bits for ``ID``). Each cluster holds one antenna
+diode, since a rerouted net that breaks an antenna rule can take no new cell.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - cells
+     - count
+     - area (um2)
+     - for
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 63.5
+     - a register with the reset of most ``clk`` registers
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.1
+     - next-state select, or an AND with an inverted input on the tie
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 2 each
+     - 36.3
+     - decodes and clamps
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 32.7
+     - inverting logic
+   * - ``sg13g2_inv_1``
+     - 2
+     - 10.9
+     - polarity
+   * - ``sg13g2_buf_2``, ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - 25.4
+     - a load split or a hold fix
+   * - ``sg13g2_antennanp``
+     - 1
+     - 5.4
+     - an antenna repair
+   * - ``sg13g2_tielo``
+     - 4
+     - 29.0
+     - the ties of the 26 inputs, at most 8 on each for the kit's fanout limit
+   * - total
+     - 19
+     - 221.4
+     -
+
+The gates, the diode and the ties of a cluster stand on two rows, placed fixed, with every input
+tied low and every output open, and are marked ``dont_touch``, so that resizing, buffering and
+timing and hold repair leave them alone. ``flow/scripts/spares.tcl`` places them after global
+placement, at the centres that ``flow/LEVEL/spares.tcl`` gives, moved to the nearest footprint
+that is clear of macros and their keep-outs and lies wholly inside one placement region or outside
+all of them. The flop is placed on the row above and is not fixed, because a fixed flop stops the
+clock tree builder. It is a scan flop on ``clk`` with the reset of most ``clk`` registers, and only
+its D input is tied. It is added before the chains are stitched, so it joins a chain and the clock
+tree like every other flop.
+
+A used spare flop keeps its place on its chain, since the change connects only its D input and its
+output. Shift is therefore unchanged, and capture then observes the new logic. An unused spare
+flop captures 0, and the stuck-at-0 faults of its tied D input cannot be detected.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - place
+     - spare area (um2)
+     - utilization before and after
+     - farthest register
+   * - ``nfc_channel``
+     - 48
+     - a grid of 12 by 4 over the logic band above the page buffers, 138.4 by 144.3 um
+     - 10,625
+     - 52.0 to 52.9% by the floorplan check (limit 53.0%)
+     - 140 um
+   * - ``nfc``
+     - 48
+     - two rows of 24 along the strip, 282.5 um apart, at y = 924 and 1,051 um; clusters that meet
+       the descriptor or completion SRAM move below them
+     - 10,625
+     - 29.5 to 30.0% of the strip outside macros; 81.7 to 81.8% with the partitions as macros
+     - 204 um
+
+The partition's floorplan check counts every standard cell but the repair buffers and fails more
+than 1.0 point from 52.0%. That leaves about 12,500 um2 for spares. The grid of 48 clusters takes
+10,625 um2 and keeps 0.15 point of margin. The farthest register is the distance from a register's
+centre to the nearest cluster's centre, Manhattan, on the placed databases of the base.
+
+A two-gate fix at that distance adds two cells of the weakest drive and two wires of the distance
+to a path. At the slow corner an ``sg13g2_and2_1`` into a short wire and an ``sg13g2_or2_1`` into
+31 fF, the wire of 140 um, take 0.52 ns, and the path's own driver sees about 31 fF more, which
+costs about 0.2 ns. Such a fix therefore takes about 0.75 ns in the partition and about 0.85 ns in
+the strip, where the wire is 204 um. A fix in a ``clk`` path fits in metal where the path has that
+much slack at 8.51 ns.
+
 Protocol models
 ---------------
 

@@ -27,7 +27,7 @@ set tie_pins {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 set ties 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![dict exists $tie_pins $master]} {
+    if {![dict exists $tie_pins $master] || [$inst isDoNotTouch]} {
         continue
     }
     set net [[$inst findITerm [dict get $tie_pins $master]] getNet]

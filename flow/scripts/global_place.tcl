@@ -5,6 +5,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set timing_driven [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
 global_placement -density $::env(PLACE_DENSITY) {*}$timing_driven
 
+source $::env(NFC_ROOT)/flow/scripts/spares.tcl
 source $::env(NFC_ROOT)/flow/scripts/scan_stitch.tcl
 
 # a buffer at every port, then slew, capacitance and fanout repair

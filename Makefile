@@ -74,7 +74,8 @@ $(1)-place: $(1)-floorplan
 	  $$(call orfs,$(1),LEVEL=$(1) STAGE_DIR=$$(BUILD)/$(1) STAGE_IN=2_3_pdn.odb STAGE_OUT=2_4_regions.odb) \
 	  run RUN_SCRIPT=$$(ROOT)/flow/$(1)/place_regions.tcl RUN_LOG_NAME_STEM=2_4_regions))
 	$$(call hashed,$$(BUILD)/$(1)/global.stamp,$$(BUILD)/$(1)/$$(if $$(wildcard flow/$(1)/regions.tcl),regions,pdn).stamp \
-	  $$(S)/global_place.tcl $$(S)/scan_stitch.tcl $$(wildcard flow/$(1)/ports.tcl flow/$(1)/regions.tcl),\
+	  $$(S)/global_place.tcl $$(S)/spares.tcl flow/$(1)/spares.tcl $$(S)/scan_stitch.tcl \
+	  $$(wildcard flow/$(1)/ports.tcl flow/$(1)/regions.tcl),\
 	  $$(call stage,$(1),global_place,$$(if $$(wildcard flow/$(1)/regions.tcl),2_4_regions.odb,2_3_pdn.odb),3_1_global.odb))
 	$$(call hashed,$$(BUILD)/$(1)/detail.stamp,$$(BUILD)/$(1)/global.stamp $$(S)/detail_place.tcl \
 	  $$(wildcard flow/$(1)/detail_place.tcl),\
@@ -119,7 +120,7 @@ MACROS_nfc_channel := RM_IHPSG13_1P_512x64_c2_bm_bist
 # the GDS is streamed from the final DEF with the kit's cell and SRAM
 # layouts, and the technology file names its LEFs relative to the DEF's
 # folder, since KLayout drops the vias of a LEF that it can't find
-gds = cd $(BUILD)/$(1) && \
+gds = cd $(if $(2),$(2),$(BUILD)/$(1)) && \
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output klayout.lyt --reference-dir . --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACROS_$(1):%=$(KIT_SRAM)/lef/%.lef) \
@@ -183,6 +184,9 @@ model-%:
 check:
 	signoff run signoff/nfc_channel.toml --only lock,design,bench,mutants,coverage
 	signoff run signoff/nfc.toml --only lock,design,bench,mutants,coverage
+	$(MAKE) eco-src
+	signoff run signoff/nfc_channel_eco.toml --only lock,design,bench --out $(BUILD)/signoff/check_nfc_channel_eco
+	signoff run signoff/nfc_eco.toml --only lock,design,bench --out $(BUILD)/signoff/check_nfc_eco
 	$(MAKE) nfc_channel-place nfc-place THREADS=$(THREADS)
 	signoff run signoff/nfc_channel.toml --early $(BUILD)/nfc_channel/3_2_detail.odb
 	signoff run signoff/nfc.toml --early $(BUILD)/nfc/1_2_yosys.v
@@ -244,32 +248,34 @@ nfc-views: nfc-final
 
 # the hand-off of each level for the team that places the subsystem: layout,
 # abstract, timing views, netlists, parasitics and the signed-off
-# constraints, from the final database and the views, then checked
+# constraints of revision 02h, from its final database and views, then
+# checked
 HANDOFF := $(BUILD)/handoff
 CORNERS := slow typ fast
 MODES := func shift
-# the build that each delivered constraint file names
-HANDOFF_BUILD ?= $(shell git describe --always --dirty)
+# the build that each delivered constraint file names: the commit, marked
+# dirty only by changes outside runs/, where a sign-off record writes
+HANDOFF_BUILD ?= $(shell git describe --always)$(shell git status --porcelain --untracked-files=no -- . ':!runs' | grep -q . && echo -dirty)
 define handoff
 .PHONY: $(1)-handoff
-$(1)-handoff: $(1)-views
-	$$(call hashed,$$(HANDOFF)/$(1).stamp,$$(BUILD)/$(1)/views.stamp $$(SDC_$(1)) $$(S)/netlists.tcl $$(S)/liberty_supplies.py \
+$(1)-handoff: $(1)-eco-views
+	$$(call hashed,$$(HANDOFF)/$(1).stamp,$$(BUILD)/$(1)_eco/views.stamp $$(SDC_$(1)) $$(S)/netlists.tcl $$(S)/liberty_supplies.py \
 	  tests/handoff/handoff_check.py $$(S)/handoff_sdc.tcl tests/handoff/sdc_check.sh tests/handoff/sdc_check.tcl \
 	  $$(if $$(filter nfc,$(1)),$$(HANDOFF)/nfc_channel.stamp),\
 	  rm -rf $$(HANDOFF)/$(1) && mkdir -p $$(HANDOFF)/$(1)/sdc && \
-	  cp $$(BUILD)/$(1)/6_final.gds $$(HANDOFF)/$(1)/$(1).gds && \
-	  cp $$(BUILD)/$(1)/views/$(1).lef $$(HANDOFF)/$(1)/ && \
+	  cp $$(BUILD)/$(1)_eco/6_final.gds $$(HANDOFF)/$(1)/$(1).gds && \
+	  cp $$(BUILD)/$(1)_eco/views/$(1).lef $$(HANDOFF)/$(1)/ && \
 	  for corner in $$(CORNERS); do \
-	    $$(PYTHON_EXE) $$(S)/liberty_supplies.py $$(BUILD)/$(1)/views/$(1)_$$$$corner.lib $$(HANDOFF)/$(1)/$(1)_$$$$corner.lib || exit 1; \
+	    $$(PYTHON_EXE) $$(S)/liberty_supplies.py $$(BUILD)/$(1)_eco/views/$(1)_$$$$corner.lib $$(HANDOFF)/$(1)/$(1)_$$$$corner.lib || exit 1; \
 	  done && \
 	  for corner in $$(CORNERS); do \
-	    cp $$(BUILD)/$(1)/6_final_$$$$corner.spef $$(HANDOFF)/$(1)/$(1)_$$$$corner.spef || exit 1; \
+	    cp $$(BUILD)/$(1)_eco/6_final_$$$$corner.spef $$(HANDOFF)/$(1)/$(1)_$$$$corner.spef || exit 1; \
 	  done && \
-	  $$(call stage,$(1),netlists,6_final.odb,handoff_netlists.odb,HANDOFF_DIR=$$(HANDOFF)/$(1)) && \
-	  mkdir -p $$(BUILD)/$(1)/logs && \
+	  $$(call eco_stage,$(1),$$(ROOT)/$$(S)/netlists.tcl,6_final.odb,handoff_netlists.odb,HANDOFF_DIR=$$(HANDOFF)/$(1)) && \
+	  mkdir -p $$(BUILD)/$(1)_eco/logs && \
 	  for mode in $$(MODES); do for corner in $$(CORNERS); do \
 	    LEVEL=$(1) MODE=$$$$mode CORNER=$$$$corner HANDOFF_DIR=$$(HANDOFF)/$(1) BUILD_NAME=$$(HANDOFF_BUILD) \
-	      sta -no_init -no_splash -exit $$(S)/handoff_sdc.tcl > $$(BUILD)/$(1)/logs/handoff_sdc_$$$${mode}_$$$$corner.log 2>&1 || exit 1; \
+	      sta -no_init -no_splash -exit $$(S)/handoff_sdc.tcl > $$(BUILD)/$(1)_eco/logs/handoff_sdc_$$$${mode}_$$$$corner.log 2>&1 || exit 1; \
 	  done; done && \
 	  ($$(PYTHON_EXE) tests/handoff/handoff_check.py $(1) $$(HANDOFF)/$(1) constraints/$(1) && \
 	    tests/handoff/sdc_check.sh $(1) $$(HANDOFF)/$(1)) \
@@ -318,6 +324,104 @@ owncheck: signoff-nfc
 	  echo "== $$check"; bash -c "$$check" || { echo "OWN CHECK FAILED: $$check"; failed=1; }; \
 	done; \
 	for level in nfc_channel nfc; do \
+	  status=$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null || echo missing); \
+	  echo "signoff run of $$level: exit $$status"; \
+	  [ "$$status" = 0 ] || failed=1; \
+	done; exit $$failed
+
+# revision 02h, a metal-only change of the base: the RTL and bench patches of
+# eco/ applied to a copy, for its synthesis and sign-off
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco-src
+eco-src:
+	$(call hashed,$(BUILD)/eco/src.stamp,$(ECO_PATCHES) $(RTL_nfc) $(sort $(wildcard tb/*.sv)),\
+	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
+	  for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	  done)
+
+# revision 02h of level $(1) in its own folder, from the base's final
+# database: the patched RTL resynthesised for sign-off's equivalence, the
+# spare cells connected in metal, then the final database, GDS and views
+ECO_SCRIPTS_METAL := $(S)/eco_metal.tcl $(S)/eco_metal_route.tcl $(S)/eco_spares.tcl $(S)/eco_ring_id.tcl
+orfs_eco = env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(if $(2),$(2)) \
+	make --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/eco.mk WORK_HOME=$(BUILD)/$(1)_eco/orfs \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+eco_stage = $(call orfs_eco,$(1),LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1)_eco STAGE_IN=$(3) STAGE_OUT=$(4) $(5)) \
+	run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(basename $(4))
+
+define eco_level
+.PHONY: $(1)-eco-synth $(1)-eco-route $(1)-eco-final $(1)-eco-views
+
+$(1)-eco-synth: eco-src $(2)
+	$$(call hashed,$$(BUILD)/$(1)_eco/synth.stamp,$$(BUILD)/eco/src.stamp flow/$(1)/config.mk flow/$(1)/eco.mk \
+	  flow/$(1)/synth.sdc $$(SDC_$(1)) $(3),\
+	  $$(call orfs_eco,$(1)) clean_synth synth && \
+	  cp $$(BUILD)/$(1)_eco/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$(BUILD)/$(1)_eco/)
+
+$(1)-eco-route: $(1)-final $(2)
+	$$(call hashed,$$(BUILD)/$(1)_eco/route.stamp,$$(BUILD)/$(1)/gds.stamp $$(ECO_SCRIPTS_METAL) flow/$(1)/eco_edits.tcl \
+	  $(3),\
+	  mkdir -p $$(BUILD)/$(1)_eco && \
+	  $$(call eco_stage,$(1),$$(ROOT)/$$(S)/eco_metal.tcl,6_final.odb,5_eco.odb,\
+	    ECO_BASE=$$(BUILD)/$(1)/6_final.odb ECO_EDITS=$$(ROOT)/flow/$(1)/eco_edits.tcl))
+
+$(1)-eco-views: $(1)-eco-final
+	$$(call hashed,$$(BUILD)/$(1)_eco/views.stamp,$$(BUILD)/$(1)_eco/gds.stamp $$(S)/views.tcl $$(S)/lef_antenna.tcl,\
+	  for corner in slow typ fast; do \
+	    $$(call eco_stage,$(1),$$(ROOT)/$$(S)/views.tcl,6_final.odb,views_$$$$corner.odb,VIEW_CORNER=$$$$corner) || exit 1; \
+	  done)
+endef
+$(eval $(call eco_level,nfc_channel,,))
+$(eval $(call eco_level,nfc,nfc_channel-eco-views,$(BUILD)/nfc_channel_eco/views.stamp))
+
+nfc_channel-eco-final: nfc_channel-eco-route
+	$(call hashed,$(BUILD)/nfc_channel_eco/final.stamp,$(BUILD)/nfc_channel_eco/route.stamp $(S)/final.tcl,\
+	  $(call eco_stage,nfc_channel,$(ROOT)/$(S)/final.tcl,5_eco.odb,6_final.odb))
+	$(call hashed,$(BUILD)/nfc_channel_eco/gds.stamp,$(BUILD)/nfc_channel_eco/final.stamp,\
+	  mkdir -p $(BUILD)/nfc_channel_eco/logs && $(call gds,nfc_channel,$(BUILD)/nfc_channel_eco))
+
+nfc-eco-final: nfc-eco-route
+	$(call hashed,$(BUILD)/nfc_eco/final.stamp,$(BUILD)/nfc_eco/route.stamp flow/nfc/final.tcl,\
+	  $(call eco_stage,nfc,$(ROOT)/flow/nfc/final.tcl,5_eco.odb,6_final.odb) && \
+	  mkdir -p $(BUILD)/nfc_eco/orfs/results/ihp-sg13g2/nfc/base && \
+	  cp $(BUILD)/nfc_eco/6_final.def $(BUILD)/nfc_eco/orfs/results/ihp-sg13g2/nfc/base/6_final.def && \
+	  $(call orfs_eco,nfc) do-gds && \
+	  cp $(BUILD)/nfc_eco/orfs/results/ihp-sg13g2/nfc/base/6_final.gds $(BUILD)/nfc_eco/6_final.gds)
+	$(call hashed,$(BUILD)/nfc_eco/gds.stamp,$(BUILD)/nfc_eco/final.stamp,true)
+
+# sign-off of revision 02h, the partition's first, since the top takes its
+# views and run
+.PHONY: signoff-nfc_channel_eco signoff-nfc_eco
+signoff: signoff-nfc_channel_eco signoff-nfc_eco
+signoff-nfc_channel_eco: nfc_channel-eco-views nfc_channel-eco-synth
+	signoff run signoff/nfc_channel_eco.toml --record -j $(THREADS) --out $(BUILD)/signoff/nfc_channel_eco; \
+	  echo $$? > $(BUILD)/signoff/nfc_channel_eco.status
+signoff-nfc_eco: signoff-nfc_channel_eco nfc-eco-final nfc-eco-synth
+	signoff run signoff/nfc_eco.toml --record -j $(THREADS) --out $(BUILD)/signoff/nfc_eco; \
+	  echo $$? > $(BUILD)/signoff/nfc_eco.status
+
+# the own checks on revision 02h: its views against the base's, then the
+# base's checks on its netlists, parasitics and patched RTL. Its placement is
+# the base's, which frozen holds, so the floorplan checks above cover it.
+ECO_CHECK := build/owncheck/eco
+OWN_CHECKS_ECO := \
+	"tests/eco_views/run.sh build/nfc_channel build/nfc_channel_eco" \
+	"CHANNEL_NETLIST=build/nfc_channel_eco/6_final.v SCAN_WORK=$(ECO_CHECK)/scan_flush/nfc_channel tests/scan_flush/run.sh nfc_channel" \
+	"CHANNEL_NETLIST=build/nfc_channel_eco/6_final.v TOP_NETLIST=build/nfc_eco/6_final.v SCAN_WORK=$(ECO_CHECK)/scan_flush/nfc tests/scan_flush/run.sh nfc" \
+	"RTL=build/eco/src/rtl WORK=$(ECO_CHECK)/reset_x tests/reset_x/run.sh nfc_channel nfc" \
+	"CHANNEL_NETLIST=build/nfc_channel_eco/6_final.v CHANNEL_SPEF=build/nfc_channel_eco/6_final_CORNER.spef TOP_NETLIST=build/nfc_eco/6_final.v TOP_SPEF=build/nfc_eco/6_final_CORNER.spef FLAT=$(ECO_CHECK)/flat_sta tests/flat_sta/run.sh" \
+	"FLAT=$(ECO_CHECK)/flat_sta OUT=$(ECO_CHECK)/budget_table tests/budget_table/run.sh" \
+	"tests/ir_share/run.sh build/signoff/nfc_channel_eco/report.json build/signoff/nfc_eco/report.json"
+.PHONY: owncheck-eco
+signoff: owncheck-eco
+owncheck-eco: signoff-nfc_eco
+	@failed=0; for check in $(OWN_CHECKS_ECO); do \
+	  echo "== $$check"; bash -c "$$check" || { echo "OWN CHECK FAILED: $$check"; failed=1; }; \
+	done; \
+	for level in nfc_channel_eco nfc_eco; do \
 	  status=$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null || echo missing); \
 	  echo "signoff run of $$level: exit $$status"; \
 	  [ "$$status" = 0 ] || failed=1; \

@@ -7,7 +7,8 @@ or run that covers it. Rows DR-1 to DR-11 come from the review of the first plan
 come from the review of the scheduler and reset rules that followed it. Rows DR-12 and DR-13 come
 from a reading of the first assembled top's sign-off and flat runs, and rows R3-1 and R3-2 from the
 review of the changed top data path that followed them. Rows DR-14 to DR-17 come from a reading of
-the first release's hand-off as the chip's integration team would load it.
+the first release's hand-off as the chip's integration team would load it, and rows DR-18 to DR-22
+from the review of the plan for spare cells and the first metal-only change.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +188,50 @@ the first release's hand-off as the chip's integration team would load it.
        at the ports can see it.
      - the mutant runs of both levels in the release run ``nfc-1.0.1`` (top 28 of 30, channel 27 of
        30); the six survivors left are argued in its record
+   * - DR-18
+     - A spare flop with every input tied and its output open fails the scan checks. A plain flop has
+       no scan twin, a scan flop added after stitching is on no chain, a tied clock stops the
+       stitcher and a fixed flop stops the tree builder.
+     - high
+     - Each spare flop is a scan flop with the design's reset, added after global placement and
+       ahead of stitching and the tree, stitched and clocked like the others, with only its D input
+       tied. It is placed but not fixed.
+     - floorplan check and scan flush of both levels on the base with spares; chain lengths before
+       and after in the run record
+   * - DR-19
+     - Spares with tied inputs and open outputs raise no structure finding, and a change without a
+       flop alters no kept item, so an ``[[allow]]`` row or a ``frozen`` exception for the spares
+       would match nothing and fail.
+     - medium
+     - No entry for the spares. The metal-only rule is stated as goals of zero for cells added,
+       removed, resized and moved.
+     - sign-off of the bases and of both revision 02h configurations, with no unmatched entry
+   * - DR-20
+     - The top took the partition from fixed build paths, which the base rebuild fills, so a top ECO
+       would merge the base partition while ``levels``, DRC and LVS pass and the top bench runs the
+       patched RTL.
+     - high
+     - The partition's revision 02h is built in a folder of its own. The top's flow takes the
+       partition from ``PARTITION``, whose default is the base, and the top's revision 02h
+       configuration names the partition's revision 02h views and run.
+     - the ``base_partition`` fault of ``signoff/nfc_eco.toml``, which plants the base partition's
+       views and must fail ``levels``
+   * - DR-21
+     - A metal-only reroute also moves neighbours and clock trunks, whatever their wire type, which
+       would change the partition's clock latency that the top was balanced to. A rerouted net that
+       breaks an antenna rule would need a new diode cell.
+     - high
+     - Every untouched net is held as special wiring in the routing session and only the touched
+       nets are routed. Each spare cluster holds a diode. The partition's revision 02h views are
+       compared with the base's, clock latency included, before the top's change.
+     - ``nets_rerouted`` within the touched count in both revision 02h sign-off runs,
+       ``tests/eco_views/run.sh``, and flat timing and the budget table on the revision 02h views
+   * - DR-22
+     - The spare budget was sized against the top's utilization, which counts the partitions as
+       macros. The binding limit is the partition's floorplan check, which counts spares and allows
+       1.0 point over 52.0%, about 13,000 um2.
+     - medium
+     - 48 clusters of 221 um2 (10,625 um2) in the partition, with the distance bound set by their
+       grid. The check keeps its definition and tolerance, and both outlines stay.
+     - floorplan check of the partition on the base with spares; the strip's own utilization and
+       region density in the run record

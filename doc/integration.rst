@@ -484,6 +484,44 @@ its window rules (``AFil.g``, ``M1Fil.h`` to ``M5Fil.h``, ``M1.j`` to ``M5.j``, 
 ``TM2.c``) on both levels. The obstructions of the abstract cover the block, so the chip's fill
 generator must be allowed to fill over it.
 
+Revisions and spare cells
+-------------------------
+
+The delivered views are revision 02h of both levels (``ID`` reads 4E43_0102h in the channel and
+4E43_0002h at the top). Revision 02h is a metal-only change of the base, revision 01h: it connects
+spare cells that the base already holds, and no cell is added, removed, moved or resized. Pins,
+abstract, outline, placement, every base layer and the clock tree are therefore those of the base,
+and sign-off's ``frozen`` check holds them to it at both levels (``signoff/nfc_channel_eco.toml``
+and ``signoff/nfc_eco.toml``). The top holds the partition's revision 02h in all four places.
+
+Each level holds 48 spare clusters (the specification's section on spare cells gives their cells).
+In the partition they stand on a grid of 12 by 4 over the logic band above the page buffers, at
+x = 67 to 1,590 um and y = 284 to 718 um. In the strip they stand in two rows of 24, at y = 922
+and 1,051 um, and the clusters under the descriptor and completion SRAMs sit at y = 971 um. The
+instances are named ``spare_NN_KIND`` (``spare_NN_flop`` is the cluster's scan flop, on a chain).
+
+A later metal-only change is made the same way as revision 02h:
+
+#. Leave ``rtl/``, the bench and the flow as they are, so that ``make`` still builds the base.
+#. Put the RTL and bench change in a patch under ``eco/``; ``make eco-src`` applies every patch to
+   a copy in ``build/eco/src``.
+#. Write the change as an edit file of the level (``flow/LEVEL/eco_edits.tcl``) with the procedures
+   of ``flow/scripts/eco_spares.tcl``: ``eco_gate`` takes the nearest free spare of a kind and
+   connects it, and ``eco_rewire`` moves one pin.
+#. ``make LEVEL-eco-views`` runs ``flow/scripts/eco_metal.tcl`` on the base's final database. It
+   holds every untouched net as special wiring, routes only the touched nets, takes a spare diode
+   for a net that breaks an antenna rule, and fails if any untouched net's wiring differs from the
+   base's. The partition's change is built in ``build/nfc_channel_eco``; the top's takes the
+   partition from there (``PARTITION``), and ``tests/eco_views/run.sh`` compares the partition's
+   new views with the base's, clock latency at every corner included, before the top's change.
+#. Sign each level off with its revision's configuration, whose ``frozen`` table starts from the
+   base's final database.
+
+A spare's output is open in the base, so other nets may cross it in Metal2. The routing then also
+routes the held signal nets that the router finds in the way, and counts them among the nets
+that the change touches. A clock net in the way stops the stage, and the edit file must take
+another spare (``eco_avoid``).
+
 Firmware
 --------
 

@@ -554,8 +554,8 @@ with valid low must be seen), and one that starts in cycle 4 or later is taken. 
    * - 00h
      - ``ID``
      - 31:0
-     - 4E43_0101h
-     - read only
+     - 4E43_0102h
+     - read only; fields in the ``ID`` table
    * - 01h
      - ``TIMING_CA``
      - ``t_ca`` 7:0, ``t_whr`` 15:8, ``t_rhw`` 23:16, ``t_adl`` 31:24
@@ -570,7 +570,7 @@ with valid low must be seen), and one that starts in cycle 4 or later is taken. 
      - ``PACE``
      - ``data_step`` 9:0
      - 851
-     - data rate accumulator step; at most 851, since the decoder keeps pace only up to 100 MT/s
+     - data rate accumulator step; a write above 851 stores 851
    * - 04h
      - ``WINDOW``
      - ``window`` 19:0
@@ -636,8 +636,8 @@ with valid low must be seen), and one that starts in cycle 4 or later is taken. 
    * - 00h
      - ``ID``
      - 31:0
-     - 4E43_0001h
-     - read only
+     - 4E43_0002h
+     - read only; fields in the ``ID`` table
    * - 01h
      - ``AXI_ATTR``
      - ``awcache`` 3:0, ``arcache`` 7:4, ``awprot`` 10:8, ``arprot`` 14:12
@@ -655,6 +655,28 @@ with valid low must be seen), and one that starts in cycle 4 or later is taken. 
      -
 
 Reading or writing another address takes the packet and changes nothing; a read returns zero.
+
+.. list-table:: ``ID`` fields
+   :header-rows: 1
+
+   * - bits
+     - value
+     - meaning
+   * - 31:16
+     - 4E43h
+     - the subsystem
+   * - 15:8
+     - 01h in the channel, 00h at the top
+     - level
+   * - 7:0
+     - 02h
+     - revision
+
+``PACE`` stores a written ``data_step`` (bits 9:0 of the write) of 851 or less as written. A
+``data_step`` above 851 stores 851, and a read then returns 851, so the committed step never exceeds
+the rate at which the decoder keeps pace (100 MT/s). Bits 31:10 of a write are ignored and read as
+0. Revision 02h is the metal-only change of revision 01h, which stored any ``data_step``
+as written and whose ``ID`` reads 4E43_0101h in the channel and 4E43_0001h at the top.
 
 The clk domain uses the values of the last commit. Writes to 01h to 06h take effect only at the next
 commit, so a write during an operation never changes its timing. A commit while the previous one is

@@ -10,8 +10,10 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # the partition as a hard block: the views of its routed database once its
-# back end has written them, until then the abstract of its placed database
-ABSTRACT = $(firstword $(wildcard $(NFC_ROOT)/build/nfc_channel/views) $(NFC_ROOT)/build/nfc_channel/abstract)
+# back end has written them, until then the abstract of its placed database.
+# The top's metal-only change takes the partition's own from its folder.
+PARTITION ?= $(NFC_ROOT)/build/nfc_channel
+ABSTRACT = $(firstword $(wildcard $(PARTITION)/views) $(PARTITION)/abstract)
 
 # synthesis, with the partition's Liberty view in place of its RTL
 export VERILOG_FILES = $(addprefix $(NFC_ROOT)/rtl/common/,clock_gate.v reset_sync.v sync_2ff.v sync_bus.v sram_256x64.v sram_256x32.v) \
@@ -103,4 +105,4 @@ export DIODE_CELL = sg13g2_antennanp
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # the GDS merges the SRAMs' and the routed partition's own
-export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(NFC_ROOT)/build/nfc_channel/6_final.gds
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(PARTITION)/6_final.gds

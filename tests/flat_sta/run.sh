@@ -1,12 +1,12 @@
 #!/bin/bash
-# usage: tests/flat_sta/run.sh [--placed]
+# usage: tests/flat_sta/run.sh [--placed]; FLAT names another folder for the run
 # without an option the final views are read, as flat_sta.tcl names them
 # --placed writes each level's netlist from its newest placed database, with
 # parasitics estimated from placement and ideal clocks, and reads a top that
 # is not placed yet without parasitics
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/owncheck/flat_sta
+work=${FLAT:-$root/build/owncheck/flat_sta}
 mkdir -p "$work"
 log=$work/results.log
 : > "$log"

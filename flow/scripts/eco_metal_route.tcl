@@ -1,0 +1,337 @@
+source $::env(NFC_ROOT)/flow/scripts/load.tcl
+
+# The base comes from its DEF, because a routed .odb brings the global
+# router's guides of every held net, and the detailed router then stops
+# (DRT-0218, guide is not connected to design).
+foreach lef [list $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_def [file rootname $::env(ECO_BASE)].def
+set block [ord::get_db_block]
+set work $::env(ECO_METAL_WORK)
+set request [read [open $work/request.txt]]
+
+# changed nets, connected as in the stage's database
+set changed [dict create]
+dict for {name entry} [dict get $request nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $net setSigType [lindex $entry 0]
+    }
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+    }
+    dict set changed $name $net
+}
+dict for {name entry} [dict get $request nets] {
+    set net [dict get $changed $name]
+    foreach pin [lindex $entry 1] {
+        lassign $pin inst_name term_name
+        if {$inst_name eq "PIN"} {
+            if {[[$block findBTerm $term_name] getNet] ne $net} {
+                error "port $term_name is not on net $name"
+            }
+            continue
+        }
+        set iterm [[$block findInst $inst_name] findITerm $term_name]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $net
+    }
+}
+
+# held nets that an earlier session found in the way are routed too
+foreach name [dict get $request release] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "no net $name to release"
+    }
+    dict set changed $name $net
+}
+
+# diodes that an earlier session chose, each taken from its tie net
+foreach {diode_name net_name} [dict get $request connected] {
+    set iterm [[$block findInst $diode_name] findITerm A]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        dict set changed [$old getName] $old
+    }
+    $iterm connect [dict get $changed $net_name]
+}
+
+set decoder_steps [dict create]
+foreach step {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+    dict set decoder_steps [set odb::dbWireDecoder_$step] $step
+}
+
+proc next_step {decoder} {
+    return [dict get $::decoder_steps [$decoder next]]
+}
+
+# The decoder's getRect takes references, which Tcl can't pass, so a
+# patch's four offsets from the last point are read from the wire's data.
+proc patch_offsets {wire decoder} {
+    set index [$decoder getJunctionId]
+    return [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+}
+
+proc half_width {layer rule} {
+    if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+        return [expr {[[$rule getLayerRule $layer] getWidth] / 2}]
+    }
+    return [expr {[$layer getWidth] / 2}]
+}
+
+# an end without its own extension is extended by the half width
+proc segment_box {from to half} {
+    lassign $from x1 y1 ext1
+    lassign $to x2 y2 ext2
+    if {$ext1 eq ""} {
+        set ext1 $half
+    }
+    if {$ext2 eq ""} {
+        set ext2 $half
+    }
+    if {$x1 > $x2 || $y1 > $y2} {
+        lassign [list $x2 $y2 $ext2 $x1 $y1 $ext1] x1 y1 ext1 x2 y2 ext2
+    }
+    if {$y1 == $y2} {
+        return [list [expr {$x1 - $ext1}] [expr {$y1 - $half}] [expr {$x2 + $ext2}] [expr {$y2 + $half}]]
+    }
+    return [list [expr {$x1 - $half}] [expr {$y1 - $ext1}] [expr {$x2 + $half}] [expr {$y2 + $ext2}]]
+}
+
+# The router rips up and moves regular wires next to its work, FIXED or
+# dont_touch alike, but never special wiring. Every segment, via and patch
+# of a held net becomes a special box of the same shape.
+proc hold_net {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set swire [odb::dbSWire_create $net ROUTED]
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set rule NULL
+        set point {}
+        while {[set step [next_step $decoder]] ne "END_DECODE"} {
+            switch $step {
+                PATH - JUNCTION - SHORT - VWIRE {
+                    set layer [$decoder getLayer]
+                    set rule NULL
+                    set point {}
+                }
+                RULE {
+                    set rule [[$decoder getRule] getNonDefaultRule]
+                }
+                POINT - POINT_EXT {
+                    if {$step eq "POINT"} {
+                        set next [$decoder getPoint]
+                    } else {
+                        set next [$decoder getPoint_ext]
+                    }
+                    if {[llength $point] && [lrange $point 0 1] ne [lrange $next 0 1]} {
+                        odb::dbSBox_create $swire $layer {*}[segment_box $point $next [half_width $layer $rule]] NONE
+                        set point $next
+                    } elseif {![llength $point] || [llength $next] == 3} {
+                        set point $next
+                    }
+                }
+                VIA - TECH_VIA {
+                    set via [expr {$step eq "VIA" ? [$decoder getVia] : [$decoder getTechVia]}]
+                    set point [lrange $point 0 1]
+                    odb::dbSBox_create $swire $via {*}$point NONE
+                    set layer [$decoder getLayer]
+                }
+                RECT {
+                    lassign $point x y
+                    lassign [patch_offsets $wire $decoder] x1 y1 x2 y2
+                    odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+                }
+            }
+        }
+        odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+}
+
+set held 0
+foreach net [$block getNets] {
+    if {[dict exists $changed [$net getName]]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    } elseif {![$net isSpecial]} {
+        hold_net $net
+        incr held
+    }
+}
+puts "eco_metal: [dict size $changed] nets to route, $held held as special wiring"
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+    foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+proc route {{iterations 64}} {
+    global_route -congestion_report_file [stage_report eco_metal_congestion.rpt]
+    detailed_route -output_drc [stage_report eco_metal_drc.rpt] -verbose 1 -droute_end_iter $iterations
+}
+
+# A spare's output is open in the base, so other nets' Metal2 may cross it.
+# A short pass finds the held signal nets that the router reports against a
+# changed net, and the stage starts a new session that routes them too. A
+# held clock net there stops the stage, and the edit file must then take
+# another spare. The last session routes to the end.
+proc write_result {result} {
+    set stream [open $::work/routed.txt w]
+    puts $stream $result
+    close $stream
+}
+route [expr {[dict get $request final] ? 64 : 6}]
+set stream [open [stage_report eco_metal_drc.rpt]]
+set report [read $stream]
+close $stream
+set blocking {}
+foreach {line first second} [regexp -all -inline -line {srcs: net:(\S+) net:(\S+)} $report] {
+    foreach {held other} [list $first $second $second $first] {
+        if {[dict exists $changed $other] && ![dict exists $changed $held]} {
+            lappend blocking $held
+        }
+    }
+}
+foreach name [lsort -unique $blocking] {
+    if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+        error "clock net $name lies where a changed net must go; take another spare"
+    }
+}
+set violations [regexp -all -line {^\s*violation type:} $report]
+if {[llength $blocking] || ($violations && ![dict get $request final])} {
+    write_result [dict create retry [lsort -unique $blocking]]
+    puts "eco_metal: $violations violations, [llength [lsort -unique $blocking]] held nets in the way"
+    exit 0
+}
+
+# a spare diode is free when its pin is open or on a tie cell's net
+proc free_diode {inst} {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+        error "[$inst getName] is no antenna diode"
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc nearest_diode {net candidates} {
+    set best ""
+    foreach inst $candidates {
+        lassign [$inst getLocation] x y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] pin_x pin_y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+set candidates {}
+foreach name [dict get $request diodes] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no diode $name"
+    }
+    if {[free_diode $inst]} {
+        lappend candidates $inst
+    }
+}
+puts "eco_metal: [llength $candidates] free spare diodes"
+
+# A changed net that breaks an antenna rule takes the nearest free spare
+# diode, and a new session routes it, with the tie net that gave the diode
+# up, from the start.
+set added {}
+dict for {name net} $changed {
+    if {![check_antennas -net $name]} {
+        continue
+    }
+    set diode [nearest_diode $net $candidates]
+    if {$diode eq ""} {
+        error "$name breaks an antenna rule and no free spare diode is left"
+    }
+    set candidates [lsearch -all -inline -exact -not $candidates $diode]
+    lappend added [$diode getName] $name
+    puts "eco_metal: $name breaks an antenna rule, [$diode getName] to be connected"
+}
+set connected [dict get $request connected]
+if {[llength $added]} {
+    write_result [dict create retry {} connected [concat $connected $added]]
+    exit 0
+}
+
+# Each new wire leaves as the encoder steps that rebuild it. The router
+# writes every path from its own first point, so a branch from an earlier
+# junction would be a wire that this stage did not expect.
+proc wire_steps {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set steps {}
+    while {[set step [next_step $decoder]] ne "END_DECODE"} {
+        switch $step {
+            PATH {
+                set path [list path [[$decoder getLayer] getName] [$decoder getWireType] ""]
+                if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+                    $decoder next
+                    lset path 3 [[[$decoder getRule] getNonDefaultRule] getName]
+                }
+                lappend steps $path
+            }
+            POINT {
+                lappend steps [list point {*}[$decoder getPoint]]
+            }
+            POINT_EXT {
+                lappend steps [list point {*}[$decoder getPoint_ext]]
+            }
+            TECH_VIA {
+                lappend steps [list tech_via [[$decoder getTechVia] getName]]
+            }
+            VIA {
+                lappend steps [list via [[$decoder getVia] getName]]
+            }
+            RECT {
+                lappend steps [list rect {*}[patch_offsets $wire $decoder]]
+            }
+            RULE - ITERM - BTERM {
+            }
+            default {
+                error "[[$wire getNet] getName]: the router wrote a $step step"
+            }
+        }
+    }
+    return $steps
+}
+
+set wires [dict create]
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+        dict set wires $name [wire_steps [$net getWire]]
+    }
+}
+set violations [regexp -all -line {^\s*violation type:} [read [open [stage_report eco_metal_drc.rpt]]]]
+write_result [dict create nets [dict keys $changed] diodes $connected wires $wires violations $violations]

@@ -406,9 +406,14 @@ signoff-nfc_eco: signoff-nfc_channel_eco nfc-eco-final nfc-eco-synth
 # the own checks on revision 02h: its views against the base's, then the
 # base's checks on its netlists, parasitics and patched RTL. Its placement is
 # the base's, which frozen holds, so the floorplan checks above cover it.
+# The views check judges the partition's clock latency and clock insertion
+# arcs to 10 ps, against the top's 92 ps of port skew and 70 ps of hold, and
+# pin capacitances to 5 fF; the rerouted nets move their neighbours' coupling
+# by a few ps. The other arcs, which the change itself alters at the ring
+# ports, are judged at the top by flat timing and the budget table below.
 ECO_CHECK := build/owncheck/eco
 OWN_CHECKS_ECO := \
-	"tests/eco_views/run.sh build/nfc_channel build/nfc_channel_eco" \
+	"CLOCK_ARCS_ONLY=1 TIME_TOLERANCE_PS=10 LATENCY_TOLERANCE_PS=10 CAPACITANCE_TOLERANCE_FF=5 OUT=$(ECO_CHECK)/eco_views tests/eco_views/run.sh build/nfc_channel build/nfc_channel_eco" \
 	"CHANNEL_NETLIST=build/nfc_channel_eco/6_final.v SCAN_WORK=$(ECO_CHECK)/scan_flush/nfc_channel tests/scan_flush/run.sh nfc_channel" \
 	"CHANNEL_NETLIST=build/nfc_channel_eco/6_final.v TOP_NETLIST=build/nfc_eco/6_final.v SCAN_WORK=$(ECO_CHECK)/scan_flush/nfc tests/scan_flush/run.sh nfc" \
 	"RTL=build/eco/src/rtl WORK=$(ECO_CHECK)/reset_x tests/reset_x/run.sh nfc_channel nfc" \

@@ -36,10 +36,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the nets that flow/nfc_channel/eco_edits.tcl touches
+# the nets that the change touches, as flow/scripts/eco_metal.tcl counts them:
+# 75 whose pins change and 23 held signal nets that lay in the new wires' way
 [[goal]]
 figure = "nets_rerouted"
-max = 999
+max = 98
 
 # the patched bench on the base RTL must fail
 [[fault]]

@@ -36,10 +36,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the nets that flow/nfc/eco_edits.tcl touches
+# the nets that the change touches, as flow/scripts/eco_metal.tcl counts them:
+# 38 whose pins change (the tie nets of the diodes that it took among them)
+# and 5 held signal nets that lay in the new wires' way
 [[goal]]
 figure = "nets_rerouted"
-max = 999
+max = 43
 
 # the base partition's views in place of revision 02h's must fail
 [[fault]]

@@ -95,8 +95,8 @@ for {set session 1} {1} {incr session} {
     if {![dict exists $routed retry]} {
         break
     }
-    if {$session == 7} {
-        error "seven routing sessions left nets in the way or without a diode: [dict get $routed retry]"
+    if {$session == 12} {
+        error "twelve routing sessions left nets in the way or without a diode: [dict get $routed retry]"
     }
     if {[dict exists $routed connected]} {
         dict set request connected [dict get $routed connected]

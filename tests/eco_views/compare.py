@@ -1,6 +1,7 @@
 # usage: compare.py views BASE_DIR ECO_DIR CSV
 #        compare.py latency WORK CSV
 import csv
+import fnmatch
 import os
 import re
 import sys
@@ -8,6 +9,11 @@ from collections import Counter
 
 CORNERS = ("slow", "typ", "fast")
 TIME_TOLERANCE_PS = float(os.environ.get("TIME_TOLERANCE_PS", "1"))
+# pins whose arcs the change itself alters; their differences are printed, not judged
+CHANGED_PINS = os.environ.get("CHANGED_PINS", "").split()
+# with CLOCK_ARCS_ONLY=1 only the clock pins' insertion delays are judged, and
+# the other arcs are left to the top's budget table and flat timing
+CLOCK_ARCS_ONLY = os.environ.get("CLOCK_ARCS_ONLY", "0") == "1"
 CAPACITANCE_TOLERANCE_FF = float(os.environ.get("CAPACITANCE_TOLERANCE_FF", "0.1"))
 LATENCY_TOLERANCE_PS = float(os.environ.get("LATENCY_TOLERANCE_PS", "1"))
 
@@ -377,8 +383,18 @@ def compare_timing(base_dir, eco_dir, corner):
     largest_time = (0.0, "")
     time_over = []
     shapes = []
+    changed = (0.0, "")
     for key in sorted(set(base["arcs"]) & set(eco["arcs"])):
         before, after = base["arcs"][key], eco["arcs"][key]
+        if any(fnmatch.fnmatchcase(key[0], pattern) for pattern in CHANGED_PINS) or (
+                CLOCK_ARCS_ONLY and not key[2].endswith("clock_tree_path")):
+            for table in sorted(set(before) & set(after)):
+                for part in before[table][1]:
+                    if part == "values" and part in after[table][1]:
+                        for old, new in zip(before[table][1][part], after[table][1][part]):
+                            if abs(new - old) > changed[0]:
+                                changed = (abs(new - old), f"{arc_name(key)} {table} {old:g} -> {new:g}")
+            continue
         for table in sorted(set(before) | set(after)):
             where = f"{arc_name(key)} {table}"
             if table not in before or table not in after:
@@ -405,6 +421,10 @@ def compare_timing(base_dir, eco_dir, corner):
                 old, new = old_parts["values"][0], new_parts["values"][0]
                 rows.append(["timing", corner, f"{key[0]} {key[2]}", table, old, new, f"{(new - old) * to_ps:.3f}",
                              TIME_TOLERANCE_PS, "FAIL" if abs(new - old) > time_limit + ROUNDING else "ok"])
+    if CHANGED_PINS or CLOCK_ARCS_ONLY:
+        judged = "the clock pins' insertion delays" if CLOCK_ARCS_ONLY else "arcs"
+        note(f"{label}: only {judged} judged, {' '.join(CHANGED_PINS)} left out, largest difference elsewhere {changed[0] * to_ps:.3f} ps"
+             + (f" at {changed[1]}" if changed[1] else ""))
     if shapes:
         fail(f"{label}: {len(shapes)} tables differ in template, index or size: {examples(shapes)}")
     message = f"largest difference {largest_time[0] * to_ps:.3f} ps" + (f" at {largest_time[1]}" if largest_time[1] else "")

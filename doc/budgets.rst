@@ -145,6 +145,10 @@ out, because the only crossing is the ``sync_bus`` of each ring node: held data
 that is loaded on the synchronized rising edge of a return-to-zero request, and
 the acknowledge of that request. The raw resets ``rst_n`` and ``ring_rst_n``
 have no input delay and are bounded the same way to the reset synchronizers.
+In scan mode a raw reset runs from the top's port through a partition's pin to
+every register of the partition, so that clk period is split: 2.0 ns from the
+top's port to the partition's pin, 6.51 ns from the pin to a register's reset
+input. The top reached the pins in at most 1.42 ns in the development build ``nfc-1.1-dev``.
 ``scan_mode`` is a static test input with no budget; it is held at 0 in the
 functional mode and at 1 in shift, as is ``scan_en``.
 

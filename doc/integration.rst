@@ -487,8 +487,9 @@ generator must be allowed to fill over it.
 Revisions and spare cells
 -------------------------
 
-The delivered views are revision 02h of both levels (``ID`` reads 4E43_0102h in the channel and
-4E43_0002h at the top). Revision 02h is a metal-only change of the base, revision 01h: it connects
+``make handoff`` delivers revision 02h of both levels (``ID`` reads 4E43_0102h in the channel and
+4E43_0002h at the top). Its release build has not been run yet, so the figures elsewhere on this
+page remain those of ``nfc-1.0.1``, revision 01h. Revision 02h is a metal-only change of the base, revision 01h: it connects
 spare cells that the base already holds, and no cell is added, removed, moved or resized. Pins,
 abstract, outline, placement, every base layer and the clock tree are therefore those of the base,
 and sign-off's ``frozen`` check holds them to it at both levels (``signoff/nfc_channel_eco.toml``

@@ -199,8 +199,20 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0
      - 0 / 0
      - 468,569 um2, 59.4% / 775,436 um2, 84.8%
+   * - ``nfc-1.1-dev``
+     - ``nfc_channel``, ``nfc``, and revision 02h of both
+     - 3c22489 to a1ed6df, rebuilt from global placement in a copy of the ``nfc-1.0.1`` build
+     - GDS, sign-off runs of all four configurations, extracted
+     - +0.638 / +0.202
+     - 0
+     - +0.089 / +0.060 (fast)
+     - 0
+     - 0 / 0
+     - 480,339 um2, 60.4% / 788,264 um2, 85.0%
 
-``nfc-1.0.1`` is the ``make signoff`` run of commit 1791042 from a clean clone into an empty build
+``nfc-1.1-dev`` is the development build of the spare cells and revision 02h (record in
+``nfc-1.1``); it is not a release build, and it found two faults of the bases with spares that the
+tree fixes after it. ``nfc-1.0.1`` is the ``make signoff`` run of commit 1791042 from a clean clone into an empty build
 folder, the build of release 1.0.1: SIGNOFF PASS at both levels (29 and 30 checks), every own check
 passed, the hand-off passed its checks at both levels, and its figures are in ``signoff.csv``. Its
 record also covers the probes on a copy of the ``nfc-release`` build that came before it.

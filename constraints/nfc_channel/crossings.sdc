@@ -10,6 +10,8 @@ set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # raw resets assert asynchronously and are released through reset_sync, so
-# the assertion path is bounded to one clk period and has no hold check
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# the assertion path is bounded to one clk period and has no hold check. In
+# scan mode a raw reset reaches every register, through the top's wire first,
+# so the partition takes 6.51 ns of the period and the top 2.0 ns.
+set_max_delay 6.51 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -108,6 +108,25 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan: $moved partition segments moved to the heads of their chains"
 
+# buffer_ports leaves scan_mode alone, since case analysis holds it, and its
+# bare wire to the four partitions and their diodes reached 2.549 ns of slew
+# at slow against the diodes' 2.507 ns in nfc-1.1-dev. It gets a buffer at
+# its pin.
+set port [$block findBTerm scan_mode]
+set port_net [$port getNet]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] scan_mode_buffer]
+set buffered [odb::dbNet_create $block scan_mode_buffered]
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+}
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm X] connect $buffered
+set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+$buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[$core yMax] - 3 * 3780}]
+$buffer setPlacementStatus PLACED
+global_connect
+
 # port buffers inside a region join it
 source $::env(NFC_ROOT)/flow/nfc/regions.tcl
 join_regions

@@ -8,13 +8,22 @@ channel logic is one hardened partition, `nfc_channel`, placed four times under 
 
 ![routed subsystem: the strip over the four channel partitions](runs/nfc-1.0.1/routed_small.png)
 
-Both levels are **signed off**. One `make signoff` from a clean checkout of commit 1791042 into an
-empty build folder (run `nfc-1.0.1`) gave **SIGNOFF PASS** for the channel partition `nfc_channel`
-and for the subsystem `nfc`, and every one of the project's own checks passed on the same build:
-scan flush, four-state reset, flat timing in all four positions, the budget table, the IR-drop
-share and the floorplan checks of both levels. `make handoff` built and checked the hand-off of
-both levels from that build, and `signoff run --release` gave SIGNOFF PASS for both levels. The
-figures are in `runs/signoff.csv`. The current release is 1.0.1, commit 1791042 (see Releases).
+Release 1.0.1 (commit 1791042) is **signed off** at both levels: one `make signoff` from a clean
+checkout into an empty build folder (run `nfc-1.0.1`) gave **SIGNOFF PASS** for the channel
+partition `nfc_channel` and for the subsystem `nfc`, every one of the project's own checks passed
+on the same build, `make handoff` built and checked the hand-off of both levels, and `signoff run
+--release` gave SIGNOFF PASS for both levels. The figures in the table below are that build's.
+
+The work toward release 1.1 is in this tree and is **not signed off**: spare-cell clusters in both
+levels, and revision 02h (`PACE` stores at most 851, `ID` revision 02h) made on them in metal only,
+with its own sign-off configuration at each level. Its development build `nfc-1.1-dev`
+(`runs/nfc-1.1/record.rst`) rebuilt both levels from global placement with the spares and made the
+change on them. Revision 02h of the partition passed every sign-off check but `record` (no recorded
+row yet), with no cell added, removed, resized or moved. The development build found two faults
+of the bases with spares, both fixed in the tree after it and not yet built through sign-off: the
+scan-mode reset path of two partitions missed flat timing by up to 0.093 ns, and the top's
+unbuffered `scan_mode` net broke a diode's slew limit by 0.042 ns. The release build of 1.1 has
+not been run.
 
 Figures below name their run and commit; `runs/README.rst` lists every run, and
 `runs/nfc-1.0.1/record.rst` records the release build.
@@ -48,7 +57,28 @@ Closed:
   pins, abstracts with antenna areas on every signal pin, and one self-contained constraint file
   for each mode and corner that times exactly as the project's constraints do
 
+- spare cells in both bases (`flow/scripts/spares.tcl`): 48 clusters of 19 cells, 10,625 um2 at
+  each level; the partition's floorplan check at 52.9% (limit 53.0%), the farthest register 140 um
+  from a cluster in the partition and 204 um in the strip (`nfc-1.1-dev`)
+- revision 02h in metal only: the RTL and bench patches in `eco/`, the edit files
+  `flow/LEVEL/eco_edits.tcl`, the routing stage `flow/scripts/eco_metal.tcl` that holds every
+  untouched net and fails if one changes, the views comparison `tests/eco_views/run.sh`, and the
+  configurations `signoff/nfc_channel_eco.toml` and `signoff/nfc_eco.toml`. The patched benches
+  catch both changes and fail on the base RTL (sign-off fault `base_rtl`, and 3 and 12 failing
+  runs in the partition and top benches). In `nfc-1.1-dev` the partition's revision 02h passed
+  31 checks, among them `frozen` (0 cells added, removed, resized or moved, 96 nets rerouted),
+  `equiv`, `rtl`, DRC, LVS, mutants (27 of 30, no new survivor) and the `base_rtl` fault
+
 Open:
+- release 1.1: its `make signoff` from a clean checkout into an empty build folder has not been
+  run, so neither base with spares nor either revision 02h configuration is signed off
+- found in `nfc-1.1-dev` and fixed in the tree after it, not yet built through sign-off: flat
+  timing of the scan-mode reset path missed by 0.093 ns in `u_chan3` and 0.014 ns in `u_chan0`
+  (the reset now has a split budget, 2.0 ns in the top and 6.51 ns in the partition), and the
+  top's `scan_mode` net reached 2.549 ns of slew at a diode against 2.507 ns (it now gets a buffer
+  at its pin); both top configurations failed `electrical` for it
+- the revision 02h configurations have no recorded row in `runs/signoff.csv`, so `record` fails
+  until the release run records them
 - outside sign-off: the kit's density deck fails every metal layer and Activ at both levels (no
   metal fill is inserted; fill is done at chip assembly, see the integration notes), and a stricter
   copy of the antenna deck reads cumulative metal ratios of 209.0 and 224.2 at two page-buffer gates
@@ -99,6 +129,7 @@ Each release is named by its commit; the repository holds no release tags.
 
 | release | commit | build | what it gives |
 |---|---|---|---|
+| 1.1 | not released | release build not run; development build `nfc-1.1-dev` | spare cells in both levels, revision 02h in metal only |
 | 1.0.1 | 1791042 | `nfc-1.0.1`: `make signoff` and `make handoff` of 1791042 | hand-off views that a chip team can load and check, tests for the surviving mutants |
 | 1.0 | 0587497 | `nfc-release`: `make signoff` of 762e5c4 | first release, both levels signed off |
 
@@ -158,11 +189,13 @@ package) for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command that CI runs (`.ci/run`): lock, benches, mutants and coverage at both levels, both levels through placement, the early sign-off checks of both levels, the floorplan check of both levels (regions at the top) |
+| `make check` | the test command that CI runs (`.ci/run`): lock, benches, mutants and coverage at both levels, the patched benches of revision 02h, both levels through placement, the early sign-off checks of both levels, the floorplan check of both levels (regions at the top) |
 | `make place` | both levels through placement |
 | `make views` | the views of both levels after the final stage (LEF with antenna areas, Liberty for each corner), which the top's flow reads for the partition |
-| `make handoff` | `build/handoff/nfc_channel` and `build/handoff/nfc`: GDS, LEF with antenna areas, Liberty with supplies and SPEF at slow, typical and fast, the netlist with and without supplies, and one self-contained constraint file for each mode and corner, each level checked by `tests/handoff/handoff_check.py` and `tests/handoff/sdc_check.sh` (bad inputs: `tests/handoff/bad_input.sh`) |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
+| `make handoff` | revision 02h of both levels in `build/handoff/nfc_channel` and `build/handoff/nfc`: GDS, LEF with antenna areas, Liberty with supplies and SPEF at slow, typical and fast, the netlist with and without supplies, and one self-contained constraint file for each mode and corner, each level checked by `tests/handoff/handoff_check.py` and `tests/handoff/sdc_check.sh` (bad inputs: `tests/handoff/bad_input.sh`) |
+| `make signoff` | both levels from a clean checkout to GDS, revision 02h of both on them, then `signoff run` on all four configurations and the project's own checks on the bases and on revision 02h |
+| `make eco-src` | the copy of `rtl/` and `tb/` with the patches of `eco/` applied, in `build/eco/src` |
+| `make nfc_channel-eco-views`, `make nfc-eco-views` | revision 02h of a level on its base's final database, in `build/LEVEL_eco` |
 | `make pin-order` | `doc/pin_order.rst` from the routed databases of both levels |
 | `make model` | the two Murphi models (outside CI) |
 | `tests/throughput_depths.sh` | the throughput run at die-queue depths 2, 4 and 8 |

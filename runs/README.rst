@@ -212,7 +212,8 @@ macros over the core. Each folder holds the run's record, pictures and report ex
 
 ``nfc-1.1-dev`` is the development build of the spare cells and revision 02h (record in
 ``nfc-1.1``); it is not a release build, and it found two faults of the bases with spares that the
-tree fixes after it. ``nfc-1.0.1`` is the ``make signoff`` run of commit 1791042 from a clean clone into an empty build
+tree fixes after it. ``nfc-1.1-budget``, a copy rebuilt with both fixes at 0b77b4c, ran only the
+checks that the faults touched, and passed them (same record). ``nfc-1.0.1`` is the ``make signoff`` run of commit 1791042 from a clean clone into an empty build
 folder, the build of release 1.0.1: SIGNOFF PASS at both levels (29 and 30 checks), every own check
 passed, the hand-off passed its checks at both levels, and its figures are in ``signoff.csv``. Its
 record also covers the probes on a copy of the ``nfc-release`` build that came before it.

@@ -303,6 +303,31 @@ flat timing failed the same 2 of 34 items as the base (shift setup -0.096 ns in 
 Not run
 -------
 
-The release build of 1.1, ``make handoff`` on revision 02h and ``signoff run --release``. The
-``nfc-1.1-budget`` copy rebuilt the partition with the split reset budget and the top with the
-``scan_mode`` buffer; its results are below if they came in time.
+The release build of 1.1, ``make handoff`` on revision 02h and ``signoff run --release``.
+
+The two fixes
+-------------
+
+``nfc-1.1-budget`` is a copy of ``nfc-1.1-dev`` at commit 0b77b4c, rebuilt from synthesis in the
+partition (its constraints changed) and from synthesis in the top, through the final database.
+Only the checks that the faults touched were run, not whole sign-off runs and not revision 02h:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``nfc-1.1-dev``
+     - ``nfc-1.1-budget``
+   * - partition ``slack``, ``electrical``, ``constrained``
+     - pass, setup +0.638 ns, hold +0.089 ns
+     - pass, setup +0.337 ns (the reset paths against 6.51 ns), hold +0.093 ns
+   * - top ``electrical``
+     - fail, 2.549 ns of slew at ``partition_diode_226/A``
+     - pass, 19 of 19
+   * - top ``slack``
+     - pass, setup +0.202 ns, hold +0.060 ns
+     - pass, setup +0.168 ns, hold +0.056 ns
+   * - flat timing
+     - 2 of 34 failed, shift setup -0.093 ns in ``u_chan3``
+     - 32 of 32 passed; shift setup +1.068 ns at worst in the partitions, func setup +0.576 ns
+       in the partitions and +0.168 ns in the top, hold +0.057 ns at fast

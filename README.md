@@ -20,10 +20,10 @@ with its own sign-off configuration at each level. Its development build `nfc-1.
 (`runs/nfc-1.1/record.rst`) rebuilt both levels from global placement with the spares and made the
 change on them. Revision 02h of the partition passed every sign-off check but `record` (no recorded
 row yet), with no cell added, removed, resized or moved. The development build found two faults
-of the bases with spares, both fixed in the tree after it and not yet built through sign-off: the
-scan-mode reset path of two partitions missed flat timing by up to 0.093 ns, and the top's
-unbuffered `scan_mode` net broke a diode's slew limit by 0.042 ns. The release build of 1.1 has
-not been run.
+of the bases with spares, both fixed in the tree after it: the scan-mode reset path of two
+partitions missed flat timing by up to 0.093 ns, and the top's unbuffered `scan_mode` net broke a
+diode's slew limit by 0.042 ns; a rebuild with the fixes (`nfc-1.1-budget`) passed those checks.
+The release build of 1.1 has not been run.
 
 Figures below name their run and commit; `runs/README.rst` lists every run, and
 `runs/nfc-1.0.1/record.rst` records the release build.
@@ -72,11 +72,16 @@ Closed:
 Open:
 - release 1.1: its `make signoff` from a clean checkout into an empty build folder has not been
   run, so neither base with spares nor either revision 02h configuration is signed off
-- found in `nfc-1.1-dev` and fixed in the tree after it, not yet built through sign-off: flat
-  timing of the scan-mode reset path missed by 0.093 ns in `u_chan3` and 0.014 ns in `u_chan0`
-  (the reset now has a split budget, 2.0 ns in the top and 6.51 ns in the partition), and the
-  top's `scan_mode` net reached 2.549 ns of slew at a diode against 2.507 ns (it now gets a buffer
-  at its pin); both top configurations failed `electrical` for it
+- found in `nfc-1.1-dev` and fixed in the tree after it: flat timing of the scan-mode reset path
+  missed by 0.093 ns in `u_chan3` and 0.014 ns in `u_chan0` (the reset now has a split budget,
+  2.0 ns in the top and 6.51 ns in the partition), and the top's `scan_mode` net reached 2.549 ns
+  of slew at a diode against 2.507 ns (it now gets a buffer at its pin); both top configurations
+  failed `electrical` for it. A rebuild with both fixes (`nfc-1.1-budget`, commit 0b77b4c) passed
+  flat timing (32 of 32), the top's `electrical` and `slack` (setup +0.168 ns, hold +0.056 ns)
+  and the partition's `slack`, `electrical` and `constrained`; no whole sign-off run and no
+  revision 02h was run on it
+- the `base_partition` fault of the top's revision 02h could not be judged in `nfc-1.1-dev`,
+  since `levels` failed there already for the partition's missing record row
 - the revision 02h configurations have no recorded row in `runs/signoff.csv`, so `record` fails
   until the release run records them
 - outside sign-off: the kit's density deck fails every metal layer and Activ at both levels (no

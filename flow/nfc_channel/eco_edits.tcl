@@ -2,8 +2,10 @@
 # reads 4E43_0102h
 source $::env(NFC_ROOT)/flow/scripts/eco_spares.tcl
 
-# a clock leaf's Metal2 crosses this spare's output in the base
-set ::eco_avoid {spare_03_or2_1}
+# Clock leaves' Metal2 crosses these spares' outputs in the bases that the
+# routing stage was run on: the or2 in nfc-1.1-dev, the mux2 in
+# nfc-1.1-budget, whose reset budget the release builds with
+set ::eco_avoid {spare_03_or2_1 spare_03_mux2}
 
 # PACE above 851: x >= 852 is x9 & x8 & (x7 | x6 & (x5 | x4 & (x3 | x2)))
 foreach bit {2 3 4 5 6 7 8 9} {

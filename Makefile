@@ -146,7 +146,7 @@ $(1)-cts: $(1)-place
 	  $$(call stage,$(1),cts,3_2_detail.odb,4_cts.odb))
 
 $(1)-route: $(1)-cts
-	$$(call hashed,$$(BUILD)/$(1)/global_route.stamp,$$(BUILD)/$(1)/cts.stamp $$(S)/global_route.tcl \
+	$$(call hashed,$$(BUILD)/$(1)/global_route.stamp,$$(BUILD)/$(1)/cts.stamp $$(S)/global_route.tcl $$(S)/keepout.tcl \
 	  $$(wildcard flow/$(1)/diodes.tcl),\
 	  $$(call stage,$(1),global_route,4_cts.odb,5_1_global_route.odb))
 	$$(call hashed,$$(BUILD)/$(1)/route.stamp,$$(BUILD)/$(1)/global_route.stamp $$(S)/detail_route.tcl,\
@@ -157,7 +157,7 @@ $(1)-eco: $(1)-route
 	  $$(call stage,$(1),eco,5_2_route.odb,5_3_eco.odb,$$(ECO_$(1))))
 
 $(1)-final: $(1)-eco
-	$$(call hashed,$$(BUILD)/$(1)/final.stamp,$$(BUILD)/$(1)/eco.stamp $$(S)/final.tcl,\
+	$$(call hashed,$$(BUILD)/$(1)/final.stamp,$$(BUILD)/$(1)/eco.stamp $$(S)/final.tcl $$(S)/keepout.tcl,\
 	  $$(call stage,$(1),final,5_3_eco.odb,6_final.odb))
 	$$(call hashed,$$(BUILD)/$(1)/gds.stamp,$$(BUILD)/$(1)/final.stamp,\
 	  mkdir -p $$(BUILD)/$(1)/logs && $$(call gds,$(1)))
@@ -344,7 +344,7 @@ eco-src:
 # revision 02h of level $(1) in its own folder, from the base's final
 # database: the patched RTL resynthesised for sign-off's equivalence, the
 # spare cells connected in metal, then the final database, GDS and views
-ECO_SCRIPTS_METAL := $(S)/eco_metal.tcl $(S)/eco_metal_route.tcl $(S)/eco_spares.tcl $(S)/eco_ring_id.tcl
+ECO_SCRIPTS_METAL := $(S)/eco_metal.tcl $(S)/eco_metal_route.tcl $(S)/eco_spares.tcl $(S)/eco_ring_id.tcl $(S)/keepout.tcl
 orfs_eco = env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(if $(2),$(2)) \
 	make --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/eco.mk WORK_HOME=$(BUILD)/$(1)_eco/orfs \

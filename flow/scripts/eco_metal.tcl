@@ -59,6 +59,24 @@ proc apply_edits {} {
     return $diodes
 }
 
+# Spare gates that a held clock net crosses at their pins: the stage starts
+# again in a new session from the base, its edits leaving those gates out
+# (ECO_AVOID, which eco_spares.tcl reads).
+set avoided [expr {[info exists ::env(ECO_AVOID)] ? $::env(ECO_AVOID) : {}}]
+if {[llength $avoided]} {
+    puts "eco_metal: the edits leave out spare gates that held clock nets cross: $avoided"
+}
+proc restart_without {gates} {
+    set avoid [lsort -unique [concat $::avoided $gates]]
+    if {[llength $avoid] == [llength $::avoided] || [llength $avoid] > 12} {
+        error "held clock nets still cross spare gates, left out: $::avoided, crossed: $gates"
+    }
+    puts "eco_metal: held clock nets cross spare gates $gates; the edits start again from the base without them"
+    exec env ECO_AVOID=$avoid $::env(OPENROAD_EXE) -threads $::env(NUM_CORES) -no_init -no_splash -exit \
+        $::env(NFC_ROOT)/flow/scripts/eco_metal.tcl >@ stdout 2>@ stderr
+    exit 0
+}
+
 set pins_before [net_pins]
 set diodes [apply_edits]
 set pins_after [net_pins]
@@ -92,6 +110,9 @@ for {set session 1} {1} {incr session} {
     exec env ECO_METAL_WORK=$work $::env(OPENROAD_EXE) -threads $::env(NUM_CORES) -no_init -no_splash -exit \
         $::env(NFC_ROOT)/flow/scripts/eco_metal_route.tcl >@ stdout 2>@ stderr
     set routed [read [open $work/routed.txt]]
+    if {[dict exists $routed avoid]} {
+        restart_without [dict get $routed avoid]
+    }
     if {![dict exists $routed retry]} {
         break
     }

@@ -8,6 +8,8 @@ foreach lef [list $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
 }
 read_def [file rootname $::env(ECO_BASE)].def
 set block [ord::get_db_block]
+source $::env(NFC_ROOT)/flow/scripts/keepout.tcl
+margin_keepout set
 set work $::env(ECO_METAL_WORK)
 set request [read [open $work/request.txt]]
 
@@ -184,8 +186,7 @@ proc route {{iterations 64}} {
 # A spare's output is open in the base, so other nets' Metal2 may cross it.
 # A short pass finds the held signal nets that the router reports against a
 # changed net, and the stage starts a new session that routes them too. A
-# held clock net there stops the stage, and the edit file must then take
-# another spare. The last session routes to the end.
+# held clock net there is handled below. The last session routes to the end.
 proc write_result {result} {
     set stream [open $::work/routed.txt w]
     puts $stream $result
@@ -203,10 +204,45 @@ foreach {line first second} [regexp -all -inline -line {srcs: net:(\S+) net:(\S+
         }
     }
 }
-foreach name [lsort -unique $blocking] {
-    if {[[$block findNet $name] getSigType] eq "CLOCK"} {
-        error "clock net $name lies where a changed net must go; take another spare"
+# A held clock net can't move. Where one crosses a changed net at the pins of
+# a spare gate that the edits took, the edits start again from the base
+# without that gate; a clock net in the way anywhere else stops the stage, and
+# the edit file must then take another spare.
+set units [$block getDbUnitsPerMicron]
+set reach [expr {2 * $units}]
+set avoid {}
+set stuck {}
+foreach {entry first second x1 y1 x2 y2} [regexp -all -inline \
+        {srcs: net:(\S+) net:(\S+)\s*\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\) - \(\s*([-\d.]+),\s*([-\d.]+)\)} $report] {
+    foreach {held other} [list $first $second $second $first] {
+        if {![dict exists $changed $other] || [dict exists $changed $held] ||
+                [[$block findNet $held] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set spares {}
+        foreach iterm [[dict get $changed $other] getITerms] {
+            set inst [$iterm getInst]
+            set box [$inst getBBox]
+            if {[string match spare_* [$inst getName]] && ![string match spare_*_diode [$inst getName]] &&
+                    [$box xMin] - $reach <= $x2 * $units && [$box xMax] + $reach >= $x1 * $units &&
+                    [$box yMin] - $reach <= $y2 * $units && [$box yMax] + $reach >= $y1 * $units} {
+                lappend spares [$inst getName]
+            }
+        }
+        if {[llength $spares]} {
+            lappend avoid {*}$spares
+        } else {
+            lappend stuck "$held across $other at ($x1, $y1)"
+        }
     }
+}
+if {[llength $avoid]} {
+    write_result [dict create avoid [lsort -unique $avoid]]
+    puts "eco_metal: held clock nets cross spare gates [lsort -unique $avoid]"
+    exit 0
+}
+if {[llength $stuck]} {
+    error "held clock nets lie where changed nets must go, away from a spare's pins: [join [lsort -unique $stuck] {; }]; take another spare"
 }
 set violations [regexp -all -line {^\s*violation type:} $report]
 if {[llength $blocking] || ($violations && ![dict get $request final])} {

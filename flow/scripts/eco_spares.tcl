@@ -1,6 +1,8 @@
 # spare cells and registers for an edit file of a metal-only change. A spare
 # is free while every input is on its cluster's tie nets and its output is
-# open; each one taken is the nearest free one of its kind.
+# open; each one taken is the nearest free one of its kind. Gates named in
+# the edit file's ::eco_avoid, or in ECO_AVOID by the routing stage, are not
+# taken.
 set ::eco_used {}
 
 proc eco_register {name} {
@@ -50,6 +52,9 @@ proc eco_is_free {inst} {
         return 0
     }
     if {[info exists ::eco_avoid] && [lsearch -exact $::eco_avoid [$inst getName]] >= 0} {
+        return 0
+    }
+    if {[info exists ::env(ECO_AVOID)] && [lsearch -exact $::env(ECO_AVOID) [$inst getName]] >= 0} {
         return 0
     }
     foreach iterm [$inst getITerms] {

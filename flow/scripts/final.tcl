@@ -2,6 +2,8 @@ set ::clock_tree_built 1
 source $::env(NFC_ROOT)/flow/scripts/load.tcl
 load_stage 0 {slow typ fast}
 set_propagated_clock [all_clocks]
+source $::env(NFC_ROOT)/flow/scripts/keepout.tcl
+margin_keepout remove
 
 # supplies of every cell that repair and fill added
 global_connect

@@ -2,6 +2,8 @@ set ::clock_tree_built 1
 source $::env(NFC_ROOT)/flow/scripts/load.tcl
 load_stage 1 {slow typ fast}
 set_propagated_clock [all_clocks]
+source $::env(NFC_ROOT)/flow/scripts/keepout.tcl
+margin_keepout set
 
 # a level's own diodes at macro pins, before the first route
 set diodes $::env(NFC_ROOT)/flow/$::env(LEVEL)/diodes.tcl

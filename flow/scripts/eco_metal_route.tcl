@@ -207,7 +207,8 @@ foreach {line first second} [regexp -all -inline -line {srcs: net:(\S+) net:(\S+
 # A held clock net can't move. Where one crosses a changed net at the pins of
 # a spare gate that the edits took, the edits start again from the base
 # without that gate; a clock net in the way anywhere else stops the stage, and
-# the edit file must then take another spare.
+# the edit file must then take another spare, unless a longer pass clears it
+# (below).
 set units [$block getDbUnitsPerMicron]
 set reach [expr {2 * $units}]
 set avoid {}
@@ -241,9 +242,23 @@ if {[llength $avoid]} {
     puts "eco_metal: held clock nets cross spare gates [lsort -unique $avoid]"
     exit 0
 }
-if {[llength $stuck]} {
+# Away from a spare's pins, as at a load pin of a net that gained a pin, the
+# short pass may leave a changed net too near a held clock net. That clock
+# net is not released; the changed net goes on to the long pass, which must
+# route it clear.
+if {[llength $stuck] && [dict get $request final]} {
     error "held clock nets lie where changed nets must go, away from a spare's pins: [join [lsort -unique $stuck] {; }]; take another spare"
 }
+if {[llength $stuck]} {
+    puts "eco_metal: held clock nets next to changed nets, left to the long pass: [join [lsort -unique $stuck] {; }]"
+}
+set signal_blocking {}
+foreach name [lsort -unique $blocking] {
+    if {[[$block findNet $name] getSigType] ne "CLOCK"} {
+        lappend signal_blocking $name
+    }
+}
+set blocking $signal_blocking
 set violations [regexp -all -line {^\s*violation type:} $report]
 if {[llength $blocking] || ($violations && ![dict get $request final])} {
     write_result [dict create retry [lsort -unique $blocking]]

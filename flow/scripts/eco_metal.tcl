@@ -221,6 +221,14 @@ foreach name $touched {
     }
 }
 puts "eco_metal: [llength $touched] touched nets: [join $touched { }]"
+set touched_clocks {}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend touched_clocks $name
+    }
+}
+puts "eco_metal: [llength $touched_clocks] clock nets among them: [join $touched_clocks { }]"
 
 # routing and antenna checks
 set violations [dict get $routed violations]

@@ -206,13 +206,12 @@ foreach {line first second} [regexp -all -inline -line {srcs: net:(\S+) net:(\S+
 }
 # A held clock net can't move. Where one crosses a changed net at the pins of
 # a spare gate that the edits took, the edits start again from the base
-# without that gate; a clock net in the way anywhere else stops the stage, and
-# the edit file must then take another spare, unless a longer pass clears it
-# (below).
+# without that gate; a clock net in the way anywhere else is handled below.
 set units [$block getDbUnitsPerMicron]
 set reach [expr {2 * $units}]
 set avoid {}
 set stuck {}
+set stuck_clocks {}
 foreach {entry first second x1 y1 x2 y2} [regexp -all -inline \
         {srcs: net:(\S+) net:(\S+)\s*\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\) - \(\s*([-\d.]+),\s*([-\d.]+)\)} $report] {
     foreach {held other} [list $first $second $second $first] {
@@ -234,6 +233,7 @@ foreach {entry first second x1 y1 x2 y2} [regexp -all -inline \
             lappend avoid {*}$spares
         } else {
             lappend stuck "$held across $other at ($x1, $y1)"
+            lappend stuck_clocks $held
         }
     }
 }
@@ -244,10 +244,21 @@ if {[llength $avoid]} {
 }
 # Away from a spare's pins, as at a load pin of a net that gained a pin, the
 # short pass may leave a changed net too near a held clock net. That clock
-# net is not released; the changed net goes on to the long pass, which must
-# route it clear.
+# net is not released; the changed net goes on to the long pass. Where the
+# long pass leaves it there too, the clock net is routed with the changed
+# nets in one more long session, since its wires are not part of the frozen
+# clock tree (its cells, places and sinks), and sign-off times the result.
 if {[llength $stuck] && [dict get $request final]} {
-    error "held clock nets lie where changed nets must go, away from a spare's pins: [join [lsort -unique $stuck] {; }]; take another spare"
+    set stuck_clocks [lsort -unique $stuck_clocks]
+    foreach name $stuck_clocks {
+        if {$name in [dict get $request release]} {
+            error "clock net $name, routed with the changed nets, still lies against them"
+        }
+    }
+    write_result [dict create retry $stuck_clocks]
+    puts "eco_metal: held clock nets that the long pass left against changed nets, to be routed with them:\
+        [join [lsort -unique $stuck] {; }]"
+    exit 0
 }
 if {[llength $stuck]} {
     puts "eco_metal: held clock nets next to changed nets, left to the long pass: [join [lsort -unique $stuck] {; }]"

@@ -340,7 +340,12 @@ not needed.
 
 The top's flow reads the partition's figures. The top's database holds the partition as its
 abstract stood at synthesis, so the tree stage gives the partition's pins the figures of the routed
-view. On the top's final database of ``nfc-release``, OpenROAD's antenna check with these figures
+view. Its obstructions are those of the routed view too: from global routing until its final stage,
+the partition's router is kept out of the die's 9.6 um margins left and right of the core
+(``flow/scripts/keepout.tcl``), which the abstract leaves to the chip's wiring. Without it, a tie
+net of the partition ran 0.48 um into the east margin in the first release build of 1.1, and
+sign-off's ``macros`` check at the top found the routed abstract 0.625 um wider on Metal1 to
+TopMetal1 than the one the top was built with. On the top's final database of ``nfc-release``, OpenROAD's antenna check with these figures
 found one net that it had not seen without them (``u_chan1/rst_n``, a cumulative ratio of 287.6),
 and the sign-off antenna check of ``nfc-1.0.1`` checked the partition's inputs, which it had left
 out for want of gate areas before, and passed. The top still places a diode
@@ -520,8 +525,12 @@ A later metal-only change is made the same way as revision 02h:
 
 A spare's output is open in the base, so other nets may cross it in Metal2. The routing then also
 routes the held signal nets that the router finds in the way, and counts them among the nets
-that the change touches. A clock net in the way stops the stage, and the edit file must take
-another spare (``eco_avoid``).
+that the change touches. A held clock net can't move aside: where one crosses the pins of a spare
+gate that the edit took, the stage starts again from the base and the edit takes the next free
+gate of that kind (the edit file may also name gates to leave out in ``eco_avoid``). Where a clock
+net stays against a changed net elsewhere, as at a load pin, after the long routing pass, it is
+routed with the changed nets in one more session; its wires change, its cells, places and sinks
+(the frozen clock tree) do not, and sign-off times the result.
 
 Firmware
 --------

@@ -288,6 +288,10 @@ if {[llength $differing]} {
     error "untouched nets differ from the base: [lrange $differing 0 19]"
 }
 
+# the routed database keeps out of the partition's margins until the final
+# stage, as the base's did, and the final stage takes the obstructions out
+source $::env(NFC_ROOT)/flow/scripts/keepout.tcl
+margin_keepout set
 save_stage
 write_verilog -remove_cells $::env(FILL_CELLS) $stem.v
 puts "eco_metal: done, [minutes]"

@@ -209,8 +209,20 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0
      - 0 / 0
      - 480,339 um2, 60.4% / 788,264 um2, 85.0%
+   * - ``nfc-1.1-release-c0645f9``
+     - ``nfc_channel``, ``nfc``, and the partition's revision 02h
+     - c0645f9, ``make signoff`` from a clean clone into an empty build folder, stopped
+     - GDS, sign-off runs of three configurations, extracted
+     - +0.337 / +0.069
+     - 0
+     - +0.093 / +0.052 (fast)
+     - 0
+     - 0 / 0
+     - 479,508 um2, 60.3% / 789,763 um2
 
-``nfc-1.1-dev`` is the development build of the spare cells and revision 02h (record in
+``nfc-1.1-release-c0645f9`` is the first release build of 1.1 (record in ``nfc-1.1-release``): the
+partition and its revision 02h gave SIGNOFF PASS, the top failed ``macros`` alone, and the top's
+revision 02h stopped in its routing stage; the faults are fixed after it. ``nfc-1.1-dev`` is the development build of the spare cells and revision 02h (record in
 ``nfc-1.1``); it is not a release build, and it found two faults of the bases with spares that the
 tree fixes after it. ``nfc-1.1-budget``, a copy rebuilt with both fixes at 0b77b4c, ran only the
 checks that the faults touched, and passed them (same record). ``nfc-1.0.1`` is the ``make signoff`` run of commit 1791042 from a clean clone into an empty build

@@ -23,7 +23,12 @@ row yet), with no cell added, removed, resized or moved. The development build f
 of the bases with spares, both fixed in the tree after it: the scan-mode reset path of two
 partitions missed flat timing by up to 0.093 ns, and the top's unbuffered `scan_mode` net broke a
 diode's slew limit by 0.042 ns; a rebuild with the fixes (`nfc-1.1-budget`) passed those checks.
-The release build of 1.1 has not been run.
+The release build of 1.1 has not run to completion. Its first run, from a clean checkout of c0645f9,
+gave SIGNOFF PASS for the partition and for the partition's revision 02h (0 cells added, removed,
+resized or moved, 89 nets rerouted), and failed the top on `macros` alone, since a partition tie
+net was routed outside the core; the top's revision 02h stopped where clock leaves crossed two
+spare gates. Both are fixed, and a third fault found on the next run (54d7508); the record is
+`runs/nfc-1.1-release/record.rst`.
 
 Figures below name their run and commit; `runs/README.rst` lists every run, and
 `runs/nfc-1.0.1/record.rst` records the release build.
@@ -70,8 +75,14 @@ Closed:
   `equiv`, `rtl`, DRC, LVS, mutants (27 of 30, no new survivor) and the `base_rtl` fault
 
 Open:
-- release 1.1: its `make signoff` from a clean checkout into an empty build folder has not been
-  run, so neither base with spares nor either revision 02h configuration is signed off
+- release 1.1: its `make signoff` from a clean checkout into an empty build folder has not run to
+  completion, so neither base with spares nor either revision 02h configuration is signed off in
+  one build. In the run of c0645f9 the partition and its revision 02h gave SIGNOFF PASS and the top
+  failed `macros` (the partition's routed abstract was 0.625 um wider than the placed one); the
+  partition's router now keeps out of its side margins, the top's revision 02h routing leaves out
+  spare gates that clock nets cross and routes a clock net that stays against a changed net, and
+  revision 02h's routed database keeps the margin obstructions for its final stage. The top base
+  and the top's revision 02h have not been signed off with these fixes
 - found in `nfc-1.1-dev` and fixed in the tree after it: flat timing of the scan-mode reset path
   missed by 0.093 ns in `u_chan3` and 0.014 ns in `u_chan0` (the reset now has a split budget,
   2.0 ns in the top and 6.51 ns in the partition), and the top's `scan_mode` net reached 2.549 ns

@@ -84,8 +84,13 @@ after the fix, and stages whose inputs kept their content were not run again.
 * The partition's revision 02h, routed again: 92 touched nets, 0 clock nets among them, 0 routing
   violations, 0 nets that break antenna rules, 0 of 27,210 untouched nets changed (0 of 708 clock
   nets), 6.2 min. Its routed abstract's obstructions equal the placed abstract's.
-* The top base through its final stage, and the sign-off of the partition's revision 02h, were
-  still running when this record was written; their results are not recorded.
+* The top base, built again from its tree stage on the partition's new views, through its final
+  stage: setup +0.026 ns at slow, hold +0.255 / +0.138 ns at slow / typ, by the final stage's own
+  timing (``reports/final_summary.rpt``), not by sign-off.
+* ``signoff run signoff/nfc.toml --only macros`` on that top: PASS, 15 of 15 items; the fault of
+  the first build is gone.
+* The sign-off of the partition's revision 02h and the top's revision 02h routing were still running
+  when this record was written; their results are not recorded.
 
 What the next release build must show
 -------------------------------------

@@ -89,8 +89,12 @@ after the fix, and stages whose inputs kept their content were not run again.
   timing (``reports/final_summary.rpt``), not by sign-off.
 * ``signoff run signoff/nfc.toml --only macros`` on that top: PASS, 15 of 15 items; the fault of
   the first build is gone.
-* The sign-off of the partition's revision 02h and the top's revision 02h routing were still running
-  when this record was written; their results are not recorded.
+* The top's revision 02h routing on that top: a clock net crossed ``spare_05_or2_0``, which the
+  stage left out before starting again; then 39 touched nets, 2 spare diodes taken (``spare_06``,
+  ``spare_29``), 0 clock nets among them, 0 routing violations, 0 nets that break antenna rules,
+  0 of 28,832 untouched nets changed (0 of 3,623 clock nets), 4.5 min.
+* The sign-off of the partition's revision 02h was still running when this record was written; its
+  result is not recorded.
 
 What the next release build must show
 -------------------------------------

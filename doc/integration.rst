@@ -162,8 +162,8 @@ release. A reset of one domain alone does the following at the ports:
      - ``rst_n`` alone
      - ``ring_rst_n`` alone
    * - ``desc_*``
-     - ``desc_ready`` low; it may rise 3 cycles after release, and a descriptor is then held until
-       its channel has brought its dies up and granted credits
+     - ``desc_ready`` low; it rises at the third ``clk`` edge after release, and a descriptor is
+       then held until its channel has brought its dies up and granted credits
      - unaffected
    * - ``cpl_*``
      - ``cpl_valid`` low; no completion until a descriptor has completed

@@ -74,6 +74,9 @@ operation is zero.
      - ``failed_sectors``
      - read: one bit per sector (bit 0 is sector 0) that had more than four errors; otherwise 0
 
+``corrected`` and ``failed_sectors`` are 0 in every completion whose status is not ``OK``,
+``CORRECTED`` or ``UNCORRECTABLE``.
+
 .. list-table:: Completion status
    :header-rows: 1
 
@@ -97,7 +100,8 @@ operation is zero.
      - status byte bit 0 set after the erase
    * - 5
      - ``TIMEOUT``
-     - the die stayed busy past the busy timeout, or read data stopped arriving; the die was reset
+     - the die stayed busy past the busy timeout, or read data stopped arriving; the die is reset before
+       its next operation, possibly after this completion
    * - 6
      - ``DIE_FAILED``
      - the die is marked failed; the operation was not started
@@ -348,7 +352,8 @@ Command latency
 samples ``cmd_valid`` high for a read. Edge N is the first at which the PHY port shows that read's
 first command byte (``phy_dout_valid`` and ``phy_cle`` high, ``phy_dout`` 00h). For a die that is
 idle, with an empty die queue, on a bus with no transfer in progress and no other operation waiting,
-N is at most 6, whichever die was selected last.
+N is at most 6, whichever die was selected last. The latency from a read's ``desc_*`` handshake at
+the top to its first command byte at ``phyN_*`` is free.
 
 PHY port
 --------
@@ -419,7 +424,9 @@ Rules at the port, each counted in rising edges at which the port is sampled:
 - After the last command byte of a busy operation (30h, 10h, D0h, FFh, the last parameter of EFh),
   sampled at edge E, the die may keep R/B# high up to edge E + ``t_wb`` - 1; the sequencer does not
   take R/B# high as ready before edge E + ``t_wb`` + 1.
-- ``phy_ddr`` changes only while every ``phy_ce_n`` is high.
+- ``phy_ddr`` changes only while every ``phy_ce_n`` is high, except when ``rst_n`` is asserted while
+  ``phy_ddr`` is low (in bring-up, or in the SDR SET FEATURES of a recovery). The reset then raises a
+  chip enable and ``phy_ddr`` at the same moment.
 
 In SDR mode 0 (bring-up), fixed values are used in place of the ring's: ``t_ca`` 12, ``t_whr`` 15,
 ``t_rhw`` 24, ``t_adl`` 24, ``t_ccs`` 59, ``t_wb`` 24, ``t_cs`` 9, and one data byte per 12 cycles.
@@ -462,12 +469,13 @@ Die bring-up
 
 After ``rst_n`` is released, a channel brings its dies up without waiting for R/B# first: with
 ``phy_ddr`` low and SDR mode 0 timing it sends RESET (FFh) to dies 0 to 3 in turn, waits until each is
-ready, sends SET FEATURES 01h with 12h (NV-DDR timing mode 2) to each, waits until each is ready, then
+ready, sends SET FEATURES 01h with 12h (NV-DDR timing mode 2) to each die as it becomes ready, the
+lowest first among dies ready together, waits until each is ready, then
 sets ``phy_ddr`` and the ring's committed timing. A die still busy after the busy timeout is marked
 failed and left out. Only then does the channel grant its command credits, for failed dies too.
-Descriptors for a failed die complete with ``DIE_FAILED`` without touching the bus. During reset
-``phy_ddr`` is high, as in normal running, so that a reset during a transfer never moves it in the
-same edge as a chip enable; bring-up sets it low, with every chip enable high, before the first
+Every descriptor for a failed die, opcode 3 included, completes with ``DIE_FAILED`` without touching
+the bus. During reset ``phy_ddr`` is high, as in normal running, so that a reset during a transfer in
+NV-DDR never moves it in the same edge as a chip enable; bring-up sets it low, with every chip enable high, before the first
 RESET.
 
 Scheduling
@@ -496,19 +504,24 @@ reads.
 
 A program takes a page buffer only when its die owes no data-out, and never the last free buffer while
 the data-out FIFO is not empty. When a program has waited ``program_wait`` cycles for a buffer, no
-new array read starts in the channel until the program has its buffer. Erase needs no buffer.
+new array read starts in the channel until the program has its buffer, and the program gets a buffer
+once the data-outs already in the FIFO (at most three) have ended and their pages have drained.
+Erase needs no buffer.
 
-A die that stays busy for ``busy_timeout`` x 256 cycles (up to 256 cycles more, from a shared
-prescaler) completes its operation with ``TIMEOUT`` and is sent RESET and then SET FEATURES in SDR mode
+A die that stays busy for ``busy_timeout`` x 256 cycles from the last command byte of the operation
+(up to 256 cycles more, from a shared prescaler) completes its operation with ``TIMEOUT`` and is sent RESET and then SET FEATURES in SDR mode
 0 timing, since RESET returns it to SDR mode 0; if it is still busy a timeout later it is marked
-failed. A data-out that has waited 64
-cycles for a requested byte stops, sends nothing on ``rd_*`` and completes with ``TIMEOUT``.
+failed. A data-out or status read that has waited 64 cycles for a requested
+byte stops, the operation completes with ``TIMEOUT``, and the die is reset. A data-out stopped so
+sends nothing on ``rd_*``.
 
 Register ring
 -------------
 
 The ring runs on ``ring_clk``: top port ``ring_in_*``, the top's node (hop 0), ``u_chan0`` (hop 1)
-to ``u_chan3`` (hop 4), and back out of ``ring_out_*``. Each node delays the ring by one cycle.
+to ``u_chan3`` (hop 4), and back out of ``ring_out_*``. Each partition's node registers the ring once
+and the top's node twice, on the way to ``u_chan0`` and on the way out, so a byte reaches
+``ring_out_*`` six ``ring_clk`` cycles after ``ring_in_*``.
 
 A packet is six bytes in six consecutive cycles with ``valid`` high, followed by at least one cycle
 with ``valid`` low.
@@ -535,7 +548,8 @@ with ``valid`` low.
      -
      - data, least significant byte first; a read returns the register here
 
-A node that takes a write changes the register after the last byte and forwards the data unchanged. A
+A node that takes a write changes the register after the last byte and forwards the data unchanged.
+A taken packet passes the later nodes unchanged, so byte 0 returns as 80h. A
 packet that returns with taken 0 reached no node. A packet shorter than six bytes changes nothing and
 may be forwarded cut short. After ``ring_rst_n`` is released, a node ignores ``ring_in_*`` until it has
 seen ``ring_in_valid`` low, so a packet already under way is dropped whole. Counted in ``ring_clk``
@@ -654,7 +668,8 @@ with valid low must be seen), and one that starts in cycle 4 or later is taken. 
      - 0
      -
 
-Reading or writing another address takes the packet and changes nothing; a read returns zero.
+Bits outside the fields are ignored on a write and read as 0. Reading or writing another address
+takes the packet and changes nothing, and a read returns zero.
 
 .. list-table:: ``ID`` fields
    :header-rows: 1
@@ -674,25 +689,30 @@ Reading or writing another address takes the packet and changes nothing; a read 
 
 ``PACE`` stores a written ``data_step`` (bits 9:0 of the write) of 851 or less as written. A
 ``data_step`` above 851 stores 851, and a read then returns 851, so the committed step never exceeds
-the rate at which the decoder keeps pace (100 MT/s). Bits 31:10 of a write are ignored and read as
-0. Revision 02h is the metal-only change of revision 01h, which stored any ``data_step``
+the rate at which the decoder keeps pace (100 MT/s). Revision 02h is the metal-only change of revision 01h, which stored any ``data_step``
 as written and whose ``ID`` reads 4E43_0101h in the channel and 4E43_0001h at the top.
 
 The clk domain uses the values of the last commit. Writes to 01h to 06h take effect only at the next
-commit, so a write during an operation never changes its timing. A commit while the previous one is
-still crossing is merged with it, and the clk domain gets the register values of the moment the
-crossing starts. The crossing carries held data with a request that returns to zero, and loads only on
+commit. A commit that lands during an operation applies to that operation's later waits, while
+``data_step`` and ``t_cs`` are taken only at an operation's start. A commit while another is crossing
+is sent when that one ends, with the register values of that moment, and further commits before then
+are merged into it. The crossing carries held data with a request that returns to zero, and loads only on
 the request's rising edge.
 
 Resets
 ------
 
 ``rst_n`` alone clears every clk-domain state of both levels. The ring registers keep their values.
-After release, every channel runs the die bring-up and then loads the last committed timing again;
-until the first commit after power-on it uses the defaults above. ``ring_rst_n`` alone returns every
+A few cycles after release, before any wait of the die bring-up, every channel loads the last
+committed timing again, so the bring-up uses the committed ``busy_timeout``, with the fixed SDR mode 0
+values for the bus timing. Until the first commit after power-on the defaults above apply. ``ring_rst_n`` alone returns every
 ring register to its default and drops a partial packet; the clk domain keeps the timing it has, and
 the next commit replaces it. After ``ring_rst_n`` alone, a following ``rst_n`` alone brings the clk
 domain up with the defaults.
+
+Both resets clear their reset synchronizers asynchronously, so a pulse on ``rst_n`` or ``ring_rst_n``
+needs no width beyond the minimum pulse width of the kit's flops. A domain leaves reset two edges of
+its clock after release.
 
 .. list-table:: First transfer after a reset
    :header-rows: 1
@@ -701,8 +721,8 @@ domain up with the defaults.
      - after ``rst_n``
      - after ``ring_rst_n``
    * - ``desc_*``
-     - ``desc_ready`` may rise 3 cycles after release; a descriptor is held until its channel has
-       granted credits
+     - ``desc_ready`` rises at the third ``clk`` edge after release, so a descriptor offered from
+       release is taken at the fourth; it is held until its channel has granted credits
      - unaffected
    * - ``cpl_*``
      - no completion until a descriptor has completed

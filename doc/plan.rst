@@ -167,17 +167,10 @@ scheduler applies them in one grant stage that reads its tables and makes at mos
 cycle. Its tables are the die queues, the state of each die (idle, owing a data-out, in a data-out,
 program fetching or filled, program or erase busy, reset, failed), the data-out FIFO of up to four
 entries, the state of each page buffer, the window timer of the FIFO head and one ``program_wait``
-counter for each die. A grant is one of the following, in this order of priority:
-
-1. the status read of a die whose program or erase has ended,
-2. an array read, lowest die first,
-3. the data-out at the head of the FIFO,
-4. the data phase of a program whose buffer is filled,
-5. an erase,
-6. a page buffer for the program at the head of a die queue.
-
-The first five use the bus and are granted only while it is free. Giving array reads priority over
-the data-out keeps every die's array read time overlapped with transfers. The data-out at the head
+counter for each die. Grants that use the bus are made only while it is free, in the order of the
+interface specification's Scheduling list. The page buffer for the program at the head of a die
+queue is a separate grant that uses no bus. Giving array reads priority over the head data-out keeps
+every die's array read time overlapped with transfers. The data-out at the head
 still goes within a bounded time. Each array read leaves its die owing a data-out, and at most
 three can pass it.
 
@@ -633,8 +626,8 @@ Design for test
 Every flop of both levels is scanned. Chains are stitched by placement, one clock domain per chain,
 and none ends on the first stage of a synchronizer. The partition has four chains, 0 to 2 on
 ``clk`` (about 1,000 flops each) and 3 on ``ring_clk`` (about 350 flops), all estimates. At the
-top, ``scan_in[3:0]`` carry the ``clk`` chains and ``scan_in[7:4]`` the ``ring_clk`` chains, each
-passing through the chains of one partition on the same clock and a share of the top's own flops.
+top, chains 0 to 5 run on ``clk`` and chains 6 and 7 on ``ring_clk``, each through partition
+segments on its clock and top flops, as the integration notes list them.
 Clock gates take ``scan_en`` as test enable, and ``scan_mode`` takes the reset synchronizers out of
 the reset path. Shift runs at 25 MHz on both clocks. A scan shift simulation flushes every chain of
 both levels.

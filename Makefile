@@ -231,8 +231,11 @@ nfc-eco: nfc-route
 
 # the final database; the GDS merges the SRAMs' and the partitions' own
 nfc-final: nfc-eco
-	$(call hashed,$(BUILD)/nfc/final.stamp,$(BUILD)/nfc/eco.stamp flow/nfc/final.tcl,\
+	$(call hashed,$(BUILD)/nfc/final.stamp,$(BUILD)/nfc/eco.stamp flow/nfc/final.tcl flow/nfc/reset_pins.tcl,\
 	  $(call top_stage,final,5_3_eco.odb,6_final.odb) && \
+	  for mode in func shift; do \
+	    REPORT_MODE=$$mode $(call top_stage,reset_pins,6_final.odb,6_reset_pins_$$mode.odb) || exit 1; \
+	  done && \
 	  cp $(BUILD)/nfc/6_final.def $(call results,nfc)/6_final.def && \
 	  $(call orfs,nfc) do-gds && \
 	  cp $(call results,nfc)/6_final.gds $(BUILD)/nfc/6_final.gds)

@@ -63,7 +63,8 @@
       "+test=dr5 +seed=6 +verilator+rand+reset+2",
       "+test=full_queues +seed=7 +verilator+rand+reset+2",
       "+test=scheduling +seed=8 +verilator+rand+reset+2",
-      "+test=faults +seed=9 +verilator+rand+reset+2"
+      "+test=faults +seed=9 +verilator+rand+reset+2",
+      "+test=attr_hold +seed=13 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

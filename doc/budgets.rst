@@ -150,7 +150,9 @@ every register of the partition, so that clk period is split: 2.0 ns from the
 top's port to the partition's pin, 6.51 ns from the pin to a register's reset
 input. The top reached the pins in at most 1.42 ns in the development build ``nfc-1.1-dev``.
 ``scan_mode`` is a static test input with no budget; it is held at 0 in the
-functional mode and at 1 in shift, as is ``scan_en``.
+functional mode and at 1 in shift. ``scan_en`` is held at 0 in the functional
+mode and timed in shift under its budget, so that its tree and the change from
+shift to capture are timed at 40 ns.
 
 Environment
 -----------
@@ -220,8 +222,8 @@ The scan ports' minimum of -0.4 ns stands in both modes, because the flow
 repairs hold against the functional constraints with the scan enable free; a
 minimum given in shift mode alone left four scan inputs 0.1 ns short of hold in
 the first build on these budgets. The same constraint covers ``scan_en``, so the
-flow also holds every scan-enable pin 0.4 ns, which sign-off, with the enable
-held constant in each mode, does not time.
+flow also holds every scan-enable pin 0.4 ns, and sign-off times it in shift
+mode.
 
 After the rebudget
 ------------------

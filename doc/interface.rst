@@ -222,7 +222,8 @@ AXI4 master
 Every burst is INCR, 64 beats of 8 bytes (``len`` 63, ``size`` 3), 512-byte aligned, so none crosses a
 4 KB boundary. ``awid`` and ``arid`` are ``{2'b00, channel}``; write responses and read data are routed
 back by the low two bits of the ID. ``wstrb`` is all ones. ``awcache``, ``arcache``, ``awprot`` and
-``arprot`` come from the top's ``AXI_ATTR`` register. Bursts are sent in the order of their ``aw``
+``arprot`` come from the top's ``AXI_ATTR`` register, and a request keeps the attributes committed when
+it was presented until its handshake. Bursts are sent in the order of their ``aw``
 handshakes, and beats of two bursts never interleave. A burst's ``awvalid`` rises no later than its
 first ``wvalid``, and ``wvalid`` never waits for ``awready``, since the AXI4 write dependency rules
 let the slave wait for ``wvalid`` before it raises ``awready``. The ``w`` beats of a burst may

@@ -75,6 +75,7 @@ module axi_mem (
     logic [3:0]  arcache_expected = 4'h3;
     logic [2:0]  awprot_expected  = 3'h0;
     logic [2:0]  arprot_expected  = 3'h0;
+    bit          hold_address     = 1'b0;
 
     // results
     int     errors           = 0;
@@ -190,15 +191,22 @@ module axi_mem (
 
     // handshake stability
     logic        aw_waiting;
-    logic [53:0] aw_held;
+    logic [55:0] aw_held;
     logic        w_waiting;
     logic [72:0] w_held;
     logic        ar_waiting;
-    logic [53:0] ar_held;
+    logic [55:0] ar_held;
 
-    wire [53:0] aw_payload = {awid, awaddr, awlen, awsize, awburst, awcache, awprot};
+    wire [55:0] aw_payload = {awid, awaddr, awlen, awsize, awburst, awcache, awprot};
     wire [72:0] w_payload  = {wdata, wstrb, wlast};
-    wire [53:0] ar_payload = {arid, araddr, arlen, arsize, arburst, arcache, arprot};
+    wire [55:0] ar_payload = {arid, araddr, arlen, arsize, arburst, arcache, arprot};
+
+    // A request is judged against the attributes in force when it was first presented, so that the bench can
+    // change them while a request waits for its ready.
+    logic [6:0] aw_attributes_due;
+    logic [6:0] ar_attributes_due;
+    wire  [6:0] aw_attributes_expected = aw_waiting ? aw_attributes_due : {awcache_expected, awprot_expected};
+    wire  [6:0] ar_attributes_expected = ar_waiting ? ar_attributes_due : {arcache_expected, arprot_expected};
 
     always @(posedge clk) begin
         if (rst_n) begin
@@ -221,6 +229,8 @@ module axi_mem (
         aw_held <= aw_payload;
         w_held  <= w_payload;
         ar_held <= ar_payload;
+        aw_attributes_due <= aw_attributes_expected;
+        ar_attributes_due <= ar_attributes_expected;
     end
 
     // write side
@@ -285,7 +295,7 @@ module axi_mem (
             if (awvalid && awready) begin
                 axi_write_burst burst;
                 check_address("AW", awid, awaddr, awlen, awsize, awburst, awcache, awprot,
-                              awcache_expected, awprot_expected);
+                              aw_attributes_expected[6:3], aw_attributes_expected[2:0]);
                 burst = new;
                 burst.id      = awid;
                 burst.address = awaddr;
@@ -387,7 +397,7 @@ module axi_mem (
             if (arvalid && arready) begin
                 axi_read_burst burst;
                 check_address("AR", arid, araddr, arlen, arsize, arburst, arcache, arprot,
-                              arcache_expected, arprot_expected);
+                              ar_attributes_expected[6:3], ar_attributes_expected[2:0]);
                 burst = new;
                 burst.id      = arid;
                 burst.address = araddr;
@@ -434,10 +444,10 @@ module axi_mem (
             rdata  <= next_rdata;
             rlast  <= next_rlast;
 
-            awready <= !stall(aw_hold_left, aw_stall_percent, hold_per_10000 + aw_hold_per_10000) &&
+            awready <= !hold_address && !stall(aw_hold_left, aw_stall_percent, hold_per_10000 + aw_hold_per_10000) &&
                        (!aw_waits_for_w || aw_handshakes < w_offered);
             wready  <= !stall(w_hold_left, w_stall_percent);
-            arready <= !stall(ar_hold_left, ar_stall_percent);
+            arready <= !hold_address && !stall(ar_hold_left, ar_stall_percent);
         end
     end
 

@@ -1464,6 +1464,94 @@ module nfc_tb;
         wait_all_done();
     endtask
 
+    // address payloads while AWREADY and ARREADY are held low
+    bit          watch_address = 1'b0;
+    logic [55:0] aw_presented;
+    logic [55:0] ar_presented;
+    int          aw_changed_cycles = 0;
+    int          ar_changed_cycles = 0;
+
+    wire  [55:0] aw_payload = {m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awcache,
+                               m_axi_awprot};
+    wire  [55:0] ar_payload = {m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arcache,
+                               m_axi_arprot};
+
+    function automatic string payload_text(input logic [55:0] payload);
+        return $sformatf("id %0h addr %08h len %0d size %0d burst %0d cache %0h prot %0h", payload[55:52],
+                         payload[51:20], payload[19:12], payload[11:9], payload[8:7], payload[6:3], payload[2:0]);
+    endfunction
+
+    always @(posedge clk)
+        if (rst_n && watch_address) begin
+            if (m_axi_awvalid !== 1'b1 || aw_payload !== aw_presented) begin
+                if (aw_changed_cycles == 0)
+                    fail($sformatf("AW changed while awready was low: awvalid %b, %s; presented as %s", m_axi_awvalid,
+                                   payload_text(aw_payload), payload_text(aw_presented)));
+                aw_changed_cycles++;
+            end
+            if (m_axi_arvalid !== 1'b1 || ar_payload !== ar_presented) begin
+                if (ar_changed_cycles == 0)
+                    fail($sformatf("AR changed while arready was low: arvalid %b, %s; presented as %s", m_axi_arvalid,
+                                   payload_text(ar_payload), payload_text(ar_presented)));
+                ar_changed_cycles++;
+            end
+        end
+
+    // Each round holds a program's first fetch and a read's first write burst at the port, and commits AXI_ATTR
+    // values whose four fields all differ from the last ones while both wait. The held requests must keep every
+    // field, and the next round's requests must carry the values committed.
+    task automatic run_attr_hold();
+        logic [31:0] values [3] = '{32'h0000_526C, 32'h0000_77FF, 32'h0000_0000};
+        logic [31:0] committed;
+        int          buffer;
+        longint      held_from;
+        configure_memory(0, 0, 16, 16, 0);
+        start_up();
+        committed = 32'h0000_0033;
+
+        for (int round = 0; round <= 3; round++) begin
+            memory.hold_address = 1'b1;
+            wait_cycles(2);
+
+            // a program on one channel and a read on the next
+            buffer = fresh_buffer();
+            fill_buffer(buffer, 32'hA77B_0000 + round);
+            void'(queue_program(round, 0, 32'h00_1A00 + round, buffer));
+            void'(queue_read((round + 1) % 4, 1, 32'h00_1A10 + round));
+            while (!(m_axi_awvalid === 1'b1 && m_axi_arvalid === 1'b1))
+                @(negedge clk);
+            held_from = cycle;
+            aw_presented = aw_payload;
+            ar_presented = ar_payload;
+            $display("round %0d, cycle %0d: AW %s and AR %s wait", round, cycle, payload_text(aw_presented),
+                     payload_text(ar_presented));
+            if (aw_presented[6:0] !== {committed[3:0], committed[10:8]} ||
+                ar_presented[6:0] !== {committed[7:4], committed[14:12]})
+                fail($sformatf("round %0d: AW cache %0h prot %0h and AR cache %0h prot %0h, AXI_ATTR %08h committed",
+                               round, aw_presented[6:3], aw_presented[2:0], ar_presented[6:3], ar_presented[2:0],
+                               committed));
+
+            // the next value written and committed while both wait
+            if (round < 3) begin
+                aw_changed_cycles = 0;
+                ar_changed_cycles = 0;
+                watch_address = 1'b1;
+                ring_write(0, 1, values[round]);
+                ring_expect(0, 1, values[round]);
+                ring_commit(0);
+                wait_cycles(64);
+                watch_address = 1'b0;
+                committed = values[round];
+                expect_attributes(committed);
+                $display("round %0d: AXI_ATTR %08h committed, AW and AR held %0d cycles, changed in %0d and %0d of them",
+                         round, committed, cycle - held_from, aw_changed_cycles, ar_changed_cycles);
+            end
+
+            memory.hold_address = 1'b0;
+            wait_all_done();
+        end
+    endtask
+
     // ring reset alone: a packet that starts in ring cycle 1 to 3 after release is dropped whole, from cycle 4 taken
     task automatic ring_reset_with_packet(input int start, input logic [31:0] value);
         logic [7:0] bytes [6];
@@ -2122,6 +2210,7 @@ module nfc_tb;
             "ordering":     run_ordering();
             "reset_bursts": run_reset_bursts();
             "program":      run_program();
+            "attr_hold":    run_attr_hold();
             "resets":       run_resets();
             "dr5":          run_dr5();
             "full_queues":  run_full_queues();

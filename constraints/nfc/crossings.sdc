@@ -16,6 +16,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # the partitions take the raw resets and synchronize them themselves; in
 # scan mode a reset runs on from their pins to every register, so the top
-# keeps 2.0 ns of the clk period and leaves the partitions 6.51 ns
-set_max_delay 2.0 -ignore_clock_latency -to [get_pins {u_chan*/rst_n u_chan*/ring_rst_n}]
-set_false_path -hold -to [get_pins {u_chan*/rst_n u_chan*/ring_rst_n}]
+# keeps 2.0 ns of the clk period and leaves the partitions 6.51 ns. Written
+# from the ports too, because an exception from a port outranks one that only
+# names the pins, and the 8.51 ns bound would then apply.
+set_max_delay 2.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [get_pins {u_chan*/rst_n u_chan*/ring_rst_n}]

@@ -16,8 +16,8 @@ proc load_corners {} {
 
     # The flow times shift paths at the functional period, where scan_en,
     # with its tree across the die behind a budget of 4.25 ns, would draw
-    # setup repair that shift at 40 ns never needs. Sign-off times it in
-    # shift mode.
+    # setup repair that shift at 40 ns never needs. Sign-off and the flat
+    # run time its setup in shift mode, at 40 ns.
     set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -205,6 +205,12 @@ module nfc (
         .cmd_data      (cmd_data)
     );
 
+    // committed AXI4 attributes, taken into each request as it is presented
+    wire [3:0] attr_awcache;
+    wire [3:0] attr_arcache;
+    wire [2:0] attr_awprot;
+    wire [2:0] attr_arprot;
+
     // write merge
     wire [1:0] aw_channel;
 
@@ -221,6 +227,10 @@ module nfc (
         .awready        (m_axi_awready),
         .aw_channel     (aw_channel),
         .awaddr         (m_axi_awaddr),
+        .attr_cache     (attr_awcache),
+        .attr_prot      (attr_awprot),
+        .awcache        (m_axi_awcache),
+        .awprot         (m_axi_awprot),
         .wvalid         (m_axi_wvalid),
         .wready         (m_axi_wready),
         .wdata          (m_axi_wdata),
@@ -257,6 +267,10 @@ module nfc (
         .arready        (m_axi_arready),
         .ar_channel     (ar_channel),
         .araddr         (m_axi_araddr),
+        .attr_cache     (attr_arcache),
+        .attr_prot      (attr_arprot),
+        .arcache        (m_axi_arcache),
+        .arprot         (m_axi_arprot),
         .rvalid         (m_axi_rvalid),
         .rid            (m_axi_rid[1:0]),
         .rdata          (m_axi_rdata)
@@ -379,10 +393,10 @@ module nfc (
         .chan_in_data   (ring_chan_data[4]),
         .ring_out_valid (ring_out_valid),
         .ring_out_data  (ring_out_data),
-        .awcache        (m_axi_awcache),
-        .arcache        (m_axi_arcache),
-        .awprot         (m_axi_awprot),
-        .arprot         (m_axi_arprot)
+        .awcache        (attr_awcache),
+        .arcache        (attr_arcache),
+        .awprot         (attr_awprot),
+        .arprot         (attr_arprot)
     );
 
     // channel 0: 1 pipeline register to the write merge and the program fetch, 3 to the completion queue, 0 to the dispatcher

@@ -15,6 +15,10 @@ module nfc_axi_rd (
     input  wire        arready,
     output reg  [1:0]  ar_channel,
     output reg  [31:0] araddr,
+    input  wire [3:0]  attr_cache,
+    input  wire [2:0]  attr_prot,
+    output reg  [3:0]  arcache,
+    output reg  [2:0]  arprot,
     input  wire        rvalid,
     input  wire [1:0]  rid,
     input  wire [63:0] rdata
@@ -121,16 +125,22 @@ module nfc_axi_rd (
         end
     end
 
+    // the committed attributes are taken with the address, so that a commit
+    // never changes an AR that waits for ARREADY
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             arvalid    <= 1'b0;
             ar_channel <= 2'd0;
             araddr     <= 32'd0;
+            arcache    <= 4'd0;
+            arprot     <= 3'd0;
         end else if (ar_free) begin
             arvalid <= |eligible;
             if (|eligible) begin
                 ar_channel <= issue_channel;
                 araddr     <= {head[issue_channel][19:0], sector[issue_channel], 9'd0};
+                arcache    <= attr_cache;
+                arprot     <= attr_prot;
             end
         end
     end

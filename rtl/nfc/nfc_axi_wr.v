@@ -13,6 +13,10 @@ module nfc_axi_wr (
     input  wire         awready,
     output reg  [1:0]   aw_channel,
     output reg  [31:0]  awaddr,
+    input  wire [3:0]   attr_cache,
+    input  wire [2:0]   attr_prot,
+    output reg  [3:0]   awcache,
+    output reg  [2:0]   awprot,
     output reg          wvalid,
     input  wire         wready,
     output reg  [63:0]  wdata,
@@ -165,17 +169,22 @@ module nfc_axi_wr (
         end
     end
 
-    // write address
+    // write address; the committed attributes are taken with the header, so
+    // that a commit never changes an AW that waits for AWREADY
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             awvalid    <= 1'b0;
             aw_channel <= 2'd0;
             awaddr     <= 32'd0;
+            awcache    <= 4'd0;
+            awprot     <= 3'd0;
         end else begin
             if (take_header) begin
                 awvalid    <= 1'b1;
                 aw_channel <= head[66:65];
                 awaddr     <= head[31:0];
+                awcache    <= attr_cache;
+                awprot     <= attr_prot;
             end else if (awready) begin
                 awvalid <= 1'b0;
             end

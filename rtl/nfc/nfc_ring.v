@@ -161,6 +161,8 @@ module nfc_ring (
         .dst_update ()
     );
 
+    // committed attributes; the AXI4 masters take them into each request as
+    // it is presented
     assign awcache = committed[3:0];
     assign arcache = committed[7:4];
     assign awprot  = committed[10:8];

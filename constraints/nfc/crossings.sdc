@@ -10,13 +10,11 @@ set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # raw resets assert asynchronously and are released through reset_sync, so
-# the assertion path is bounded to one clk period and has no hold check
+# the assertion path is bounded to one clk period and has no hold check. The
+# partitions take the raw resets too: a partition's timing view gives each
+# reset pin a setup time of its own share of the period, so this bound holds
+# the top's wire to the period less that share. The top's 2.0 ns share is
+# checked on the pin arrivals by the final stage (a bound written to the pins
+# would still subtract that setup time).
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-
-# the partitions take the raw resets and synchronize them themselves; in
-# scan mode a reset runs on from their pins to every register, so the top
-# keeps 2.0 ns of the clk period and leaves the partitions 6.51 ns. Written
-# from the ports too, because an exception from a port outranks one that only
-# names the pins, and the 8.51 ns bound would then apply.
-set_max_delay 2.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [get_pins {u_chan*/rst_n u_chan*/ring_rst_n}]

@@ -1,13 +1,13 @@
 source $::env(NFC_ROOT)/flow/scripts/load.tcl
 
 # the raw resets to the partitions' pins in one mode, at slow, with the
-# routed parasitics; scan controls as sign-off holds them
+# routed parasitics, and scan controls as sign-off holds them
 set mode $::env(REPORT_MODE)
 define_corners slow
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty -corner slow $lib
 }
-read_db $::env(STAGE_DIR)/6_final.odb
+read_db $::env(STAGE_DIR)/$::env(STAGE_IN)
 read_spef -corner slow $::env(STAGE_DIR)/6_final_slow.spef
 set ::clock_tree_built 1
 read_constraints $mode 0
@@ -16,14 +16,26 @@ set_propagated_clock [all_clocks]
 set pins [get_pins {u_chan*/rst_n u_chan*/ring_rst_n}]
 set report [stage_report final_reset_pins_$mode.rpt]
 report_checks -path_delay max -to $pins -group_path_count 8 -endpoint_path_count 1 -digits 3 > $report
-report_checks -path_delay max -to $pins -group_path_count 8 -endpoint_path_count 1 -format end -digits 3 >> $report
 
-# every pin must end a path under the top's 2.0 ns share
-set ends 0
+# The top's share of the scan-mode reset path is 2.0 ns to each pin. The
+# constraints bound the whole path through the partition's view, whose setup
+# time at the pin is the partition's share, so the share is checked here.
+set limit [expr {[info exists ::env(RESET_SHARE_NS)] ? $::env(RESET_SHARE_NS) : 2.0}]
+set stream [open $report a]
+puts $stream "\ntop's share to each partition reset pin, limit $limit ns"
+set late {}
+set timed 0
 foreach path_end [find_timing_paths -path_delay max -to $pins -group_path_count 8 -endpoint_path_count 1] {
-    incr ends
+    set name [get_full_name [$path_end pin]]
+    set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
+    puts $stream [format "%-22s arrival %.3f ns  margin %+.3f ns" $name $arrival [expr {$limit - $arrival}]]
+    incr timed
+    if {$arrival > $limit} {
+        lappend late $name
+    }
 }
-puts "reset pins in $mode: $ends of [llength $pins] timed"
-if {$ends != [llength $pins]} {
-    error "only $ends of [llength $pins] partition reset pins end a timed path in $mode"
+close $stream
+puts "reset pins in $mode: $timed of [llength $pins] timed, [llength $late] over $limit ns"
+if {$timed != [llength $pins] || [llength $late]} {
+    error "partition reset pins in $mode: $timed of [llength $pins] timed, over $limit ns: $late"
 }

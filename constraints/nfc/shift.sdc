@@ -13,11 +13,9 @@ source [file join [file dirname [info script]] clk.sdc]
 source [file join [file dirname [info script]] ring_clk.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
 
-# scan_en is budgeted against each chain's clock, so a ring_clk register
-# judges it from ring_clk and a clk register from clk; launched from the other
-# clock it would fall under the one-period bound between the clocks, which
-# its 4.25 ns budget after the mean clk arrival cannot meet across the strip
-set_input_delay {*}[at_mean_arrival ring_clk] -max 4.25 -add_delay [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 -add_delay [get_ports scan_en]
-set_false_path -setup -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -setup -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en keeps its clk budget and is held for many shift cycles around the
+# change to capture, with both clocks at 40 ns, so its paths into ring_clk
+# registers are bounded by one shift period rather than the clk period that
+# bounds the functional crossings, which its budget cannot meet across the
+# strip
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]

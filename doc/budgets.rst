@@ -148,7 +148,13 @@ have no input delay and are bounded the same way to the reset synchronizers.
 In scan mode a raw reset runs from the top's port through a partition's pin to
 every register of the partition, so that clk period is split: 2.0 ns from the
 top's port to the partition's pin, 6.51 ns from the pin to a register's reset
-input. The top reached the pins in at most 1.42 ns in the development build ``nfc-1.1-dev``.
+input. The partition's constraints bound its share from its ports. The top's
+constraints bound the whole period from its ports, which reach the partition's
+pins through the partition's timing view, whose setup time at each reset pin is
+the partition's own share. A bound of 2.0 ns written to those pins would subtract
+that setup time too, so the top's final stage checks the arrival at each of the
+eight pins against 2.0 ns in both modes instead, and stops the build if one is
+over.
 ``scan_mode`` is a static test input with no budget; it is held at 0 in the
 functional mode and at 1 in shift. ``scan_en`` is held at 0 in the functional
 mode and timed in shift under its budget, so that its tree and the change from
@@ -290,6 +296,14 @@ both modes (setup +0.388 ns in the partitions and +0.118 ns in the top at slow, 
      - 4.25 / 0 ns
      - min 0.022 ns
      - +0.022 ns
+
+In ``nfc-1.1-fixes`` (commit 20a5c20), with the spare cells and ``scan_en`` timed in shift mode,
+124 of 132 rows are within their budgets (``runs/nfc-1.1-fixes/budget_table.csv``). Every
+``scan_en`` row is over, by 1.048 to 1.879 ns at slow, because the top's own port budget for
+``scan_en`` is also 4.25 ns after its mean ``clk`` arrival and leaves its tree across the strip
+nothing. The minimum rows of ``cpl_credit`` (``u_chan0``), ``wr_data`` (``u_chan3``), ``wr_valid``
+and ``rd_credit`` (``u_chan2``) are over by 0.011 to 0.046 ns, while flat hold passes at every
+position. The eight rows stand in the pending list.
 
 The whole table, with the flat delays of ``nfc-route-second`` before the rebudget beside those of
 ``nfc-1.0.1`` after it, is written by ``tests/budget_table/run.sh`` (``runs/nfc-1.0.1/budget_table.csv``);

@@ -209,6 +209,16 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0
      - 0 / 0
      - 480,339 um2, 60.4% / 788,264 um2, 85.0%
+   * - ``nfc-1.1-fixes``
+     - ``nfc_channel``, ``nfc``, and the partition's revision 02h
+     - 9f3af72 to 20a5c20, one build folder from a clean clone, continued
+     - GDS, sign-off runs of three configurations, extracted
+     - +0.186 / +0.094
+     - 0
+     - +0.090 / +0.054 (fast)
+     - 0
+     - 0 / 0
+     - 479,502 um2, 60.3% / 792,084 um2
    * - ``nfc-1.1-release-c0645f9``
      - ``nfc_channel``, ``nfc``, and the partition's revision 02h
      - c0645f9, ``make signoff`` from a clean clone into an empty build folder, stopped
@@ -220,7 +230,10 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0 / 0
      - 479,508 um2, 60.3% / 789,763 um2
 
-``nfc-1.1-release-c0645f9`` is the first release build of 1.1 (record in ``nfc-1.1-release``): the
+``nfc-1.1-fixes`` is the build of the AXI4 attribute, reset share and scan enable fixes (record in
+``nfc-1.1-fixes``): SIGNOFF PASS for both bases and the partition's revision 02h, the top's revision
+02h stopped in its routing stage, and the budget table has eight rows over. It is not a release
+build. ``nfc-1.1-release-c0645f9`` is the first release build of 1.1 (record in ``nfc-1.1-release``): the
 partition and its revision 02h gave SIGNOFF PASS, the top failed ``macros`` alone, and the top's
 revision 02h stopped in its routing stage; the faults are fixed after it. ``nfc-1.1-dev`` is the development build of the spare cells and revision 02h (record in
 ``nfc-1.1``); it is not a release build, and it found two faults of the bases with spares that the

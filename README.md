@@ -12,26 +12,31 @@ Release 1.0.1 (commit 1791042) is **signed off** at both levels: one `make signo
 checkout into an empty build folder (run `nfc-1.0.1`) gave **SIGNOFF PASS** for the channel
 partition `nfc_channel` and for the subsystem `nfc`, every one of the project's own checks passed
 on the same build, `make handoff` built and checked the hand-off of both levels, and `signoff run
---release` gave SIGNOFF PASS for both levels. The figures in the table below are that build's.
+--release` gave SIGNOFF PASS for both levels; its figures are in its record and under Releases.
 
-The work toward release 1.1 is in this tree and is **not signed off**: spare-cell clusters in both
-levels, and revision 02h (`PACE` stores at most 851, `ID` revision 02h) made on them in metal only,
-with its own sign-off configuration at each level. Its development build `nfc-1.1-dev`
-(`runs/nfc-1.1/record.rst`) rebuilt both levels from global placement with the spares and made the
-change on them. Revision 02h of the partition passed every sign-off check but `record` (no recorded
-row yet), with no cell added, removed, resized or moved. The development build found two faults
-of the bases with spares, both fixed in the tree after it: the scan-mode reset path of two
-partitions missed flat timing by up to 0.093 ns, and the top's unbuffered `scan_mode` net broke a
-diode's slew limit by 0.042 ns; a rebuild with the fixes (`nfc-1.1-budget`) passed those checks.
-The release build of 1.1 has not run to completion. Its first run, from a clean checkout of c0645f9,
-gave SIGNOFF PASS for the partition and for the partition's revision 02h (0 cells added, removed,
-resized or moved, 89 nets rerouted), and failed the top on `macros` alone, since a partition tie
-net was routed outside the core; the top's revision 02h stopped where clock leaves crossed two
-spare gates. Both are fixed, and a third fault found on the next run (54d7508); the record is
-`runs/nfc-1.1-release/record.rst`.
+The tree after 1.0.1 holds the work toward release 1.1, spare-cell clusters in both levels and
+revision 02h (`PACE` stores at most 851, `ID` revision 02h) made on them in metal only, and three
+fixes found on the layout: every AXI4 request keeps the `AXI_ATTR` attributes with which it was
+presented until its handshake, the top's 2.0 ns share of the scan-mode reset path is checked at the
+partitions' reset pins, and `scan_en` is timed in shift mode at both levels. Its build
+`nfc-1.1-fixes` (one build folder from a clean checkout of 9f3af72, continued through 20a5c20;
+record `runs/nfc-1.1-fixes/record.rst`) gave:
+- `nfc_channel`: **SIGNOFF PASS**, 29 checks; setup +0.571 ns at slow in func, +0.186 ns in shift,
+  hold +0.090 ns at fast
+- `nfc_channel` revision 02h: **SIGNOFF PASS**, 31 checks; 0 cells added, removed, resized or
+  moved, 89 nets rerouted
+- `nfc`: **SIGNOFF PASS**, 30 checks; setup +0.094 ns at slow, hold +0.054 ns at fast, DRC 0 markers,
+  LVS match
+- `nfc` revision 02h: not signed off; its metal routing stage stopped after twelve sessions,
+  since two changed nets broke an antenna rule in every session although each took another spare
+  diode
+
+That build is not the release build of 1.1, which is one `make signoff` of one commit into an
+empty build folder, so 1.1 is **not released**. The earlier release builds of 1.1 that stopped are
+recorded in `runs/nfc-1.1-release/record.rst`.
 
 Figures below name their run and commit; `runs/README.rst` lists every run, and
-`runs/nfc-1.0.1/record.rst` records the release build.
+`runs/nfc-1.0.1/record.rst` records the release build of 1.0.1.
 
 The top's data path was changed after its first assembled run: each channel's skid FIFO and held
 completions moved into its own slice, every long path got pipeline registers and every SRAM pin a
@@ -41,27 +46,34 @@ extracted.
 
 Closed:
 - specification (`doc/plan.rst`), interface specification, port budgets with the rebudget and the
-  budget table with its "after" column from the release build, pin order, integration notes, and
-  the review table with a test or run for every finding
+  budget table, pin order, integration notes, and the review table with a test or run for every
+  finding
 - two Murphi models of the messages and the scheduler pipeline (`make model`, both pass); the
   change of the top's data path changes no message at the partition boundary
 - RTL of both levels; BCH unit test
-- self-checking benches of both levels (11 runs at the channel, 11 at the top) with every
+- self-checking benches of both levels (11 runs at the channel, 12 at the top) with every
   design-review case, throughput at die-queue depths 2, 4 and 8 with and without AXI4 stalls;
   coverage and mutants at both levels, in CI
-- both levels' sign-off in the `make signoff` run of 1791042: SIGNOFF PASS at `nfc_channel` (29
-  checks) and at `nfc` (30 checks), both modes, three corners, DRC, LVS, IR drop, power,
-  equivalence, comparison with the RTL, gate simulation, crossings, mutants and coverage
-- flat setup and hold in all four positions at slow and fast in both modes, the budget table's
-  "after" column within every budget, scan flush and four-state reset at both levels, IR-drop share,
-  floorplan and pin order, all on the same build
-- the ECO stage between routing and the final stage at both levels (`make nfc-eco`,
-  `make nfc_channel-eco`); at the top it now times the trunk nets with their parasitics, and its
-  slack equals the final stage's
-- the hand-off of both levels (`make handoff`): Liberty with `pg_pin` groups and related supply
-  pins, abstracts with antenna areas on every signal pin, and one self-contained constraint file
-  for each mode and corner that times exactly as the project's constraints do
-
+- AXI4 request attributes: `nfc_axi_wr` and `nfc_axi_rd` take `awcache`, `awprot`, `arcache` and
+  `arprot` into each AW and AR register with its address, so a commit of `AXI_ATTR` never changes a
+  waiting request. The top bench's `attr_hold` commits three times while an AW and an AR wait and
+  checks their whole payload every cycle; it fails on the RTL before the fix (payload changed at
+  cycle 9472) and passes after it. The memory model's stability check now covers all 56 payload bits
+- the top's reset share: the top's final stage checks the arrival of both raw resets at each of the
+  eight partition reset pins against 2.0 ns in func and shift and stops the build if one is over
+  (`flow/nfc/reset_pins.tcl`); the latest arrival is 1.456 ns (`u_chan3/ring_rst_n`,
+  `nfc-1.1-fixes`). The sign-off constraints bound the whole period from the reset ports, which
+  reach the pins through the partition's view, whose setup time there is the partition's share
+- `scan_en` in shift mode: neither level holds it by case analysis in shift, so sign-off and the
+  flat run time its tree and the change from shift to capture under its 4.25 ns budget
+- both bases and the partition's revision 02h signed off in `nfc-1.1-fixes` (above), both modes,
+  three corners, DRC, LVS, IR drop, power, equivalence, comparison with the RTL, gate simulation,
+  crossings, mutants and coverage
+- the ECO stage between routing and the final stage at both levels, with a second round at the top
+  on the first round's routed database (`make nfc-eco`, `make nfc_channel-eco`)
+- the hand-off of 1.0.1 (`make handoff`): Liberty with `pg_pin` groups and related supply pins,
+  abstracts with antenna areas on every signal pin, and one self-contained constraint file for each
+  mode and corner that times exactly as the project's constraints do
 - spare cells in both bases (`flow/scripts/spares.tcl`): 48 clusters of 19 cells, 10,625 um2 at
   each level; the partition's floorplan check at 52.9% (limit 53.0%), the farthest register 140 um
   from a cluster in the partition and 204 um in the strip (`nfc-1.1-dev`)
@@ -69,75 +81,83 @@ Closed:
   `flow/LEVEL/eco_edits.tcl`, the routing stage `flow/scripts/eco_metal.tcl` that holds every
   untouched net and fails if one changes, the views comparison `tests/eco_views/run.sh`, and the
   configurations `signoff/nfc_channel_eco.toml` and `signoff/nfc_eco.toml`. The patched benches
-  catch both changes and fail on the base RTL (sign-off fault `base_rtl`, and 3 and 12 failing
-  runs in the partition and top benches). In `nfc-1.1-dev` the partition's revision 02h passed
-  31 checks, among them `frozen` (0 cells added, removed, resized or moved, 96 nets rerouted),
-  `equiv`, `rtl`, DRC, LVS, mutants (27 of 30, no new survivor) and the `base_rtl` fault
+  catch both changes and fail on the base RTL
 
 Open:
-- release 1.1: its `make signoff` from a clean checkout into an empty build folder has not run to
-  completion, so neither base with spares nor either revision 02h configuration is signed off in
-  one build. In the run of c0645f9 the partition and its revision 02h gave SIGNOFF PASS and the top
-  failed `macros` (the partition's routed abstract was 0.625 um wider than the placed one); the
-  partition's router now keeps out of its side margins, the top's revision 02h routing leaves out
-  spare gates that clock nets cross and routes a clock net that stays against a changed net, and
-  revision 02h's routed database keeps the margin obstructions for its final stage. The top base
-  and the top's revision 02h have not been signed off with these fixes
-- found in `nfc-1.1-dev` and fixed in the tree after it: flat timing of the scan-mode reset path
-  missed by 0.093 ns in `u_chan3` and 0.014 ns in `u_chan0` (the reset now has a split budget,
-  2.0 ns in the top and 6.51 ns in the partition), and the top's `scan_mode` net reached 2.549 ns
-  of slew at a diode against 2.507 ns (it now gets a buffer at its pin); both top configurations
-  failed `electrical` for it. A rebuild with both fixes (`nfc-1.1-budget`, commit 0b77b4c) passed
-  flat timing (32 of 32), the top's `electrical` and `slack` (setup +0.168 ns, hold +0.056 ns)
-  and the partition's `slack`, `electrical` and `constrained`; no whole sign-off run and no
-  revision 02h was run on it
-- the `base_partition` fault of the top's revision 02h could not be judged in `nfc-1.1-dev`,
-  since `levels` failed there already for the partition's missing record row
-- the revision 02h configurations have no recorded row in `runs/signoff.csv`, so `record` fails
-  until the release run records them
+- the budget table in `nfc-1.1-fixes`: 124 of 132 rows within their budgets. Every `scan_en`
+  row is over its 4.25 ns, by 1.048 to 1.879 ns at slow, because the top's own port budget for
+  `scan_en` is also 4.25 ns and leaves its tree across the strip nothing; the minimum rows of
+  `cpl_credit` (`u_chan0`), `wr_data` (`u_chan3`), `wr_valid` and `rd_credit` (`u_chan2`) are over
+  by 0.011 to 0.046 ns while flat hold passes. All eight stand in the pending list
+  (`signoff/pending`). The other own checks passed on that build
+- the top's reset share is not a bound of the delivered constraint files: a path delay written to
+  the partitions' reset pins subtracts the setup time that the partition's view gives them (4.439 ns
+  at slow), so the constraints keep the whole-period bound from the ports and the flow's final stage
+  checks the 2.0 ns share
+- the top's revision 02h: in `nfc-1.1-fixes` its routing stage touched up to 54 nets and stopped
+  after twelve sessions, because `u_ring.address[4]` and `eco_id_not_read` broke an antenna rule
+  after every session, each time taking the nearest free spare diode (8 and 6 diodes in all).
+  A diode in a cluster up to 200 um away joins the net through upper metal, which does not relieve
+  the lower layer that breaks the rule. So neither the top's revision 02h nor the own checks on the
+  revision 02h views ran on this build, and the `base_partition` fault of the top's revision 02h
+  has not been judged with `levels` passing
+- release 1.1: its `make signoff` of one commit into an empty build folder has not run to
+  completion with every configuration passing, and `make handoff` has not run on this tree, so the
+  delivered constraint files of 1.1 have not been written
+- `scan_en` into `ring_clk` registers: at the top it is bounded by one shift period (40 ns), not by
+  the one-`clk`-period bound of the functional crossings, under which it missed by 2.552 ns at slow
+  (`nfc-1.1-fixes` of 190011b); the partition still meets the tighter bound (+0.186 ns). The top's
+  budget of 4.25 ns for `scan_en` counts from the mean `clk` arrival for every chain, though the
+  budget table gives the chain's own clock
+- the top's setup margin at slow is thin: +0.094 ns at the final stage after the second ECO round
+  (`nfc-1.1-fixes`)
 - outside sign-off: the kit's density deck fails every metal layer and Activ at both levels (no
   metal fill is inserted; fill is done at chip assembly, see the integration notes), and a stricter
   copy of the antenna deck reads cumulative metal ratios of 209.0 and 224.2 at two page-buffer gates
   and 203.3 at one other gate of the partition, against 200, on the GDS of `nfc-release`, whose
   partition `nfc-1.0.1` rebuilds to the same DEF, and 200.05 at one gate of the strip on the top's
-  GDS (the kit's own deck and the sign-off antenna check pass)
+  GDS (the kit's own deck and the sign-off antenna check pass); not run on `nfc-1.1-fixes`
 - surviving mutants: the channel bench catches 27 of 30 (19 of 20 control) and the top bench 28 of
   30 (20 of 20 control), above the bars. Six survivors remain, for which no test at the ports can
-  see the fault; the release record gives the argument for each
+  see the fault; the 1.0.1 release record gives the argument for each
 - cell counts above the plan: partition 19,619 logic cells against about 17,000, top
-  15,522 against about 12,000; the locked bound is twice the estimate, and both levels are
+  15,638 logic cells against about 12,000; the locked bound is twice the estimate, and both levels are
   inside it
+- the revision 02h bench of the top holds 12 runs, the most that sign-off allows, so `attr_hold`
+  runs only in the base bench, whose RTL revision 02h keeps
 
 ## Targets and results
 
-`nfc-1.0.1` is the `make signoff` run of commit 1791042 from a clean checkout into an empty build
-folder (record in `runs/nfc-1.0.1`). The sizes in the locked limits are bounds, set at twice the
-requirements' estimates; the planned sizes are the measured counts that the specification gives.
+`nfc-1.1-fixes` is the build of 20a5c20 (record in `runs/nfc-1.1-fixes`): both bases with spare
+cells and the three fixes, in one build folder started empty from a clean checkout of 9f3af72. The sizes in the locked
+limits are bounds, set at twice the requirements' estimates; the planned sizes are the measured
+counts that the specification gives. The figures of release 1.0.1 are in its record.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| partition setup at slow, extracted | 8.51 ns, slack >= 0 | +0.662 ns | `nfc-1.0.1` (1791042), SIGNOFF PASS |
-| partition hold, slow / typ / fast | >= 0 | +0.360 / +0.181 / +0.085 ns | `nfc-1.0.1` (1791042) |
-| top setup at slow, extracted | >= 0 | +0.118 ns (was -1.577 in `nfc-route-second`) | `nfc-1.0.1` (1791042) |
-| top hold, slow / typ / fast | >= 0 | +0.252 / +0.133 / +0.070 ns | `nfc-1.0.1` (1791042) |
-| flat, all four positions, slow / fast | >= 0 | setup +0.388 ns in the partitions, +0.118 ns in the top; hold +0.125 / +0.070 ns at fast | `tests/flat_sta` on `nfc-1.0.1` |
-| budget table | every row within its budget | all 128 timed rows within, the closest by +0.021 ns (8 rows have no timed path) | `tests/budget_table` on `nfc-1.0.1` |
-| scan flush, four-state reset | every chain, no unknown control output | 9 and 17 checks pass, 67 pass | `tests/scan_flush`, `tests/reset_x` on `nfc-1.0.1` |
-| top clock slew at typical | <= 150 ps | 105.4 ps at most, 0 of 6,840 pins over | `nfc-1.0.1` |
-| top port skew at slow, `clk` | <= 0.5 ns | 0.408 ns | `nfc-1.0.1` |
-| top electrical (slew, load, fanout) | within limits | 19 of 19 items pass, both modes, three corners | `nfc-1.0.1` |
-| read throughput, cycles a page | <= 5,300 | 5,185 (channel bench), 5,181 (top bench), 5,173 with AXI4 stalls | `nfc-1.0.1` bench |
+| partition setup at slow, extracted | 8.51 ns, slack >= 0 | +0.571 ns in func, +0.186 ns in shift | `nfc-1.1-fixes` (20a5c20), SIGNOFF PASS |
+| partition hold, slow / typ / fast | >= 0 | +0.373 / +0.189 / +0.090 ns | `nfc-1.1-fixes` (20a5c20) |
+| top setup at slow, extracted | >= 0 | +0.094 ns in func, +2.734 ns in shift | `nfc-1.1-fixes` (20a5c20), SIGNOFF PASS |
+| top hold, slow / typ / fast | >= 0 | +0.220 / +0.118 / +0.054 ns | `nfc-1.1-fixes` (20a5c20) |
+| flat, all four positions, slow / fast | >= 0 | setup +0.243 ns in the partitions, +0.094 ns in the top; hold +0.101 / +0.054 ns at fast | `tests/flat_sta` on `nfc-1.1-fixes` |
+| budget table | every row within its budget | 124 of 132 rows within; the four `scan_en` rows over by 1.048 to 1.879 ns and four minimum rows by 0.011 to 0.046 ns (pending) | `tests/budget_table` on `nfc-1.1-fixes` |
+| top's share of the scan-mode reset path | <= 2.0 ns at each partition pin | 1.456 ns at most (`u_chan3/ring_rst_n`), func and shift | top final stage, `nfc-1.1-fixes` |
+| scan flush, four-state reset | every chain, no unknown control output | 9 and 17 checks pass, 67 pass | `tests/scan_flush`, `tests/reset_x` on `nfc-1.1-fixes` |
+| top clock slew at typical | <= 150 ps | 112.3 ps at most, 0 of 6,902 pins over | `nfc-1.1-fixes` |
+| top port skew at slow, `clk` | <= 0.5 ns | 0.331 ns | `nfc-1.1-fixes` |
+| top electrical (slew, load, fanout) | within limits | 19 of 19 items pass, both modes, three corners | `nfc-1.1-fixes` |
+| read throughput, cycles a page | <= 5,300 | 5,185 (channel bench), 5,181 (top bench), 5,173 with AXI4 stalls | `nfc-1.1-fixes` bench |
 | throughput at die-queue depths 2, 4, 8 | <= 5,300 | 5,181 at each, random, runs of four and stalled | `tests/throughput_depths.sh` (81604f5) |
-| command latency, idle die, free bus | <= 6 cycles | 5 | channel bench, `nfc-1.0.1` |
-| DRC, LVS, partition / top | clean | 0 markers, match / 0 markers, match | `nfc-1.0.1` |
-| static IR drop, partition / top | <= 2% / <= 1%, 3% in all | 0.036% / 0.054%, 0.090% in all on VSS (0.088% on VDD) | `nfc-1.0.1`, `tests/ir_share` |
-| partition utilization | 52% | 52.0% (scan netlist and macros over core), 59.4% final | CI floorplan check, `nfc-1.0.1` |
-| channels between partitions | <= 25 um | 20 um | floorplan check on `nfc-1.0.1` |
-| partition size | about 17,000 cells | 19,619 logic cells, 26,838 placed | `nfc-1.0.1` |
-| top size | about 12,000 cells | 15,522 logic cells, 29,055 placed (93,998 logic cells with the four partitions) | `nfc-1.0.1` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | channel 27 / 19, top 28 / 20 | `nfc-1.0.1` |
-| coverage, lines / branches | 90% / 90% | channel 99.2% / 98.9%, top 99.9% / 99.9% | `nfc-1.0.1` |
-| power, workload | | partition 26.65 mW, subsystem 129.3 mW | `nfc-1.0.1` |
+| command latency, idle die, free bus | <= 6 cycles | 5 | channel bench, `nfc-1.1-fixes` |
+| DRC, LVS, partition / top | clean | 0 markers, match / 0 markers, match | `nfc-1.1-fixes` |
+| static IR drop, partition / top | <= 2% / <= 1%, 3% in all | 0.033% / 0.059%, 0.092% in all on VDD (0.083% on VSS) | `nfc-1.1-fixes`, `tests/ir_share` |
+| partition utilization | 52% | 52.9% with spares (scan netlist and macros over core, limit 53.0%), 60.3% final | floorplan check and sign-off, `nfc-1.1-fixes` |
+| channels between partitions | <= 25 um | 20 um | floorplan check on `nfc-1.1-fixes` |
+| partition size | about 17,000 cells | 19,619 logic cells, 27,788 placed | `nfc-1.1-fixes` |
+| top size | about 12,000 cells | 15,638 logic cells, 30,294 placed (94,114 logic cells with the four partitions) | `nfc-1.1-fixes` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | channel 27 / 19, top 28 / 20 | `nfc-1.1-fixes` |
+| coverage, lines / branches | 90% / 90% | channel 99.2% / 98.9%, top 99.9% / 99.9% | `nfc-1.1-fixes` |
+| power, workload | | partition 26.84 mW, subsystem 131.79 mW | `nfc-1.1-fixes` |
 
 ## Releases
 
@@ -145,7 +165,7 @@ Each release is named by its commit; the repository holds no release tags.
 
 | release | commit | build | what it gives |
 |---|---|---|---|
-| 1.1 | not released | release build not run; development build `nfc-1.1-dev` | spare cells in both levels, revision 02h in metal only |
+| 1.1 | not released | release build not run to completion; builds `nfc-1.1-dev`, `nfc-1.1-fixes` | spare cells in both levels, revision 02h in metal only, AXI4 attributes held with each request |
 | 1.0.1 | 1791042 | `nfc-1.0.1`: `make signoff` and `make handoff` of 1791042 | hand-off views that a chip team can load and check, tests for the surviving mutants |
 | 1.0 | 0587497 | `nfc-release`: `make signoff` of 762e5c4 | first release, both levels signed off |
 

@@ -4,11 +4,13 @@ Build of the AXI4 attribute, reset share and scan enable fixes
 One build folder, started empty from a clean clone of 9f3af72 with ``make -k -j2 signoff
 THREADS=7`` and continued with the same command as the commits below were pulled into the clone.
 The partition's stages ran once, at 9f3af72, and every later commit left their inputs as they
-were. The top ran from synthesis twice. Its last flow commit is 9eac1db; 2a23a33 and 6571aaa change
-only the pending list and the top's ``shift.sdc``, which no flow stage reads (only sign-off, the own
-checks, the final stage's reset report and the hand-off), and were pulled before the top's sign-off
-started. The build name is ``nfc-1.1-fixes`` and its figures belong to commit 6571aaa. It is not
-the release build of 1.1, which needs one ``make signoff`` of one commit into an empty folder.
+were. The top ran from synthesis twice. Its last flow commit is 9eac1db; 2a23a33, 6571aaa and
+20a5c20 change only the pending list and the top's ``shift.sdc``, which no flow stage reads except
+the final stage's reset report in shift mode (the others are sign-off, the own checks and the
+hand-off). 2a23a33 and 6571aaa were pulled before the top's final stage, and 20a5c20 before the
+top's last sign-off. The build name is ``nfc-1.1-fixes`` and its figures belong to commit 20a5c20.
+It is not the release build of 1.1, which needs one ``make signoff`` of one commit into an empty
+folder.
 
 Changes
 -------
@@ -26,7 +28,7 @@ Changes
   payload bits; it had cut off ``awid[3:2]`` and ``arid[3:2]``.
 - The top's reset share: see below.
 - ``scan_en`` in shift mode: both levels' ``shift.sdc`` no longer hold it by case analysis, and the
-  top's also judges it against ``ring_clk`` for the ``ring_clk`` registers (below).
+  top's bounds its paths into ``ring_clk`` registers by one shift period (below).
 - A second ECO round at the top (below).
 
 The reset share of the top
@@ -74,12 +76,17 @@ With ``scan_en`` free in shift, the partition's worst shift path at slow is ``sc
 ``SCE`` pin of a ``ring_clk`` register of ``u_ring.u_timing_sync``, which falls under the one-period
 bound between the clocks: +0.186 ns (it was the reset path, +0.337 ns, before). At the top the same
 kind of path, from the top's port to ``u_ring``'s registers, missed by 2.552 ns at slow and
-0.006 ns at typical in the sign-off of 190011b (stopped by hand after its timing), because the
-top's input delay named ``clk`` alone while the budget of ``scan_en`` is that of each chain's own
-clock. The top's ``shift.sdc`` now adds the same delay against ``ring_clk`` and cuts the setup
-launch from the other clock through ``scan_en``. A probe on the routed top of 190011b read +30.0 ns
-for the worst ``scan_en`` path in each clock group. The partition keeps ``scan_en`` against
-``clk`` alone, under the tighter bound, which it meets.
+0.006 ns at typical in the sign-off of 190011b (stopped by hand after its timing): its input delay
+is 4.25 ns after the mean ``clk`` arrival, and the tree across the strip takes about 3.1 ns more.
+
+6571aaa added the same input delay against ``ring_clk`` and cut the setup launch from the other
+clock with two false paths through ``scan_en``. A probe on the routed top of 190011b read +30.0 ns
+for the worst ``scan_en`` path in each clock group, but sign-off failed ``constrained`` (crossings in
+shift without a bound) and ``exceptions`` (it read both false paths as matching no path). 20a5c20
+keeps ``scan_en`` on its ``clk`` budget and bounds its paths into ``ring_clk`` registers by one shift
+period, ``set_max_delay 40.0 -ignore_clock_latency``, since it is held for many shift cycles around
+the change to capture with both clocks at 40 ns. In the top's sign-off of 20a5c20 shift-mode setup
+is +2.734 ns at slow. The partition keeps the one-``clk``-period bound, which it meets.
 
 Second ECO round
 ----------------
@@ -133,12 +140,10 @@ Results
      - not run
      - its routing stage stopped (below)
 
-The top's sign-off of 6571aaa stopped at ``constrained`` and ``exceptions``: the ``ring_clk``
-input delay and the two false paths through ``scan_en`` left shift-mode crossings without a bound,
-and sign-off read both false paths as matching no path. 20a5c20 bounds ``scan_en`` into ``ring_clk``
-registers by one shift period instead, and the sign-off above is of 20a5c20, run with ``signoff run
-signoff/nfc.toml --record`` in the clone, since ``make`` would rebuild the top from synthesis on
-any change of its constraint files.
+The top's sign-off of 20a5c20 ran with ``signoff run signoff/nfc.toml --record`` in the clone, as
+``make signoff`` runs it, since ``make`` would rebuild the top from synthesis on any change of its
+constraint files, and the partition's two runs above are those of the same build at 190011b, whose
+partition inputs are those of 20a5c20.
 
 The top's revision 02h
 ----------------------

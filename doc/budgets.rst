@@ -158,7 +158,10 @@ over.
 ``scan_mode`` is a static test input with no budget; it is held at 0 in the
 functional mode and at 1 in shift. ``scan_en`` is held at 0 in the functional
 mode and timed in shift under its budget, so that its tree and the change from
-shift to capture are timed at 40 ns.
+shift to capture are timed at 40 ns. At the top its paths into ``ring_clk``
+registers are bounded by one shift period, because the one-``clk``-period bound
+of the functional crossings leaves its tree across the strip less than 0.6 ns
+after its budget; the partition meets that tighter bound.
 
 Environment
 -----------

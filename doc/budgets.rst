@@ -149,12 +149,14 @@ In scan mode a raw reset runs from the top's port through a partition's pin to
 every register of the partition, so that clk period is split: 2.0 ns from the
 top's port to the partition's pin, 6.51 ns from the pin to a register's reset
 input. The partition's constraints bound its share from its ports. The top's
-constraints bound the whole period from its ports, which reach the partition's
-pins through the partition's timing view, whose setup time at each reset pin is
-the partition's own share. A bound of 2.0 ns written to those pins would subtract
-that setup time too, so the top's final stage checks the arrival at each of the
-eight pins against 2.0 ns in both modes instead, and stops the build if one is
-over.
+constraints bound the whole period from its ports, and its share from its
+ports to each of the eight pins. A path delay that ends at such a pin alone
+would end on the setup time that the partition's timing view gives the pin,
+which is the partition's share again, so each pin also takes an output delay
+of zero, which makes the bound apply to the arrival at the pin. The top's
+final stage reports each pin in both modes and stops the build if one is not
+timed against 2.0 ns or is over it. In a flat netlist the pins are
+hierarchical, and the bound from the ports times the whole path.
 ``scan_mode`` is a static test input with no budget; it is held at 0 in the
 functional mode and at 1 in shift. ``scan_en`` is held at 0 in the functional
 mode and timed in shift under its budget, so that its tree and the change from

@@ -416,9 +416,13 @@ all four places. The set is used in these ways:
 - Alone: the partition's netlist, SPEF and ``constraints/nfc_channel`` sign the partition off, once
   for all four instances, since they share one layout.
 - Hierarchical: the top is timed with ``constraints/nfc`` and each instance by the partition's
-  timing view of the same corner, which was written from the partition's set.
+  timing view of the same corner, which was written from the partition's set. The top's set gives
+  each partition reset pin an output delay of zero, so that the top's 2.0 ns share of the reset
+  path ends at the pin and not on the setup time that the view gives it.
 - Flat: ``tests/flat_sta/run.sh`` links both levels' netlists, reads the partition's own SPEF onto
-  each of the four instances and the top's SPEF, and times them under ``constraints/nfc``.
+  each of the four instances and the top's SPEF, and times them under ``constraints/nfc``. There
+  the partition reset pins are hierarchical, so OpenSTA warns that they are no endpoints (1551)
+  and the one-period bound from the reset ports times each path to its register.
 - Budgets: ``tests/budget_table/run.sh`` reads the partition's set unchanged and compares every port
   budget with the flat delay outside the partition, per port and per instance.
 

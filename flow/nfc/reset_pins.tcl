@@ -17,25 +17,30 @@ set pins [get_pins {u_chan*/rst_n u_chan*/ring_rst_n}]
 set report [stage_report final_reset_pins_$mode.rpt]
 report_checks -path_delay max -to $pins -group_path_count 8 -endpoint_path_count 1 -digits 3 > $report
 
-# The top's share of the scan-mode reset path is 2.0 ns to each pin. The
-# constraints bound the whole path through the partition's view, whose setup
-# time at the pin is the partition's share, so the share is checked here.
+# The top's share of the reset path is 2.0 ns from its ports to each pin
+# (crossings.sdc). Each pin must end a path of that bound, so that the flow,
+# the ECO stage and sign-off all hold the share, and the path must meet it.
 set limit [expr {[info exists ::env(RESET_SHARE_NS)] ? $::env(RESET_SHARE_NS) : 2.0}]
 set stream [open $report a]
 puts $stream "\ntop's share to each partition reset pin, limit $limit ns"
-set late {}
+set faults {}
 set timed 0
 foreach path_end [find_timing_paths -path_delay max -to $pins -group_path_count 8 -endpoint_path_count 1] {
     set name [get_full_name [$path_end pin]]
     set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
-    puts $stream [format "%-22s arrival %.3f ns  margin %+.3f ns" $name $arrival [expr {$limit - $arrival}]]
+    set required [sta::time_sta_ui [$path_end data_required_time]]
+    set kind [expr {[$path_end is_path_delay] ? "path delay" : "other"}]
+    puts $stream [format "%-22s %-10s arrival %.3f ns  required %.3f ns  margin %+.3f ns" \
+        $name $kind $arrival $required [expr {$limit - $arrival}]]
     incr timed
-    if {$arrival > $limit} {
-        lappend late $name
+    if {$kind ne "path delay" || abs($required - $limit) > 0.0005} {
+        lappend faults "$name is timed against $required ns, not the $limit ns share"
+    } elseif {$arrival > $limit} {
+        lappend faults "$name arrives at $arrival ns"
     }
 }
 close $stream
-puts "reset pins in $mode: $timed of [llength $pins] timed, [llength $late] over $limit ns"
-if {$timed != [llength $pins] || [llength $late]} {
-    error "partition reset pins in $mode: $timed of [llength $pins] timed, over $limit ns: $late"
+puts "reset pins in $mode: $timed of [llength $pins] timed, [llength $faults] faults"
+if {$timed != [llength $pins] || [llength $faults]} {
+    error "partition reset pins in $mode: $timed of [llength $pins] timed; [join $faults {; }]"
 }

@@ -172,9 +172,15 @@ foreach net [$block getNets] {
 puts "eco_metal: [dict size $changed] nets to route, $held held as special wiring"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
-    foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-        set_global_routing_layer_adjustment $layer $adjustment
+# A level may give the changed nets adjustments of their own
+# (ECO_METAL_LAYER_ADJUSTMENTS, see its eco.mk), else they take the level's.
+foreach variable {ECO_METAL_LAYER_ADJUSTMENTS GRT_LAYER_ADJUSTMENTS} {
+    if {[info exists ::env($variable)]} {
+        foreach {layer adjustment} $::env($variable) {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        puts "eco_metal: layer adjustments of $variable: $::env($variable)"
+        break
     }
 }
 
@@ -294,23 +300,36 @@ proc free_diode {inst} {
     return 0
 }
 
-proc nearest_diode {net candidates} {
-    set best ""
-    foreach inst $candidates {
-        lassign [$inst getLocation] x y
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
+# The pins of a net at which check_antennas finds a ratio over its limit,
+# read from its verbose report
+proc violating_pins {name} {
+    utl::teeStringBegin
+    check_antennas -verbose -net $name
+    set text [utl::teeStringEnd]
+    set pins {}
+    set pin ""
+    set ratio ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+            set ratio ""
+        } elseif {[regexp {ratio:\s+([\d.]+)\s*$} $line -> value] && ![string match "*Required*" $line]} {
+            set ratio $value
+        } elseif {[regexp {Required ratio:\s+([\d.]+)} $line -> limit]} {
+            if {$ratio ne "" && $limit > 0 && $ratio > $limit && $pin ni $pins} {
+                lappend pins $pin
             }
-            lassign [[$iterm getInst] getLocation] pin_x pin_y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $inst
-                set best_distance $distance
-            }
+            set ratio ""
         }
     }
-    return $best
+    return $pins
+}
+
+proc pin_location {pin_name} {
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL"} {
+        error "no instance of antenna pin $pin_name"
+    }
+    return [$inst getLocation]
 }
 
 set candidates {}
@@ -325,21 +344,50 @@ foreach name [dict get $request diodes] {
 }
 puts "eco_metal: [llength $candidates] free spare diodes"
 
-# A changed net that breaks an antenna rule takes the nearest free spare
-# diode, and a new session routes it, with the tie net that gave the diode
-# up, from the start.
-set added {}
+# A changed net that breaks an antenna rule takes a free spare diode near the
+# pin that breaks it, because a far diode joins the net through upper metal
+# and leaves the lower layer that breaks the rule as it was. Nearest pairs of
+# pin and diode go first, so that a diode next to one net's pin is not given
+# to another net for a pin far from it. A new session routes the nets, with
+# the tie nets that gave the diodes up, from the start.
+set pairs {}
+set breaking {}
 dict for {name net} $changed {
     if {![check_antennas -net $name]} {
         continue
     }
-    set diode [nearest_diode $net $candidates]
-    if {$diode eq ""} {
+    set pins [violating_pins $name]
+    if {![llength $pins]} {
+        error "$name breaks an antenna rule, but its report names no pin over a limit"
+    }
+    lappend breaking $name
+    puts "eco_metal: $name breaks an antenna rule at [join $pins { }]"
+    foreach pin $pins {
+        lassign [pin_location $pin] pin_x pin_y
+        foreach inst $candidates {
+            lassign [$inst getLocation] x y
+            lappend pairs [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $name [$inst getName]]
+        }
+    }
+}
+set added {}
+set served {}
+set taken {}
+foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance name diode
+    if {$name in $served || $diode in $taken} {
+        continue
+    }
+    lappend served $name
+    lappend taken $diode
+    lappend added $diode $name
+    puts [format "eco_metal: %s to be connected to %s, %.1f um from the pin" $diode $name \
+        [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+}
+foreach name $breaking {
+    if {$name ni $served} {
         error "$name breaks an antenna rule and no free spare diode is left"
     }
-    set candidates [lsearch -all -inline -exact -not $candidates $diode]
-    lappend added [$diode getName] $name
-    puts "eco_metal: $name breaks an antenna rule, [$diode getName] to be connected"
 }
 set connected [dict get $request connected]
 if {[llength $added]} {

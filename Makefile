@@ -25,7 +25,8 @@ SDC_nfc := $(sort $(wildcard constraints/nfc/*.sdc))
 # contents, so that a checkout elsewhere finds its build current
 define hashed
 	@mkdir -p $(dir $(1))
-	@sum=$$(cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(2)) | sha256sum | cut -c1-64); \
+	@sum=$$(cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(2)) | sha256sum | cut -c1-64) || \
+	  { echo "$(notdir $(1)): an input is missing" >&2; exit 1; }; \
 	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
 	  echo "$(notdir $(1)) is current"; \
 	else \
@@ -352,7 +353,10 @@ eco-src:
 
 # revision 02h of level $(1) in its own folder, from the base's final
 # database: the patched RTL resynthesised for sign-off's equivalence, the
-# spare cells connected in metal, then the final database, GDS and views
+# spare cells connected in metal, then the final database, GDS and views;
+# $(2) and $(3) are the partition's revision that a top takes, $(4) the
+# base's last stamp, whose GDS the stage reads (the top's final stage
+# writes its GDS itself)
 ECO_SCRIPTS_METAL := $(S)/eco_metal.tcl $(S)/eco_metal_route.tcl $(S)/eco_spares.tcl $(S)/eco_ring_id.tcl $(S)/keepout.tcl
 orfs_eco = env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(if $(2),$(2)) \
 	make --no-print-directory -C $(FLOW_HOME) \
@@ -371,7 +375,7 @@ $(1)-eco-synth: eco-src $(2)
 	  cp $$(BUILD)/$(1)_eco/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$(BUILD)/$(1)_eco/)
 
 $(1)-eco-route: $(1)-final $(2)
-	$$(call hashed,$$(BUILD)/$(1)_eco/route.stamp,$$(BUILD)/$(1)/gds.stamp $$(ECO_SCRIPTS_METAL) flow/$(1)/eco_edits.tcl \
+	$$(call hashed,$$(BUILD)/$(1)_eco/route.stamp,$$(BUILD)/$(1)/$(4).stamp $$(ECO_SCRIPTS_METAL) flow/$(1)/eco_edits.tcl \
 	  $(3),\
 	  mkdir -p $$(BUILD)/$(1)_eco && \
 	  $$(call eco_stage,$(1),$$(ROOT)/$$(S)/eco_metal.tcl,6_final.odb,5_eco.odb,\
@@ -383,8 +387,8 @@ $(1)-eco-views: $(1)-eco-final
 	    $$(call eco_stage,$(1),$$(ROOT)/$$(S)/views.tcl,6_final.odb,views_$$$$corner.odb,VIEW_CORNER=$$$$corner) || exit 1; \
 	  done)
 endef
-$(eval $(call eco_level,nfc_channel,,))
-$(eval $(call eco_level,nfc,nfc_channel-eco-views,$(BUILD)/nfc_channel_eco/views.stamp))
+$(eval $(call eco_level,nfc_channel,,,gds))
+$(eval $(call eco_level,nfc,nfc_channel-eco-views,$(BUILD)/nfc_channel_eco/views.stamp,final))
 
 nfc_channel-eco-final: nfc_channel-eco-route
 	$(call hashed,$(BUILD)/nfc_channel_eco/final.stamp,$(BUILD)/nfc_channel_eco/route.stamp $(S)/final.tcl,\

@@ -209,6 +209,16 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0
      - 0 / 0
      - 480,339 um2, 60.4% / 788,264 um2, 85.0%
+   * - ``nfc-1.1-share``
+     - ``nfc``, both revisions 02h (the partition base as in ``nfc-1.1-fixes``)
+     - 217c72b and a208061, the folder of ``nfc-1.1-fixes`` continued
+     - GDS, sign-off runs of three configurations, extracted
+     - +0.029 (top)
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 792,330 um2
    * - ``nfc-1.1-fixes``
      - ``nfc_channel``, ``nfc``, and the partition's revision 02h
      - 9f3af72 to 20a5c20, one build folder from a clean clone, continued
@@ -230,7 +240,10 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0 / 0
      - 479,508 um2, 60.3% / 789,763 um2
 
-``nfc-1.1-fixes`` is the build of the AXI4 attribute, reset share and scan enable fixes (record in
+``nfc-1.1-share`` continues that build folder with the reset share bound in the top's constraints
+and the new routing of the metal-only stage (record in ``nfc-1.1-share``): SIGNOFF PASS for the top
+and for both revisions 02h, ``make handoff`` passed at both levels, and the budget table has eight
+rows over. It is not a release build. ``nfc-1.1-fixes`` is the build of the AXI4 attribute, reset share and scan enable fixes (record in
 ``nfc-1.1-fixes``): SIGNOFF PASS for both bases and the partition's revision 02h, the top's revision
 02h stopped in its routing stage, and the budget table has eight rows over. It is not a release
 build. ``nfc-1.1-release-c0645f9`` is the first release build of 1.1 (record in ``nfc-1.1-release``): the

@@ -2,19 +2,35 @@ name,figure,value
 nfc,bench_dr5_page_cycles,5183
 nfc,bench_page_cycles,5181
 nfc,bench_stalled_page_cycles,5173
-nfc,cell_area_um2,792084
+nfc,cell_area_um2,792330
 nfc,core_area_um2,7.43224e+06
 nfc,die_area_um2,7.73424e+06
-nfc,excepted_endpoints,2957
-nfc,exceptions,10
-nfc,hold_slack_ns,0.053769
-nfc,max_delays_ns,48.51
+nfc,excepted_endpoints,2975
+nfc,exceptions,11
+nfc,hold_slack_ns,0.057655
+nfc,max_delays_ns,50.51
 nfc,period_ns,8.51
-nfc,power_mw,131.785
-nfc,setup_slack_ns,0.09403
+nfc,power_mw,131.779
+nfc,setup_slack_ns,0.029241
 nfc,synth_cells,16704
-nfc,timed_endpoints,39186
-nfc,wire_length_um,3.8269e+06
+nfc,timed_endpoints,39187
+nfc,wire_length_um,3.82741e+06
+nfc-eco,bench_dr5_page_cycles,5183
+nfc-eco,bench_page_cycles,5181
+nfc-eco,bench_stalled_page_cycles,5173
+nfc-eco,cell_area_um2,792330
+nfc-eco,core_area_um2,7.43224e+06
+nfc-eco,die_area_um2,7.73424e+06
+nfc-eco,excepted_endpoints,2975
+nfc-eco,exceptions,11
+nfc-eco,hold_slack_ns,0.057635
+nfc-eco,max_delays_ns,50.51
+nfc-eco,period_ns,8.51
+nfc-eco,power_mw,131.789
+nfc-eco,setup_slack_ns,0.020712
+nfc-eco,synth_cells,16672
+nfc-eco,timed_endpoints,39187
+nfc-eco,wire_length_um,3.83203e+06
 nfc_channel,bench_cmd_latency_cycles,5
 nfc_channel,bench_page_cycles,5185
 nfc_channel,cell_area_um2,479502

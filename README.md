@@ -17,21 +17,24 @@ on the same build, `make handoff` built and checked the hand-off of both levels,
 The tree after 1.0.1 holds the work toward release 1.1, spare-cell clusters in both levels and
 revision 02h (`PACE` stores at most 851, `ID` revision 02h) made on them in metal only, and three
 fixes found on the layout: every AXI4 request keeps the `AXI_ATTR` attributes with which it was
-presented until its handshake, the top's 2.0 ns share of the scan-mode reset path is checked at the
-partitions' reset pins, and `scan_en` is timed in shift mode at both levels. Its build
-`nfc-1.1-fixes` (one build folder from a clean checkout of 9f3af72, continued through 20a5c20;
-record `runs/nfc-1.1-fixes/record.rst`) gave:
+presented until its handshake, the top's 2.0 ns share of the scan-mode reset path is a bound of the
+top's constraints at the partitions' reset pins, and `scan_en` is timed in shift mode at both
+levels. One build folder, started from a clean checkout of 9f3af72, holds its latest results: build
+`nfc-1.1-fixes` (through 20a5c20, record `runs/nfc-1.1-fixes/record.rst`) and, continued with the
+reset share bound and the new routing of the metal-only stage, build `nfc-1.1-share` (a208061,
+record `runs/nfc-1.1-share/record.rst`):
 - `nfc_channel`: **SIGNOFF PASS**, 29 checks; setup +0.571 ns at slow in func, +0.186 ns in shift,
-  hold +0.090 ns at fast
+  hold +0.090 ns at fast (`nfc-1.1-fixes`; `nfc-1.1-share` left its inputs as they were)
 - `nfc_channel` revision 02h: **SIGNOFF PASS**, 31 checks; 0 cells added, removed, resized or
-  moved, 89 nets rerouted
-- `nfc`: **SIGNOFF PASS**, 30 checks; setup +0.094 ns at slow, hold +0.054 ns at fast, DRC 0 markers,
-  LVS match
-- `nfc` revision 02h: not signed off; its metal routing stage stopped after twelve sessions,
-  since two changed nets broke an antenna rule in every session although each took another spare
-  diode
+  moved, 89 nets rerouted (`nfc-1.1-share`)
+- `nfc`: **SIGNOFF PASS**, 30 checks; setup +0.029 ns at slow, hold +0.058 ns at fast, DRC 0 markers,
+  LVS match (`nfc-1.1-share`)
+- `nfc` revision 02h: **SIGNOFF PASS**, 32 checks; 0 cells added, removed, resized or moved, 42 nets
+  rerouted (at most 43), setup +0.021 ns at slow, hold +0.058 ns at fast (`nfc-1.1-share`)
+- `make handoff`: HANDOFF CHECK PASSED at both levels, and every delivered constraint file timed
+  within 0.1 ps of the project's set at every endpoint (`nfc-1.1-share`)
 
-That build is not the release build of 1.1, which is one `make signoff` of one commit into an
+Those builds are not the release build of 1.1, which is one `make signoff` of one commit into an
 empty build folder, so 1.1 is **not released**. The earlier release builds of 1.1 that stopped are
 recorded in `runs/nfc-1.1-release/record.rst`.
 
@@ -59,16 +62,24 @@ Closed:
   waiting request. The top bench's `attr_hold` commits three times while an AW and an AR wait and
   checks their whole payload every cycle; it fails on the RTL before the fix (payload changed at
   cycle 9472) and passes after it. The memory model's stability check now covers all 56 payload bits
-- the top's reset share: the top's final stage checks the arrival of both raw resets at each of the
-  eight partition reset pins against 2.0 ns in func and shift and stops the build if one is over
-  (`flow/nfc/reset_pins.tcl`); the latest arrival is 1.456 ns (`u_chan3/ring_rst_n`,
-  `nfc-1.1-fixes`). The sign-off constraints bound the whole period from the reset ports, which
-  reach the pins through the partition's view, whose setup time there is the partition's share
+- the top's reset share: `constraints/nfc/crossings.sdc` bounds both raw resets by 2.0 ns from the
+  top's ports to each of the eight partition reset pins, each of which takes an output delay of zero
+  so that the bound ends at the pin and not on the setup time of the partition's view. The flow,
+  the ECO stage, sign-off and the delivered constraint files time it in func and shift; the
+  top's final stage stops the build if a pin is not timed against 2.0 ns or misses it
+  (`flow/nfc/reset_pins.tcl`). Latest arrival 1.448 ns (`u_chan3/ring_rst_n`, +0.552 ns,
+  `nfc-1.1-share`, the top's worst shift path at slow)
 - `scan_en` in shift mode: neither level holds it by case analysis in shift, so sign-off and the
   flat run time its tree and the change from shift to capture under its 4.25 ns budget
-- both bases and the partition's revision 02h signed off in `nfc-1.1-fixes` (above), both modes,
-  three corners, DRC, LVS, IR drop, power, equivalence, comparison with the RTL, gate simulation,
-  crossings, mutants and coverage
+- both bases and both revisions 02h signed off (above; the partition's base in `nfc-1.1-fixes`, the
+  rest in `nfc-1.1-share`), both modes, three corners, DRC, LVS, IR drop, power, equivalence,
+  comparison with the RTL, gate simulation, crossings, mutants and coverage; the top's revision
+  02h also `frozen` (0 cells changed) and its planted faults, `base_partition` caught by `levels`
+  and `base_rtl` by the bench
+- the metal-only routing stage (`flow/scripts/eco_metal_route.tcl`) gives a net that breaks an
+  antenna rule the free spare diode nearest to the pin that breaks it, and the top's revision
+  routes its changed nets with adjustments of 0.8 on Metal2 and Metal3 (`flow/nfc/eco.mk`), which
+  took it from twelve failed sessions to four clean ones
 - the ECO stage between routing and the final stage at both levels, with a second round at the top
   on the first round's routed database (`make nfc-eco`, `make nfc_channel-eco`)
 - the hand-off of 1.0.1 (`make handoff`): Liberty with `pg_pin` groups and related supply pins,
@@ -84,39 +95,29 @@ Closed:
   catch both changes and fail on the base RTL
 
 Open:
-- the budget table in `nfc-1.1-fixes`: 124 of 132 rows within their budgets. Every `scan_en`
-  row is over its 4.25 ns, by 1.048 to 1.879 ns at slow, because the top's own port budget for
+- the budget table in `nfc-1.1-share`: 124 of 132 rows within their budgets. Every `scan_en`
+  row is over its 4.25 ns, by 1.072 to 1.787 ns at slow, because the top's own port budget for
   `scan_en` is also 4.25 ns and leaves its tree across the strip nothing; the minimum rows of
-  `cpl_credit` (`u_chan0`), `wr_data` (`u_chan3`), `wr_valid` and `rd_credit` (`u_chan2`) are over
-  by 0.011 to 0.046 ns while flat hold passes. All eight stand in the pending list
-  (`signoff/pending`). The other own checks passed on that build
-- the top's reset share is not a bound of the delivered constraint files: a path delay written to
-  the partitions' reset pins subtracts the setup time that the partition's view gives them (4.439 ns
-  at slow), so the constraints keep the whole-period bound from the ports and the flow's final stage
-  checks the 2.0 ns share
-- the top's revision 02h: in `nfc-1.1-fixes` its routing stage touched up to 54 nets and stopped
-  after twelve sessions, because `u_ring.address[4]` and `eco_id_not_read` broke an antenna rule
-  after every session, each time taking the nearest free spare diode (8 and 6 diodes in all).
-  A diode in a cluster up to 200 um away joins the net through upper metal, which does not relieve
-  the lower layer that breaks the rule. So neither the top's revision 02h nor the own checks on the
-  revision 02h views ran on this build, and the `base_partition` fault of the top's revision 02h
-  has not been judged with `levels` passing
+  `cmd_valid` (`u_chan2`), `cpl_credit` (`u_chan0`), `wr_data` (`u_chan3`) and `wr_valid`
+  (`u_chan2`) are over by 0.005 to 0.042 ns while flat hold passes. All eight stand in the pending
+  list (`signoff/pending`). The other own checks passed on that build
 - release 1.1: its `make signoff` of one commit into an empty build folder has not run to
-  completion with every configuration passing, and `make handoff` has not run on this tree, so the
-  delivered constraint files of 1.1 have not been written
+  completion with every configuration passing; `make handoff` ran only on `nfc-1.1-share`, which is
+  not a release build
 - `scan_en` into `ring_clk` registers: at the top it is bounded by one shift period (40 ns), not by
   the one-`clk`-period bound of the functional crossings, under which it missed by 2.552 ns at slow
   (`nfc-1.1-fixes` of 190011b); the partition still meets the tighter bound (+0.186 ns). The top's
   budget of 4.25 ns for `scan_en` counts from the mean `clk` arrival for every chain, though the
   budget table gives the chain's own clock
-- the top's setup margin at slow is thin: +0.094 ns at the final stage after the second ECO round
-  (`nfc-1.1-fixes`)
+- the top's setup margin at slow is thin: +0.029 ns after the second ECO round, +0.021 ns in its
+  revision 02h (`nfc-1.1-share`)
 - outside sign-off: the kit's density deck fails every metal layer and Activ at both levels (no
   metal fill is inserted; fill is done at chip assembly, see the integration notes), and a stricter
   copy of the antenna deck reads cumulative metal ratios of 209.0 and 224.2 at two page-buffer gates
   and 203.3 at one other gate of the partition, against 200, on the GDS of `nfc-release`, whose
   partition `nfc-1.0.1` rebuilds to the same DEF, and 200.05 at one gate of the strip on the top's
-  GDS (the kit's own deck and the sign-off antenna check pass); not run on `nfc-1.1-fixes`
+  GDS (the kit's own deck and the sign-off antenna check pass); not run on `nfc-1.1-fixes` or
+  `nfc-1.1-share`
 - surviving mutants: the channel bench catches 27 of 30 (19 of 20 control) and the top bench 28 of
   30 (20 of 20 control), above the bars. Six survivors remain, for which no test at the ports can
   see the fault; the 1.0.1 release record gives the argument for each
@@ -129,7 +130,9 @@ Open:
 ## Targets and results
 
 `nfc-1.1-fixes` is the build of 20a5c20 (record in `runs/nfc-1.1-fixes`): both bases with spare
-cells and the three fixes, in one build folder started empty from a clean checkout of 9f3af72. The sizes in the locked
+cells and the three fixes, in one build folder started empty from a clean checkout of 9f3af72.
+`nfc-1.1-share` continues that folder at a208061 (record in `runs/nfc-1.1-share`): the top and both
+revisions 02h again, the partition's base unchanged. The sizes in the locked
 limits are bounds, set at twice the requirements' estimates; the planned sizes are the measured
 counts that the specification gives. The figures of release 1.0.1 are in its record.
 
@@ -137,27 +140,27 @@ counts that the specification gives. The figures of release 1.0.1 are in its rec
 |---|---|---|---|
 | partition setup at slow, extracted | 8.51 ns, slack >= 0 | +0.571 ns in func, +0.186 ns in shift | `nfc-1.1-fixes` (20a5c20), SIGNOFF PASS |
 | partition hold, slow / typ / fast | >= 0 | +0.373 / +0.189 / +0.090 ns | `nfc-1.1-fixes` (20a5c20) |
-| top setup at slow, extracted | >= 0 | +0.094 ns in func, +2.734 ns in shift | `nfc-1.1-fixes` (20a5c20), SIGNOFF PASS |
-| top hold, slow / typ / fast | >= 0 | +0.220 / +0.118 / +0.054 ns | `nfc-1.1-fixes` (20a5c20) |
-| flat, all four positions, slow / fast | >= 0 | setup +0.243 ns in the partitions, +0.094 ns in the top; hold +0.101 / +0.054 ns at fast | `tests/flat_sta` on `nfc-1.1-fixes` |
-| budget table | every row within its budget | 124 of 132 rows within; the four `scan_en` rows over by 1.048 to 1.879 ns and four minimum rows by 0.011 to 0.046 ns (pending) | `tests/budget_table` on `nfc-1.1-fixes` |
-| top's share of the scan-mode reset path | <= 2.0 ns at each partition pin | 1.456 ns at most (`u_chan3/ring_rst_n`), func and shift | top final stage, `nfc-1.1-fixes` |
-| scan flush, four-state reset | every chain, no unknown control output | 9 and 17 checks pass, 67 pass | `tests/scan_flush`, `tests/reset_x` on `nfc-1.1-fixes` |
-| top clock slew at typical | <= 150 ps | 112.3 ps at most, 0 of 6,902 pins over | `nfc-1.1-fixes` |
-| top port skew at slow, `clk` | <= 0.5 ns | 0.331 ns | `nfc-1.1-fixes` |
-| top electrical (slew, load, fanout) | within limits | 19 of 19 items pass, both modes, three corners | `nfc-1.1-fixes` |
-| read throughput, cycles a page | <= 5,300 | 5,185 (channel bench), 5,181 (top bench), 5,173 with AXI4 stalls | `nfc-1.1-fixes` bench |
+| top setup at slow, extracted | >= 0 | +0.029 ns in func, +0.552 ns in shift | `nfc-1.1-share` (a208061), SIGNOFF PASS |
+| top hold, slow / typ / fast | >= 0 | +0.220 / +0.118 / +0.058 ns | `nfc-1.1-share` (a208061) |
+| flat, all four positions, slow / fast | >= 0 | setup +0.248 ns in the partitions, +0.029 ns in the top; hold +0.101 / +0.060 ns at fast | `tests/flat_sta` on `nfc-1.1-share` |
+| budget table | every row within its budget | 124 of 132 rows within; the four `scan_en` rows over by 1.072 to 1.787 ns and four minimum rows by 0.005 to 0.042 ns (pending) | `tests/budget_table` on `nfc-1.1-share` |
+| top's share of the scan-mode reset path | <= 2.0 ns at each partition pin | 1.448 ns at most (`u_chan3/ring_rst_n`, +0.552 ns against the constraints' 2.0 ns), func and shift | top final stage and sign-off, `nfc-1.1-share` |
+| scan flush, four-state reset | every chain, no unknown control output | 9 and 17 checks pass, 67 pass | `tests/scan_flush`, `tests/reset_x` on `nfc-1.1-share` |
+| top clock slew at typical | <= 150 ps | 123.1 ps at most, 0 of 6,902 pins over | `nfc-1.1-share` |
+| top port skew at slow, `clk` | <= 0.5 ns | 0.335 ns | `nfc-1.1-share` |
+| top electrical (slew, load, fanout) | within limits | 19 of 19 items pass, both modes, three corners | `nfc-1.1-share` |
+| read throughput, cycles a page | <= 5,300 | 5,185 (channel bench, `nfc-1.1-fixes`), 5,181 (top bench), 5,173 with AXI4 stalls (`nfc-1.1-share`) | sign-off bench |
 | throughput at die-queue depths 2, 4, 8 | <= 5,300 | 5,181 at each, random, runs of four and stalled | `tests/throughput_depths.sh` (81604f5) |
 | command latency, idle die, free bus | <= 6 cycles | 5 | channel bench, `nfc-1.1-fixes` |
-| DRC, LVS, partition / top | clean | 0 markers, match / 0 markers, match | `nfc-1.1-fixes` |
-| static IR drop, partition / top | <= 2% / <= 1%, 3% in all | 0.033% / 0.059%, 0.092% in all on VDD (0.083% on VSS) | `nfc-1.1-fixes`, `tests/ir_share` |
+| DRC, LVS, partition / top | clean | 0 markers, match / 0 markers, match | `nfc-1.1-fixes` / `nfc-1.1-share` |
+| static IR drop, partition / top | <= 2% / <= 1%, 3% in all | 0.033% / 0.060%, 0.092% in all on VDD (0.083% on VSS) | `nfc-1.1-fixes` / `nfc-1.1-share`, `tests/ir_share` |
 | partition utilization | 52% | 52.9% with spares (scan netlist and macros over core, limit 53.0%), 60.3% final | floorplan check and sign-off, `nfc-1.1-fixes` |
-| channels between partitions | <= 25 um | 20 um | floorplan check on `nfc-1.1-fixes` |
+| channels between partitions | <= 25 um | 20 um | floorplan check on `nfc-1.1-share` |
 | partition size | about 17,000 cells | 19,619 logic cells, 27,788 placed | `nfc-1.1-fixes` |
-| top size | about 12,000 cells | 15,638 logic cells, 30,294 placed (94,114 logic cells with the four partitions) | `nfc-1.1-fixes` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | channel 27 / 19, top 28 / 20 | `nfc-1.1-fixes` |
-| coverage, lines / branches | 90% / 90% | channel 99.2% / 98.9%, top 99.9% / 99.9% | `nfc-1.1-fixes` |
-| power, workload | | partition 26.84 mW, subsystem 131.79 mW | `nfc-1.1-fixes` |
+| top size | about 12,000 cells | 15,638 logic cells, 30,308 placed (94,114 logic cells with the four partitions) | `nfc-1.1-share` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | channel 27 / 19, top 28 / 20 | `nfc-1.1-fixes` / `nfc-1.1-share` |
+| coverage, lines / branches | 90% / 90% | channel 99.2% / 98.9%, top 99.9% / 99.9% | `nfc-1.1-fixes` / `nfc-1.1-share` |
+| power, workload | | partition 26.84 mW, subsystem 131.78 mW | `nfc-1.1-fixes` / `nfc-1.1-share` |
 
 ## Releases
 
@@ -165,7 +168,7 @@ Each release is named by its commit; the repository holds no release tags.
 
 | release | commit | build | what it gives |
 |---|---|---|---|
-| 1.1 | not released | release build not run to completion; builds `nfc-1.1-dev`, `nfc-1.1-fixes` | spare cells in both levels, revision 02h in metal only, AXI4 attributes held with each request |
+| 1.1 | not released | release build not run to completion; builds `nfc-1.1-dev`, `nfc-1.1-fixes`, `nfc-1.1-share` | spare cells in both levels, revision 02h in metal only, AXI4 attributes held with each request |
 | 1.0.1 | 1791042 | `nfc-1.0.1`: `make signoff` and `make handoff` of 1791042 | hand-off views that a chip team can load and check, tests for the surviving mutants |
 | 1.0 | 0587497 | `nfc-release`: `make signoff` of 762e5c4 | first release, both levels signed off |
 

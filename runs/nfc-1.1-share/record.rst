@@ -222,4 +222,18 @@ constraint files timed within 0.1 ps of the project's set at every endpoint in a
 corner pairs of each level (the top: 33,251 endpoints in func, 61,075 in shift; worst setup at slow
 +0.021 ns in func, +0.552 ns in shift, hold at fast +0.058 ns).
 
-Not run on this build: ``signoff run --release``, the stricter antenna deck.
+Stricter antenna deck
+---------------------
+
+The copy of the kit's antenna deck made stricter as ``signoff help closing`` gives it, on the GDS of the partition's base and of both top configurations
+(``antenna_strict.txt``, written by ``antenna_strict.py`` from the deck's reports; each run under
+40 minutes). The partition marks four pairs of gate polygons inside its page-buffer SRAMs,
+at y = 157 to 172 um: 239.51 in ``u_page0.u_macro`` (x = 406.9 um) and 224.21, 210.55 and 202.12
+in ``u_page1.u_macro`` (x = 1,283.2, 1,260.2 and 1,272.0 um), against 200, where the help lets up to 220 stand; the top adds one pair in the
+strip at 200.91. The gates at x = 406.9 and 1,283.2 um read 209.0 and 224.2 on ``nfc-1.0.1``
+(the columns of ``A_ADDR[2]`` to ``A_ADDR[5]``, integration notes); the layout with spare clusters
+reads the first higher and two more gates. The two over 220 are misses outside sign-off, whose
+``antenna`` check (``check_antennas``) passes, as does the kit's own deck in ``drc``. Mending them
+needs a new partition layout, which this build did not do.
+
+Not run on this build: ``signoff run --release``.

@@ -112,12 +112,14 @@ Open:
 - the top's setup margin at slow is thin: +0.029 ns after the second ECO round, +0.021 ns in its
   revision 02h (`nfc-1.1-share`)
 - outside sign-off: the kit's density deck fails every metal layer and Activ at both levels (no
-  metal fill is inserted; fill is done at chip assembly, see the integration notes), and a stricter
-  copy of the antenna deck reads cumulative metal ratios of 209.0 and 224.2 at two page-buffer gates
-  and 203.3 at one other gate of the partition, against 200, on the GDS of `nfc-release`, whose
-  partition `nfc-1.0.1` rebuilds to the same DEF, and 200.05 at one gate of the strip on the top's
-  GDS (the kit's own deck and the sign-off antenna check pass); not run on `nfc-1.1-fixes` or
-  `nfc-1.1-share`
+  metal fill is inserted; fill is done at chip assembly, see the integration notes). A stricter
+  copy of the kit's antenna deck (as `signoff help closing` gives it, which lets a ratio up to 220
+  stand against the limit of 200) reads cumulative metal ratios of 239.5 and 224.2 at page-buffer gates
+  of `u_page0` and `u_page1` (x = 406.9 and 1,283.2 um, the gates of `nfc-1.0.1`), and 210.6 and
+  202.1 at two more of `u_page1`, in the partition, and 200.9 at one gate of the strip, on the GDS of `nfc-1.1-share` (base and
+  revision 02h of the top alike; `runs/nfc-1.1-share/antenna_strict.txt`). The two over 220 are
+  misses, and mending them needs a new partition layout. On `nfc-1.0.1` the same
+  inputs read 209.0 and 224.2. The kit's own deck and the sign-off antenna check pass
 - surviving mutants: the channel bench catches 27 of 30 (19 of 20 control) and the top bench 28 of
   30 (20 of 20 control), above the bars. Six survivors remain, for which no test at the ports can
   see the fault; the 1.0.1 release record gives the argument for each

@@ -213,8 +213,13 @@ Completion port
 
 A completion is delivered in a cycle with ``cpl_valid`` and ``cpl_ready`` both high. Once
 ``cpl_valid`` is high, it stays high and ``cpl_data`` stays stable until taken. The completion queue
-holds 256 entries. While it is full, the channels hold their completions, and a channel that cannot
-post a completion stops starting new operations.
+holds 256 entries. While it is full, the channels hold their completions. A channel holds one
+completion in its scheduler's register and one in its page buffers' register. A die whose operation
+has ended on the bus, or whose descriptor cannot be run, starts nothing new until its completion has
+moved into the scheduler's register. A page buffer whose read has ended stays occupied until the
+read's completion has moved into the page buffers' register, so once both page buffers hold ended
+reads, the channel starts no data-out and no program. Other operations go on until they reach one of
+these points.
 
 AXI4 master
 ~~~~~~~~~~~

@@ -191,10 +191,12 @@ Three hazards of the pipeline are closed by the scheduler itself.
 
 Completions of one die must leave in descriptor order. Read completions come from
 ``chan_page_buf`` after the last beat of the page, while every other completion of a die (program,
-erase, ``TIMEOUT``, ``DIE_FAILED``, ``BAD_OPCODE``) comes from the control side. ``chan_cpl``
-therefore holds a control-side completion of die d while a read page of die d is in a buffer or its
-completion is still waiting to be posted, and the page buffers drain in the order in which their
-data-outs ended. A descriptor with opcode 3 passes through its die queue like any other and
+erase, ``TIMEOUT``, ``DIE_FAILED``, ``BAD_OPCODE``) comes from the control side. ``chan_sched``
+therefore holds a control-side completion of die d in the die's state while a read page of die d is
+in a buffer or its completion is still waiting to be posted, and the page buffers drain in the order
+in which their data-outs ended. Once it has moved into the scheduler's completion register, the die
+may start its next read. ``chan_cpl`` therefore sends the register's completion ahead of a read
+completion whenever both wait for a credit. A descriptor with opcode 3 passes through its die queue like any other and
 completes when it reaches the head.
 
 Once a program has waited ``program_wait`` cycles for a buffer, no new array read starts. The FIFO

@@ -23,9 +23,11 @@ module chan_cpl (
 
     wire can_send = credits != 3'd0;
 
-    // read completions go first, other completions of their die wait for them anyway
-    assign pb_cpl_ready  = can_send && pb_cpl_valid;
-    assign ctl_cpl_ready = can_send && !pb_cpl_valid && ctl_cpl_valid;
+    // The scheduler moves a completion into its register only once every
+    // read of that die has left, and the die's next read may then finish
+    // first. The register's completion is the older one, so it goes first.
+    assign ctl_cpl_ready = can_send && ctl_cpl_valid;
+    assign pb_cpl_ready  = can_send && !ctl_cpl_valid && pb_cpl_valid;
 
     wire send = pb_cpl_ready || ctl_cpl_ready;
 

@@ -49,7 +49,8 @@
       "+test=dr5",
       "+test=dr7",
       "+test=starvation",
-      "+test=reset_release"
+      "+test=reset_release",
+      "+test=cpl_order"
     ]
   },
   "spec": "doc/interface.rst",

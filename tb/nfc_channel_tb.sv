@@ -1390,6 +1390,67 @@ module nfc_channel_tb;
         $display("program_order: fetch pair with a credit lead of %0d done at cycle %0d", lead, cycle);
     endtask
 
+    task automatic spend_cpl_credits(int row);
+        cpl_hold = 1;
+        for (int i = 0; i < CPL_CREDITS; i++)
+            queue_op(OP_BAD, 3, row, 0, 1 << ST_BAD_OPCODE);
+        while (cpl_credits != 0)
+            @(posedge clk);
+    endtask
+
+    // The read of die d can start only after the earlier operation's completion has left the
+    // die for the channel's completion register, so a whole page sent here means both wait there.
+    task automatic read_behind_held(int d, int buffer, string earlier);
+        longint start;
+
+        start = cycle;
+        while (read_beats[buffer] != 520 && cycle - start < 40000)
+            @(posedge clk);
+        if (read_beats[buffer] != 520) begin
+            fail($sformatf("read of die %0d behind a held %s: %0d of 520 beats after %0d cycles", d, earlier,
+                           read_beats[buffer], cycle - start));
+            return;
+        end
+        $display("cpl_order: read of die %0d sent its page at cycle %0d, the %s completion still held", d, cycle,
+                 earlier);
+
+        // long enough for the read's completion to be posted as well
+        wait_cycles(200);
+        if (cpl_credits != 0 || active[d].size() != 2)
+            fail($sformatf("die %0d: %0d operations outstanding with %0d completion credits, expected the %s and the read with none",
+                           d, active[d].size(), cpl_credits, earlier));
+        release_completions();
+        wait_done();
+    endtask
+
+    task automatic run_cpl_order();
+        int erases;
+        int programs;
+        int buffer;
+
+        dies_set_busy_times(25000.0, 20000.0, 30000.0, 5000.0, 1000.0);
+
+        // erase then read on die 0
+        erases = u_die0.erases;
+        spend_cpl_credits(16'h1800);
+        queue_op(OP_ERASE, 0, 16'h1840, 0, 1 << ST_OK);
+        buffer = new_buffer();
+        queue_read(0, 16'h1880, buffer);
+        read_behind_held(0, buffer, "erase");
+        if (u_die0.erases != erases + 1)
+            fail($sformatf("die 0 ran %0d erases, expected one", u_die0.erases - erases));
+
+        // program then read on die 1
+        programs = u_die1.programs;
+        spend_cpl_credits(16'h1801);
+        queue_program(1, 16'h18c0, new_buffer());
+        buffer = new_buffer();
+        queue_read(1, 16'h1900, buffer);
+        read_behind_held(1, buffer, "program");
+        if (u_die1.programs != programs + 1)
+            fail($sformatf("die 1 ran %0d programs, expected one", u_die1.programs - programs));
+    endtask
+
     task automatic run_dr3();
         u_die0.set_busy_times(25000.0, 20000.0, 30000.0, 5000.0, 1000.0);
         u_die1.set_busy_times(25000.0, 20000.0, 30000.0, 5000.0, 1000.0);
@@ -2129,6 +2190,7 @@ module nfc_channel_tb;
             "bch": run_bch();
             "program_erase": run_program_erase();
             "program_order": run_program_order();
+            "cpl_order": run_cpl_order();
             "resets": run_resets();
             "dr3": run_dr3();
             "dr5": run_dr5();

@@ -302,13 +302,11 @@ both modes (setup +0.388 ns in the partitions and +0.118 ns in the top at slow, 
      - min 0.022 ns
      - +0.022 ns
 
-In ``nfc-1.1-fixes`` (commit 20a5c20), with the spare cells and ``scan_en`` timed in shift mode,
-124 of 132 rows are within their budgets (``runs/nfc-1.1-fixes/budget_table.csv``). Every
-``scan_en`` row is over, by 1.048 to 1.879 ns at slow, because the top's own port budget for
+In ``nfc-1.1-order`` (commit 0ee7df3), with the spare cells and ``scan_en`` timed in shift mode,
+128 of 132 rows are within their budgets (``runs/nfc-1.1-order/budget_table.csv``). Every
+``scan_en`` row is over, by 1.926 to 2.347 ns at slow, because the top's own port budget for
 ``scan_en`` is also 4.25 ns after its mean ``clk`` arrival and leaves its tree across the strip
-nothing. The minimum rows of ``cpl_credit`` (``u_chan0``), ``wr_data`` (``u_chan3``), ``wr_valid``
-and ``rd_credit`` (``u_chan2``) are over by 0.011 to 0.046 ns, while flat hold passes at every
-position. The eight rows stand in the pending list.
+nothing. The four rows stand in the pending list. Every minimum row is within its budget.
 
 The whole table, with the flat delays of ``nfc-route-second`` before the rebudget beside those of
 ``nfc-1.0.1`` after it, is written by ``tests/budget_table/run.sh`` (``runs/nfc-1.0.1/budget_table.csv``);

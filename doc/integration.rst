@@ -378,9 +378,9 @@ the GDS of ``nfc_channel-freeze``. Five page-buffer input pins therefore get a d
 in the columns of those gates. On the GDS
 of ``nfc_channel-diodes`` before its ECO, two of the four gates are clear, and one gate in the
 columns of ``A_ADDR[2]`` to ``A_ADDR[5]`` still reads 209 in ``u_page0`` and 224 in ``u_page1``
-against 200, and the deck reads the same on the partition of ``nfc-release`` (see Open items). On
-the top's GDS it reads the same three gates in the partition and one gate of the strip at (4,245.8,
-1,071.8) um at 200.05. The kit's own deck and the sign-off antenna check pass.
+against 200, and the deck reads the same on the partition of ``nfc-release``. On the GDS of
+``nfc-1.1-order``, laid out again from synthesis, it marks no gate at either level. The kit's own
+deck and the sign-off antenna check pass.
 
 Constraints
 -----------
@@ -558,20 +558,7 @@ Open items
      - every metal layer and Activ of both levels below the kit's minimum, with the window rules
        flagged; no fill is inserted, and fill is done at chip assembly
      - kit's density deck on ``nfc-release``
-   * - page-buffer antenna
-     - stricter deck on the partition's GDS of ``nfc-1.1-share`` (spare cells): cumulative metal
-       ratios of 239.5 at a page-buffer gate at x = 406.9 um in ``u_page0``, and 224.2, 210.6 and
-       202.1 at gates at x = 1,283.2, 1,260.2 and 1,272.0 um in ``u_page1`` (y = 157 to 172 um),
-       against 200. On ``nfc-release`` the first two read 209.0 and 224.2, with 203.3 at a gate at
-       (443.2, 402.7) um. The diodes at ``A_ADDR[5]`` and ``A_BIST_ADDR[5]`` are not on the
-       page-buffer gates' nets
-     - ``nfc-1.1-share``, ``nfc-release``
-   * - strip antenna
-     - stricter deck on the top's GDS: one gate of the strip at (544.9, 979.6) um reads a
-       cumulative metal ratio of 200.91 against 200 (on the DEF of ``nfc-1.0.1``, one at
-       (4,245.8, 1,071.8) um, 200.05); the kit's own deck and the sign-off antenna check pass
-     - ``nfc-1.1-share``, probe build with the DEF of ``nfc-1.0.1``
    * - cell counts
-     - above the plan: partition 19,619 logic cells against about 17,000, top 15,522 against about
+     - above the plan: partition 19,505 logic cells against about 17,000, top 15,638 against about
        12,000; both within the locked bound of twice the estimate
-     - ``nfc-1.0.1``
+     - ``nfc-1.1-order``

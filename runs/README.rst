@@ -209,6 +209,16 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0
      - 0 / 0
      - 480,339 um2, 60.4% / 788,264 um2, 85.0%
+   * - ``nfc-1.1-order``
+     - ``nfc_channel``, ``nfc``, both revisions 02h
+     - 2680160 to 0ee7df3, one build folder from a clean clone, continued
+     - GDS, sign-off runs of four configurations, extracted
+     - +0.255 / +0.007
+     - 0
+     - +0.098 / +0.053 (fast)
+     - 0
+     - 0 / 0
+     - 475,843 um2, 60.0% / 792,583 um2
    * - ``nfc-1.1-share``
      - ``nfc``, both revisions 02h (the partition base as in ``nfc-1.1-fixes``)
      - 217c72b and a208061, the folder of ``nfc-1.1-fixes`` continued
@@ -240,7 +250,9 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0 / 0
      - 479,508 um2, 60.3% / 789,763 um2
 
-``nfc-1.1-share`` continues that build folder with the reset share bound in the top's constraints
+``nfc-1.1-order`` is the build of both levels with the completion order fix (record in
+``nfc-1.1-order``): SIGNOFF PASS for both bases and both revisions 02h, ``make handoff`` passed at both levels, and the budget table has four rows over in the bases and five in revision 02h. It is not a
+release build. ``nfc-1.1-share`` continues the ``nfc-1.1-fixes`` build folder with the reset share bound in the top's constraints
 and the new routing of the metal-only stage (record in ``nfc-1.1-share``): SIGNOFF PASS for the top
 and for both revisions 02h, ``make handoff`` passed at both levels, and the budget table has eight
 rows over. It is not a release build. ``nfc-1.1-fixes`` is the build of the AXI4 attribute, reset share and scan enable fixes (record in

@@ -15,27 +15,28 @@ on the same build, `make handoff` built and checked the hand-off of both levels,
 --release` gave SIGNOFF PASS for both levels; its figures are in its record and under Releases.
 
 The tree after 1.0.1 holds the work toward release 1.1, spare-cell clusters in both levels and
-revision 02h (`PACE` stores at most 851, `ID` revision 02h) made on them in metal only, and three
-fixes found on the layout: every AXI4 request keeps the `AXI_ATTR` attributes with which it was
-presented until its handshake, the top's 2.0 ns share of the scan-mode reset path is a bound of the
-top's constraints at the partitions' reset pins, and `scan_en` is timed in shift mode at both
-levels. One build folder, started from a clean checkout of 9f3af72, holds its latest results: build
-`nfc-1.1-fixes` (through 20a5c20, record `runs/nfc-1.1-fixes/record.rst`) and, continued with the
-reset share bound and the new routing of the metal-only stage, build `nfc-1.1-share` (a208061,
-record `runs/nfc-1.1-share/record.rst`):
-- `nfc_channel`: **SIGNOFF PASS**, 29 checks; setup +0.571 ns at slow in func, +0.186 ns in shift,
-  hold +0.090 ns at fast (`nfc-1.1-fixes`; `nfc-1.1-share` left its inputs as they were)
+revision 02h (`PACE` stores at most 851, `ID` revision 02h) made on them in metal only, and four
+fixes: every AXI4 request keeps the `AXI_ATTR` attributes with which it was presented until its
+handshake, the top's 2.0 ns share of the scan-mode reset path is a bound of the top's constraints
+at the partitions' reset pins, `scan_en` is timed in shift mode at both levels, and completions of
+one die leave in descriptor order while the completion queue is full. Both levels were laid out
+again with the last fix in build `nfc-1.1-order`, a build folder started empty from a clean
+checkout of 2680160, whose figures belong to commit 0ee7df3 (record
+`runs/nfc-1.1-order/record.rst`):
+- `nfc_channel`: **SIGNOFF PASS**, 29 checks; setup +0.458 ns at slow in func, +0.255 ns in shift,
+  hold +0.098 ns at fast
 - `nfc_channel` revision 02h: **SIGNOFF PASS**, 31 checks; 0 cells added, removed, resized or
-  moved, 89 nets rerouted (`nfc-1.1-share`)
-- `nfc`: **SIGNOFF PASS**, 30 checks; setup +0.029 ns at slow, hold +0.058 ns at fast, DRC 0 markers,
-  LVS match (`nfc-1.1-share`)
-- `nfc` revision 02h: **SIGNOFF PASS**, 32 checks; 0 cells added, removed, resized or moved, 42 nets
-  rerouted (at most 43), setup +0.021 ns at slow, hold +0.058 ns at fast (`nfc-1.1-share`)
+  moved, 83 nets rerouted
+- `nfc`: **SIGNOFF PASS**, 30 checks; setup +0.007 ns at slow, hold +0.053 ns at fast, DRC 0 markers,
+  LVS match
+- `nfc` revision 02h: **SIGNOFF PASS**, 32 checks; 0 cells added, removed, resized or moved, 37 nets
+  rerouted (at most 43), setup +0.006 ns at slow, hold +0.053 ns at fast
 - `make handoff`: HANDOFF CHECK PASSED at both levels, and every delivered constraint file timed
-  within 0.1 ps of the project's set at every endpoint (`nfc-1.1-share`)
+  within 0.1 ps of the project's set at every endpoint
 
-Those builds are not the release build of 1.1, which is one `make signoff` of one commit into an
-empty build folder, so 1.1 is **not released**. The earlier release builds of 1.1 that stopped are
+That build is not the release build of 1.1, which is one `make signoff` of one commit into an
+empty build folder, so 1.1 is **not released**. The builds before the completion order fix,
+`nfc-1.1-fixes` and `nfc-1.1-share`, are recorded in `runs/`. The earlier release builds of 1.1 that stopped are
 recorded in `runs/nfc-1.1-release/record.rst`.
 
 Figures below name their run and commit; `runs/README.rst` lists every run, and
@@ -54,7 +55,7 @@ Closed:
 - two Murphi models of the messages and the scheduler pipeline (`make model`, both pass); the
   change of the top's data path changes no message at the partition boundary
 - RTL of both levels; BCH unit test
-- self-checking benches of both levels (11 runs at the channel, 12 at the top) with every
+- self-checking benches of both levels (12 runs at the channel, 12 at the top) with every
   design-review case, throughput at die-queue depths 2, 4 and 8 with and without AXI4 stalls;
   coverage and mutants at both levels, in CI
 - AXI4 request attributes: `nfc_axi_wr` and `nfc_axi_rd` take `awcache`, `awprot`, `arcache` and
@@ -62,26 +63,38 @@ Closed:
   waiting request. The top bench's `attr_hold` commits three times while an AW and an AR wait and
   checks their whole payload every cycle; it fails on the RTL before the fix (payload changed at
   cycle 9472) and passes after it. The memory model's stability check now covers all 56 payload bits
+- completion order with the completion queue full: a channel sends the completion in its
+  scheduler's register ahead of a read completion, since the scheduler moves a die's completion
+  there only once every read of that die has left (`chan_cpl`). The channel bench's `cpl_order`
+  holds the completion credits back across an erase and a read of one die and a program and a read
+  of another; it fails on the RTL before the fix (die 0's read completion ahead of its erase's at
+  cycle 13,617) and passes after it. The interface specification states what a channel does while
+  it cannot post a completion
 - the top's reset share: `constraints/nfc/crossings.sdc` bounds both raw resets by 2.0 ns from the
   top's ports to each of the eight partition reset pins, each of which takes an output delay of zero
   so that the bound ends at the pin and not on the setup time of the partition's view. The flow,
   the ECO stage, sign-off and the delivered constraint files time it in func and shift; the
   top's final stage stops the build if a pin is not timed against 2.0 ns or misses it
-  (`flow/nfc/reset_pins.tcl`). Latest arrival 1.448 ns (`u_chan3/ring_rst_n`, +0.552 ns,
-  `nfc-1.1-share`, the top's worst shift path at slow)
+  (`flow/nfc/reset_pins.tcl`). Latest arrival 1.394 ns (`u_chan3/ring_rst_n`, +0.606 ns,
+  `nfc-1.1-order`)
 - `scan_en` in shift mode: neither level holds it by case analysis in shift, so sign-off and the
   flat run time its tree and the change from shift to capture under its 4.25 ns budget
-- both bases and both revisions 02h signed off (above; the partition's base in `nfc-1.1-fixes`, the
-  rest in `nfc-1.1-share`), both modes, three corners, DRC, LVS, IR drop, power, equivalence,
-  comparison with the RTL, gate simulation, crossings, mutants and coverage; the top's revision
+- both bases and both revisions 02h signed off (above, `nfc-1.1-order`), both modes, three
+  corners, DRC, LVS, IR drop, power, equivalence, comparison with the RTL, gate simulation, crossings, mutants and coverage; the top's revision
   02h also `frozen` (0 cells changed) and its planted faults, `base_partition` caught by `levels`
   and `base_rtl` by the bench
 - the metal-only routing stage (`flow/scripts/eco_metal_route.tcl`) gives a net that breaks an
   antenna rule the free spare diode nearest to the pin that breaks it, and the top's revision
   routes its changed nets with adjustments of 0.8 on Metal2 and Metal3 (`flow/nfc/eco.mk`), which
-  took it from twelve failed sessions to four clean ones
+  took it from twelve failed sessions to four clean ones. The top's revision takes no gate of
+  spare cluster 29, which lies among the dispatcher's credit logic (`flow/nfc/eco_edits.tcl`)
 - the ECO stage between routing and the final stage at both levels, with a second round at the top
   on the first round's routed database (`make nfc-eco`, `make nfc_channel-eco`)
+- the stricter copy of the kit's antenna deck (as `signoff help closing` gives it, which lets a
+  ratio up to 220 stand against the limit of 200) marks no gate on the GDS of either level or
+  either revision 02h of `nfc-1.1-order` (`runs/nfc-1.1-order/antenna_strict.txt`). On
+  `nfc-1.1-share` the same deck read 239.5 and 224.2 at page-buffer gates of the partition's
+  earlier layout. It stands outside sign-off, whose `antenna` check and the kit's own deck pass
 - the hand-off of 1.0.1 (`make handoff`): Liberty with `pg_pin` groups and related supply pins,
   abstracts with antenna areas on every signal pin, and one self-contained constraint file for each
   mode and corner that times exactly as the project's constraints do
@@ -95,35 +108,32 @@ Closed:
   catch both changes and fail on the base RTL
 
 Open:
-- the budget table in `nfc-1.1-share`: 124 of 132 rows within their budgets. Every `scan_en`
-  row is over its 4.25 ns, by 1.072 to 1.787 ns at slow, because the top's own port budget for
-  `scan_en` is also 4.25 ns and leaves its tree across the strip nothing; the minimum rows of
-  `cmd_valid` (`u_chan2`), `cpl_credit` (`u_chan0`), `wr_data` (`u_chan3`) and `wr_valid`
-  (`u_chan2`) are over by 0.005 to 0.042 ns while flat hold passes. All eight stand in the pending
-  list (`signoff/pending`). The other own checks passed on that build
+- the budget table in `nfc-1.1-order`: 128 of 132 rows within their budgets. Every `scan_en` row
+  is over its 4.25 ns, by 1.926 to 2.347 ns at slow, because the top's own port budget for
+  `scan_en` is also 4.25 ns and leaves its tree across the strip nothing. In the top's revision 02h
+  the minimum row of `wr_valid` (`u_chan2`) is also over, by 0.001 ns (in the base it meets its minimum with 0.000 ns to spare), while
+  flat hold passes. These rows stand in the pending list (`signoff/pending`). The other own checks
+  passed on both
 - release 1.1: its `make signoff` of one commit into an empty build folder has not run to
-  completion with every configuration passing; `make handoff` ran only on `nfc-1.1-share`, which is
-  not a release build
+  completion with every configuration passing, and `make handoff` has run only on builds that
+  are not release builds
 - `scan_en` into `ring_clk` registers: at the top it is bounded by one shift period (40 ns), not by
   the one-`clk`-period bound of the functional crossings, under which it missed by 2.552 ns at slow
-  (`nfc-1.1-fixes` of 190011b); the partition still meets the tighter bound (+0.186 ns). The top's
+  (`nfc-1.1-fixes` of 190011b); the partition still meets the tighter bound (its shift-mode setup
+  is +0.255 ns in `nfc-1.1-order`). The top's
   budget of 4.25 ns for `scan_en` counts from the mean `clk` arrival for every chain, though the
   budget table gives the chain's own clock
-- the top's setup margin at slow is thin: +0.029 ns after the second ECO round, +0.021 ns in its
-  revision 02h (`nfc-1.1-share`)
+- the top's setup margin at slow is thin: +0.007 ns after the second ECO round, +0.006 ns in its
+  revision 02h (`nfc-1.1-order`). The worst path is the dispatcher's credit logic, about 30 cells
+  from `u_dispatch.pop_request` to `u_dispatch.credit[35]`; a third ECO round repaired it by
+  estimate and lost 0.044 ns once routed
 - outside sign-off: the kit's density deck fails every metal layer and Activ at both levels (no
-  metal fill is inserted; fill is done at chip assembly, see the integration notes). A stricter
-  copy of the kit's antenna deck (as `signoff help closing` gives it, which lets a ratio up to 220
-  stand against the limit of 200) reads cumulative metal ratios of 239.5 and 224.2 at page-buffer gates
-  of `u_page0` and `u_page1` (x = 406.9 and 1,283.2 um, the gates of `nfc-1.0.1`), and 210.6 and
-  202.1 at two more of `u_page1`, in the partition, and 200.9 at one gate of the strip, on the GDS of `nfc-1.1-share` (base and
-  revision 02h of the top alike; `runs/nfc-1.1-share/antenna_strict.txt`). The two over 220 are
-  misses, and mending them needs a new partition layout. On `nfc-1.0.1` the same
-  inputs read 209.0 and 224.2. The kit's own deck and the sign-off antenna check pass
-- surviving mutants: the channel bench catches 27 of 30 (19 of 20 control) and the top bench 28 of
-  30 (20 of 20 control), above the bars. Six survivors remain, for which no test at the ports can
-  see the fault; the 1.0.1 release record gives the argument for each
-- cell counts above the plan: partition 19,619 logic cells against about 17,000, top
+  metal fill is inserted; fill is done at chip assembly, see the integration notes)
+- surviving mutants: the channel bench catches 27 of 30 (20 of 20 control) and the top bench 28 of
+  30 (20 of 20 control), above the bars (`nfc-1.1-order`). Five survivors remain, channel 0, 15 and
+  17 and top 19 and 24, for which no test at the ports can see the fault; the 1.0.1 release record
+  gives the argument for each. Channel 110, the sixth there, was caught in this run
+- cell counts above the plan: partition 19,505 logic cells against about 17,000, top
   15,638 logic cells against about 12,000; the locked bound is twice the estimate, and both levels are
   inside it
 - the revision 02h bench of the top holds 12 runs, the most that sign-off allows, so `attr_hold`
@@ -131,38 +141,37 @@ Open:
 
 ## Targets and results
 
-`nfc-1.1-fixes` is the build of 20a5c20 (record in `runs/nfc-1.1-fixes`): both bases with spare
-cells and the three fixes, in one build folder started empty from a clean checkout of 9f3af72.
-`nfc-1.1-share` continues that folder at a208061 (record in `runs/nfc-1.1-share`): the top and both
-revisions 02h again, the partition's base unchanged. The sizes in the locked
-limits are bounds, set at twice the requirements' estimates; the planned sizes are the measured
-counts that the specification gives. The figures of release 1.0.1 are in its record.
+`nfc-1.1-order` is the build of both levels with the completion order fix (record in
+`runs/nfc-1.1-order`), in a build folder started empty from a clean checkout of 2680160; its
+figures belong to 0ee7df3. The sizes in the locked limits are bounds, set at twice the
+requirements' estimates; the planned sizes are the measured counts that the specification gives.
+The figures of release 1.0.1 are in its record.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| partition setup at slow, extracted | 8.51 ns, slack >= 0 | +0.571 ns in func, +0.186 ns in shift | `nfc-1.1-fixes` (20a5c20), SIGNOFF PASS |
-| partition hold, slow / typ / fast | >= 0 | +0.373 / +0.189 / +0.090 ns | `nfc-1.1-fixes` (20a5c20) |
-| top setup at slow, extracted | >= 0 | +0.029 ns in func, +0.552 ns in shift | `nfc-1.1-share` (a208061), SIGNOFF PASS |
-| top hold, slow / typ / fast | >= 0 | +0.220 / +0.118 / +0.058 ns | `nfc-1.1-share` (a208061) |
-| flat, all four positions, slow / fast | >= 0 | setup +0.248 ns in the partitions, +0.029 ns in the top; hold +0.101 / +0.060 ns at fast | `tests/flat_sta` on `nfc-1.1-share` |
-| budget table | every row within its budget | 124 of 132 rows within; the four `scan_en` rows over by 1.072 to 1.787 ns and four minimum rows by 0.005 to 0.042 ns (pending) | `tests/budget_table` on `nfc-1.1-share` |
-| top's share of the scan-mode reset path | <= 2.0 ns at each partition pin | 1.448 ns at most (`u_chan3/ring_rst_n`, +0.552 ns against the constraints' 2.0 ns), func and shift | top final stage and sign-off, `nfc-1.1-share` |
-| scan flush, four-state reset | every chain, no unknown control output | 9 and 17 checks pass, 67 pass | `tests/scan_flush`, `tests/reset_x` on `nfc-1.1-share` |
-| top clock slew at typical | <= 150 ps | 123.1 ps at most, 0 of 6,902 pins over | `nfc-1.1-share` |
-| top port skew at slow, `clk` | <= 0.5 ns | 0.335 ns | `nfc-1.1-share` |
-| top electrical (slew, load, fanout) | within limits | 19 of 19 items pass, both modes, three corners | `nfc-1.1-share` |
-| read throughput, cycles a page | <= 5,300 | 5,185 (channel bench, `nfc-1.1-fixes`), 5,181 (top bench), 5,173 with AXI4 stalls (`nfc-1.1-share`) | sign-off bench |
+| partition setup at slow, extracted | 8.51 ns, slack >= 0 | +0.458 ns in func, +0.255 ns in shift | `nfc-1.1-order`, SIGNOFF PASS |
+| partition hold, slow / typ / fast | >= 0 | +0.400 / +0.202 / +0.098 ns | `nfc-1.1-order` |
+| top setup at slow, extracted | >= 0 | +0.007 ns in func, +0.606 ns in shift | `nfc-1.1-order`, SIGNOFF PASS |
+| top hold, slow / typ / fast | >= 0 | +0.234 / +0.130 / +0.053 ns | `nfc-1.1-order` |
+| flat, all four positions, slow / fast | >= 0 | setup +0.290 ns in the partitions, +0.011 ns in the top; hold +0.130 / +0.054 ns at fast | `tests/flat_sta` on `nfc-1.1-order` |
+| budget table | every row within its budget | 128 of 132 rows within; the four `scan_en` rows over by 1.926 to 2.347 ns (pending) | `tests/budget_table` on `nfc-1.1-order` |
+| top's share of the scan-mode reset path | <= 2.0 ns at each partition pin | 1.394 ns at most (`u_chan3/ring_rst_n`, +0.606 ns against the constraints' 2.0 ns), func and shift | top final stage and sign-off, `nfc-1.1-order` |
+| scan flush, four-state reset | every chain, no unknown control output | 9 and 17 checks pass, 67 pass | `tests/scan_flush`, `tests/reset_x` on `nfc-1.1-order` |
+| top clock slew at typical | <= 150 ps | 131.7 ps at most, 0 of 6,902 pins over | `nfc-1.1-order` |
+| top port skew at slow, `clk` | <= 0.5 ns | 0.332 ns | `nfc-1.1-order` |
+| top electrical (slew, load, fanout) | within limits | 19 of 19 items pass, both modes, three corners | `nfc-1.1-order` |
+| read throughput, cycles a page | <= 5,300 | 5,185 (channel bench), 5,181 (top bench), 5,173 with AXI4 stalls | sign-off bench, `nfc-1.1-order` |
 | throughput at die-queue depths 2, 4, 8 | <= 5,300 | 5,181 at each, random, runs of four and stalled | `tests/throughput_depths.sh` (81604f5) |
-| command latency, idle die, free bus | <= 6 cycles | 5 | channel bench, `nfc-1.1-fixes` |
-| DRC, LVS, partition / top | clean | 0 markers, match / 0 markers, match | `nfc-1.1-fixes` / `nfc-1.1-share` |
-| static IR drop, partition / top | <= 2% / <= 1%, 3% in all | 0.033% / 0.060%, 0.092% in all on VDD (0.083% on VSS) | `nfc-1.1-fixes` / `nfc-1.1-share`, `tests/ir_share` |
-| partition utilization | 52% | 52.9% with spares (scan netlist and macros over core, limit 53.0%), 60.3% final | floorplan check and sign-off, `nfc-1.1-fixes` |
-| channels between partitions | <= 25 um | 20 um | floorplan check on `nfc-1.1-share` |
-| partition size | about 17,000 cells | 19,619 logic cells, 27,788 placed | `nfc-1.1-fixes` |
-| top size | about 12,000 cells | 15,638 logic cells, 30,308 placed (94,114 logic cells with the four partitions) | `nfc-1.1-share` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | channel 27 / 19, top 28 / 20 | `nfc-1.1-fixes` / `nfc-1.1-share` |
-| coverage, lines / branches | 90% / 90% | channel 99.2% / 98.9%, top 99.9% / 99.9% | `nfc-1.1-fixes` / `nfc-1.1-share` |
-| power, workload | | partition 26.84 mW, subsystem 131.78 mW | `nfc-1.1-fixes` / `nfc-1.1-share` |
+| command latency, idle die, free bus | <= 6 cycles | 5 | channel bench, `nfc-1.1-order` |
+| DRC, LVS, partition / top | clean | 0 markers, match / 0 markers, match | `nfc-1.1-order` |
+| static IR drop, partition / top | <= 2% / <= 1%, 3% in all | 0.035% / 0.059%, 0.091% in all on VDD (0.085% on VSS) | `nfc-1.1-order`, `tests/ir_share` |
+| partition utilization | 52% | 52.7% with spares (scan netlist and macros over core, limit 53.0%), 60.0% final | floorplan check and sign-off, `nfc-1.1-order` |
+| channels between partitions | <= 25 um | 20 um | floorplan check on `nfc-1.1-order` |
+| partition size | about 17,000 cells | 19,505 logic cells, 27,552 placed | `nfc-1.1-order` |
+| top size | about 12,000 cells | 15,638 logic cells, 30,339 placed (93,658 logic cells with the four partitions) | `nfc-1.1-order` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | channel 27 / 20, top 28 / 20 | `nfc-1.1-order` |
+| coverage, lines / branches | 90% / 90% | channel 99.2% / 98.9%, top 99.9% / 99.9% | `nfc-1.1-order` |
+| power, workload | | partition 27.11 mW, subsystem 132.96 mW | `nfc-1.1-order` |
 
 ## Releases
 
@@ -170,7 +179,7 @@ Each release is named by its commit; the repository holds no release tags.
 
 | release | commit | build | what it gives |
 |---|---|---|---|
-| 1.1 | not released | release build not run to completion; builds `nfc-1.1-dev`, `nfc-1.1-fixes`, `nfc-1.1-share` | spare cells in both levels, revision 02h in metal only, AXI4 attributes held with each request |
+| 1.1 | not released | release build not run to completion; builds `nfc-1.1-dev`, `nfc-1.1-fixes`, `nfc-1.1-share`, `nfc-1.1-order` | spare cells in both levels, revision 02h in metal only, AXI4 attributes held with each request, completions of one die in order with the completion queue full |
 | 1.0.1 | 1791042 | `nfc-1.0.1`: `make signoff` and `make handoff` of 1791042 | hand-off views that a chip team can load and check, tests for the surviving mutants |
 | 1.0 | 0587497 | `nfc-release`: `make signoff` of 762e5c4 | first release, both levels signed off |
 

@@ -125,6 +125,63 @@ foreach iterm [$port_net getITerms] {
 set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
 $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[$core yMax] - 3 * 3780}]
 $buffer setPlacementStatus PLACED
+
+# scan_en reaches each partition on a repeater chain of its own from a
+# buffer at the port. As leaves of the tree of the strip's scan flops, the
+# partitions' pins took 1.9 to 2.3 ns at slow in nfc-1.1-order, on top of
+# the port's own budget of 4.25 ns, which is also theirs.
+set dbu [$block getDbUnitsPerMicron]
+set step [expr {800 * $dbu}]
+set row [expr {3780 * $dbu / 1000}]
+set port [$block findBTerm scan_en]
+set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+set root_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+set root_y [expr {[$core yMax] - 6 * $row}]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] scan_en_root]
+set root_net [odb::dbNet_create $block scan_en_partitions]
+[$root findITerm A] connect [$port getNet]
+[$root findITerm X] connect $root_net
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+set repeater [[ord::get_db] findMaster sg13g2_buf_8]
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "nfc_channel"} {
+        continue
+    }
+    set target [$inst findITerm scan_en]
+    set box [$target getBBox]
+    set target_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set target_y [expr {[$box yMax] + 3 * $row}]
+
+    # down from the root, then along the strip, a repeater every step
+    set down [expr {$root_y - $target_y}]
+    set across [expr {$target_x - $root_x}]
+    set length [expr {$down + abs($across)}]
+    set count [expr {max(1, int(ceil(double($length) / $step)))}]
+    set net $root_net
+    for {set index 1} {$index <= $count} {incr index} {
+        set distance [expr {$length * $index / $count}]
+        if {$distance <= $down} {
+            set x $root_x
+            set y [expr {$root_y - $distance}]
+        } else {
+            set x [expr {$root_x + ($across < 0 ? -1 : 1) * ($distance - $down)}]
+            set y $target_y
+        }
+        set name scan_en_[$inst getName]_$index
+        set buffer [odb::dbInst_create $block $repeater ${name}_buffer]
+        set next [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $next
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        set net $next
+    }
+    $target disconnect
+    $target connect $net
+    puts "scan: [$inst getName] scan_en through $count repeaters over [expr {$length / $dbu}] um"
+}
 global_connect
 
 # port buffers inside a region join it

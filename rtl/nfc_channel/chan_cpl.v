@@ -24,10 +24,15 @@ module chan_cpl (
     wire can_send = credits != 3'd0;
 
     // The scheduler moves a completion into its register only once every
-    // read of that die has left, and the die's next read may then finish
-    // first. The register's completion is the older one, so it goes first.
-    assign ctl_cpl_ready = can_send && ctl_cpl_valid;
-    assign pb_cpl_ready  = can_send && !ctl_cpl_valid && pb_cpl_valid;
+    // read of that die has left, so of one die the register's completion is
+    // the older one and goes first. Completions of different dies take turns,
+    // so that neither source waits while the other keeps sending.
+    reg  read_turn;
+    wire same_die  = pb_cpl_data[21:20] == ctl_cpl_data[21:20];
+    wire ctl_first = ctl_cpl_valid && (!pb_cpl_valid || same_die || !read_turn);
+
+    assign ctl_cpl_ready = can_send && ctl_first;
+    assign pb_cpl_ready  = can_send && pb_cpl_valid && !ctl_first;
 
     wire send = pb_cpl_ready || ctl_cpl_ready;
 
@@ -39,6 +44,7 @@ module chan_cpl (
             cpl_data       <= 32'd0;
             read_cpl_taken <= 1'b0;
             read_cpl_die   <= 2'd0;
+            read_turn      <= 1'b1;
         end else begin
             credit_in <= cpl_credit;
 
@@ -52,6 +58,11 @@ module chan_cpl (
                 cpl_data <= pb_cpl_data;
             else if (ctl_cpl_ready)
                 cpl_data <= ctl_cpl_data;
+
+            if (pb_cpl_ready)
+                read_turn <= 1'b0;
+            else if (ctl_cpl_ready)
+                read_turn <= 1'b1;
 
             read_cpl_taken <= pb_cpl_ready;
             if (pb_cpl_ready)

@@ -272,7 +272,23 @@ module chan_sched (
     wire [1:0] alloc_die   = lowest(alloc_wanted[2:0]);
     wire       cpl_open    = !ctl_cpl_valid || ctl_cpl_ready;
     wire       cpl_go      = cpl_open && cpl_wanted != 4'h0;
-    wire [1:0] cpl_die     = lowest(cpl_wanted[2:0]);
+
+    // the register takes the dies' completions in turn from the die after the
+    // last one that it took, so that no die's completion waits while others
+    // keep coming
+    reg  [1:0] cpl_last;
+    reg  [1:0] cpl_die;
+    reg  [1:0] cpl_next;
+    integer    cpl_step;
+
+    always @(*) begin
+        cpl_die = cpl_last;
+        for (cpl_step = 4; cpl_step > 0; cpl_step = cpl_step - 1) begin
+            cpl_next = cpl_last + cpl_step[1:0];
+            if (cpl_wanted[cpl_next])
+                cpl_die = cpl_next;
+        end
+    end
 
     reg [2:0] cpl_code;
 
@@ -394,8 +410,10 @@ module chan_sched (
         if (!rst_n) begin
             ctl_cpl_valid <= 1'b0;
             ctl_cpl_data  <= 32'd0;
+            cpl_last      <= 2'd3;
         end else if (cpl_go) begin
             ctl_cpl_valid <= 1'b1;
+            cpl_last      <= cpl_die;
             ctl_cpl_data  <= {head_tag[cpl_die], head_channel[cpl_die], cpl_die, 1'b0, cpl_code,
                               16'h0000};
         end else if (ctl_cpl_ready) begin

@@ -196,8 +196,10 @@ therefore holds a control-side completion of die d in the die's state while a re
 in a buffer or its completion is still waiting to be posted, and the page buffers drain in the order
 in which their data-outs ended. Once it has moved into the scheduler's completion register, the die
 may start its next read. ``chan_cpl`` therefore sends the register's completion ahead of a read
-completion whenever both wait for a credit. A descriptor with opcode 3 passes through its die queue like any other and
-completes when it reaches the head.
+completion of the same die. Completions of different dies take turns at ``chan_cpl``, and the
+scheduler's register takes the dies' control-side completions in turn, starting from the die after
+the last one it took, so no completion waits while others keep coming. A descriptor with opcode 3
+passes through its die queue like any other and completes when it reaches the head.
 
 Once a program has waited ``program_wait`` cycles for a buffer, no new array read starts. The FIFO
 then empties, at most three data-outs of one page each, and the buffers drain. The program has a

@@ -1423,6 +1423,134 @@ module nfc_channel_tb;
         wait_done();
     endtask
 
+    // opcode-3 descriptors kept queued for the dies of stream_die
+    bit stream_on = 0;
+    bit stream_die [4];
+    int stream_queued [4];
+    int stream_base [4];
+
+    task automatic keep_stream();
+        while (stream_on) begin
+            for (int d = 0; d < 4; d++)
+                if (stream_die[d] && waiting[d].size() < 2) begin
+                    queue_op(OP_BAD, d, 16'h1a00 + d, 0, 1 << ST_BAD_OPCODE);
+                    stream_queued[d]++;
+                end
+            @(posedge clk);
+        end
+    endtask
+
+    task automatic start_stream(bit [3:0] dies);
+        for (int d = 0; d < 4; d++) begin
+            stream_die[d] = dies[d];
+            stream_queued[d] = 0;
+            stream_base[d] = status_by_die[d][ST_BAD_OPCODE];
+        end
+        stream_on = 1;
+        fork
+            keep_stream();
+        join_none
+    endtask
+
+    task automatic stop_stream();
+        stream_on = 0;
+        wait_done();
+        for (int d = 0; d < 4; d++)
+            if (stream_die[d] && status_by_die[d][ST_BAD_OPCODE] - stream_base[d] != stream_queued[d])
+                fail($sformatf("die %0d: %0d BAD_OPCODE completions for %0d opcode-3 descriptors", d,
+                               status_by_die[d][ST_BAD_OPCODE] - stream_base[d], stream_queued[d]));
+    endtask
+
+    // held completion credits handed back one every credit_pace cycles
+    int credit_pace = 0;
+
+    task automatic pace_credits();
+        while (credit_pace > 0) begin
+            wait_cycles(credit_pace);
+            if (cpl_held > 0) begin
+                cpl_held--;
+                cpl_return_pending++;
+            end
+        end
+    endtask
+
+    // The page buffer posts the read's completion a few cycles after the last rd_* beat, and it then
+    // waits behind one completion of the scheduler's register at most. With credits back within two
+    // cycles each leaves in under 10, so a read still waiting after 100 is held by the other dies.
+    localparam int READ_CPL_BOUND = 100;
+
+    task automatic read_amid_stream();
+        int     buffer;
+        int     bad_start;
+        int     bad_at_beat;
+        longint start;
+        longint last_beat;
+
+        bad_start = status_count[ST_BAD_OPCODE];
+        buffer = new_buffer();
+        queue_read(0, 16'h1940, buffer);
+        start_stream(4'b1110);
+        start = cycle;
+        while (read_beats[buffer] != 520 && cycle - start < 40000)
+            @(posedge clk);
+        last_beat = cycle;
+        bad_at_beat = status_count[ST_BAD_OPCODE];
+        if (read_beats[buffer] != 520)
+            fail($sformatf("read of die 0 amid opcode-3 descriptors: %0d of 520 beats after %0d cycles",
+                           read_beats[buffer], cycle - start));
+
+        while (active[0].size() != 0 && cycle - last_beat <= READ_CPL_BOUND)
+            @(posedge clk);
+        if (active[0].size() != 0)
+            fail($sformatf("read of die 0: no completion at cycle %0d, %0d cycles after its last rd_* beat at cycle %0d, while %0d completions of dies 1 to 3 went out",
+                           cycle, cycle - last_beat, last_beat, status_count[ST_BAD_OPCODE] - bad_at_beat));
+        else
+            $display("cpl_order: read of die 0 completed at cycle %0d, %0d after its last beat, amid %0d BAD_OPCODE completions of dies 1 to 3",
+                     cycle, cycle - last_beat, status_count[ST_BAD_OPCODE] - bad_start);
+        stop_stream();
+    endtask
+
+    // One credit every 8 cycles gives dies 1 and 2 time to refill their queues between two
+    // completions, so both always have one waiting. Die 3 then goes after at most one completion
+    // of each of them and leaves within four credit steps. The bound is twice that.
+    localparam int TURN_PACE = 8;
+    localparam int TURN_BOUND = 8 * TURN_PACE;
+
+    task automatic turn_amid_stream();
+        int     completions_before;
+        int     bad_start;
+        longint sent;
+
+        cpl_hold = 1;
+        start_stream(4'b0110);
+        while (cpl_credits != 0)
+            @(posedge clk);
+        credit_pace = TURN_PACE;
+        fork
+            pace_credits();
+        join_none
+        wait_cycles(20 * TURN_PACE);
+
+        completions_before = completed_by_die[3];
+        queue_op(OP_BAD, 3, 16'h1a03, 0, 1 << ST_BAD_OPCODE);
+        while (waiting[3].size() != 0)
+            @(posedge clk);
+        sent = cycle;
+        bad_start = status_count[ST_BAD_OPCODE];
+        while (completed_by_die[3] == completions_before && cycle - sent <= TURN_BOUND)
+            @(posedge clk);
+        if (completed_by_die[3] == completions_before)
+            fail($sformatf("opcode-3 descriptor of die 3 sent at cycle %0d: no completion at cycle %0d, while %0d completions of dies 1 and 2 went out",
+                           sent, cycle, status_count[ST_BAD_OPCODE] - bad_start));
+        else
+            $display("cpl_order: opcode-3 descriptor of die 3 completed at cycle %0d, %0d after it was sent, behind %0d of dies 1 and 2",
+                     cycle, cycle - sent, status_count[ST_BAD_OPCODE] - bad_start - 1);
+
+        credit_pace = 0;
+        release_completions();
+        stop_stream();
+    endtask
+
     task automatic run_cpl_order();
         int erases;
         int programs;
@@ -1449,6 +1577,11 @@ module nfc_channel_tb;
         read_behind_held(1, buffer, "program");
         if (u_die1.programs != programs + 1)
             fail($sformatf("die 1 ran %0d programs, expected one", u_die1.programs - programs));
+
+        // completions of other dies keep coming, credits back within two cycles
+        cpl_delay_max = 1;
+        read_amid_stream();
+        turn_amid_stream();
     endtask
 
     task automatic run_dr3();

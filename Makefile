@@ -135,7 +135,8 @@ gds = cd $(if $(2),$(2),$(BUILD)/$(1)) && \
 # Timing repair on the routed database against extracted parasitics, for the
 # last few misses. It copies the database through when nothing misses.
 ECO_SCRIPTS := $(S)/load.tcl $(S)/eco.tcl $(S)/extract.tcl
-ECO_nfc_channel := ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_DIODE=sg13g2_antennanp
+ECO_nfc_channel := ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_DIODE=sg13g2_antennanp \
+	ECO_SCAN_DELAY="sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1"
 ECO_nfc := ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_DIODE=sg13g2_antennanp ECO_SRAM_NET_CELLS=all \
 	GRT_LAYER_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15"
 

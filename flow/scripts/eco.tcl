@@ -62,7 +62,59 @@ read_extracted $::env(STAGE_DIR)/$::env(STAGE_IN) ${stem}_before
 stage_summary eco_before {slow typ fast}
 report_check_types -max_slew -max_capacitance -violators > [stage_report eco_before_electrical.rpt]
 
+# The spare flops' SCE pins hang near the root of the scan_en tree, and at
+# the minimum input delay of -0.4 ns seven of them missed hold in shift mode
+# by up to 0.227 ns at fast in nfc-1.1-turn. The stage's functional
+# constraints hold scan_en by case analysis, so repair_timing never sees
+# them: with ECO_SCAN_DELAY each SCE pin gets those delay cells in front.
+proc spare_scan_pins {} {
+    set pins {}
+    if {![info exists ::env(ECO_SCAN_DELAY)]} {
+        return $pins
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_\d+_flop$} [$inst getName]]} {
+            continue
+        }
+        set pin [$inst findITerm SCE]
+        if {![string match *_scan_delay* [[$pin getNet] getName]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc spare_scan_delays {pins} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach pin $pins {
+        set flop [$pin getInst]
+        lassign [$flop getLocation] x y
+        set net [$pin getNet]
+        set stage 0
+        foreach master $::env(ECO_SCAN_DELAY) {
+            set name [$flop getName]_scan_delay[incr stage]
+            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            set next [odb::dbNet_create $block ${name}_net]
+            [$cell findITerm A] connect $net
+            [$cell findITerm X] connect $next
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            set net $next
+            incr added
+        }
+        $pin disconnect
+        $pin connect $net
+    }
+    global_connect
+    return $added
+}
+
+set spare_scan [spare_scan_pins]
 set found [misses]
+if {[llength $spare_scan]} {
+    lappend found spare_scan_enable
+}
 if {![llength $found]} {
     puts "eco: slack within the margins and no slew or capacitance miss at slow, typ\
         and fast, so $::env(STAGE_IN) is copied to $::env(STAGE_OUT) unchanged"
@@ -356,6 +408,9 @@ if {[lsearch -glob $found setup_*] >= 0} {
 }
 if {[lsearch -glob $found hold_*] >= 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+}
+if {[llength $spare_scan]} {
+    puts "eco: [spare_scan_delays $spare_scan] delay cells in front of [llength $spare_scan] spare flops' SCE pins"
 }
 
 set locked [lock_cells $cells_before]

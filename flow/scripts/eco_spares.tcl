@@ -4,6 +4,8 @@
 # the edit file's ::eco_avoid, or in ECO_AVOID by the routing stage, are not
 # taken.
 set ::eco_used {}
+set ::eco_copies [dict create]
+set ::eco_copy_count 0
 
 proc eco_register {name} {
     set escaped [string map {[ \\[ ] \\]} $name]
@@ -91,6 +93,55 @@ proc eco_spare {kind near} {
     return $best
 }
 
+proc eco_load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Liberty's fanout limit of 8 binds a net that the edit loads: at the limit,
+# the new load takes the output of a buffer on the net, or of a spare
+# inverter behind an inverter on it
+proc eco_below_limit {net} {
+    if {[eco_load_count $net] < 8} {
+        return $net
+    }
+    if {[dict exists $::eco_copies $net]} {
+        return [dict get $::eco_copies $net]
+    }
+    set copy ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+            continue
+        }
+        set out [$inst findITerm X]
+        if {$out eq "NULL"} {
+            set out [$inst findITerm Y]
+        }
+        if {[$out getNet] eq "NULL" || [eco_load_count [$out getNet]] >= 8} {
+            continue
+        }
+        if {$kind eq "buf"} {
+            set copy [$out getNet]
+        } else {
+            set copy [eco_gate inv $inst eco_copy_[incr ::eco_copy_count] [list A [$out getNet]]]
+        }
+        break
+    }
+    if {$copy eq ""} {
+        error "net [$net getName] is at the fanout limit, with no buffer or inverter on it below the limit"
+    }
+    puts "eco: [$net getName] is at the fanout limit, its new load takes [$copy getName]"
+    dict set ::eco_copies $net $copy
+    return $copy
+}
+
 # a spare gate driving a new net from the given nets, pins by name
 proc eco_gate {kind near output pins} {
     set block [ord::get_db_block]
@@ -108,7 +159,7 @@ proc eco_gate {kind near output pins} {
         $tie setDoNotTouch 0
         $iterm disconnect
         $tie setDoNotTouch 1
-        $iterm connect $net
+        $iterm connect [eco_below_limit $net]
     }
     set out [odb::dbNet_create $block $output]
     foreach iterm [$inst getITerms] {

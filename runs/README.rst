@@ -209,6 +209,16 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0
      - 0 / 0
      - 480,339 um2, 60.4% / 788,264 um2, 85.0%
+   * - ``nfc-1.1-turn``
+     - ``nfc_channel``, ``nfc``, both revisions 02h
+     - b81d9f5 to 3987844, one build folder from a clean clone, continued
+     - GDS, sign-off runs of four configurations, extracted
+     - +0.238 / +0.042
+     - 0
+     - +0.069 / +0.056 (fast)
+     - 0
+     - 0 / 0
+     - 481,012 um2, 60.4% / 792,973 um2
    * - ``nfc-1.1-order``
      - ``nfc_channel``, ``nfc``, both revisions 02h
      - 2680160 to 0ee7df3, one build folder from a clean clone, continued
@@ -250,7 +260,10 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0 / 0
      - 479,508 um2, 60.3% / 789,763 um2
 
-``nfc-1.1-order`` is the build of both levels with the completion order fix (record in
+``nfc-1.1-turn`` is the build of both levels with the completion turns and the ``scan_en`` chains
+(record in ``nfc-1.1-turn``): SIGNOFF PASS for both bases and the partition's revision 02h, the
+top's revision 02h failed ``goals`` alone (46 nets rerouted, goal 43), ``make handoff`` passed at both
+levels, and the budget table has six rows over. It is not a release build. ``nfc-1.1-order`` is the build of both levels with the completion order fix (record in
 ``nfc-1.1-order``): SIGNOFF PASS for both bases and both revisions 02h, ``make handoff`` passed at both levels, and the budget table has four rows over in the bases and five in revision 02h. It is not a
 release build. ``nfc-1.1-share`` continues the ``nfc-1.1-fixes`` build folder with the reset share bound in the top's constraints
 and the new routing of the metal-only stage (record in ``nfc-1.1-share``): SIGNOFF PASS for the top

@@ -15,29 +15,30 @@ on the same build, `make handoff` built and checked the hand-off of both levels,
 --release` gave SIGNOFF PASS for both levels; its figures are in its record and under Releases.
 
 The tree after 1.0.1 holds the work toward release 1.1, spare-cell clusters in both levels and
-revision 02h (`PACE` stores at most 851, `ID` revision 02h) made on them in metal only, and four
+revision 02h (`PACE` stores at most 851, `ID` revision 02h) made on them in metal only, and these
 fixes: every AXI4 request keeps the `AXI_ATTR` attributes with which it was presented until its
 handshake, the top's 2.0 ns share of the scan-mode reset path is a bound of the top's constraints
-at the partitions' reset pins, `scan_en` is timed in shift mode at both levels, and completions of
-one die leave in descriptor order while the completion queue is full. Both levels were laid out
-again with the last fix in build `nfc-1.1-order`, a build folder started empty from a clean
-checkout of 2680160, whose figures belong to commit 0ee7df3 (record
-`runs/nfc-1.1-order/record.rst`):
-- `nfc_channel`: **SIGNOFF PASS**, 29 checks; setup +0.458 ns at slow in func, +0.255 ns in shift,
-  hold +0.098 ns at fast
+at the partitions' reset pins, `scan_en` is timed in shift mode at both levels and reaches each
+partition on a repeater chain of its own, and completions of one die leave in descriptor order
+while completions of different dies take turns. Both levels were laid out again with the last
+fixes in build `nfc-1.1-turn`, a build folder started empty from a clean checkout of b81d9f5,
+whose figures belong to commit 3987844 (record `runs/nfc-1.1-turn/record.rst`):
+- `nfc_channel`: **SIGNOFF PASS**, 29 checks; setup +0.933 ns at slow in func, +0.238 ns in shift,
+  hold +0.069 ns at fast
 - `nfc_channel` revision 02h: **SIGNOFF PASS**, 31 checks; 0 cells added, removed, resized or
-  moved, 83 nets rerouted
-- `nfc`: **SIGNOFF PASS**, 30 checks; setup +0.007 ns at slow, hold +0.053 ns at fast, DRC 0 markers,
+  moved, 82 nets rerouted
+- `nfc`: **SIGNOFF PASS**, 30 checks; setup +0.042 ns at slow, hold +0.056 ns at fast, DRC 0 markers,
   LVS match
-- `nfc` revision 02h: **SIGNOFF PASS**, 32 checks; 0 cells added, removed, resized or moved, 37 nets
-  rerouted (at most 43), setup +0.006 ns at slow, hold +0.053 ns at fast
+- `nfc` revision 02h: **SIGNOFF FAIL**, `goals` alone (31 of 32 checks passed); 46 nets
+  rerouted against its goal of at most 43, 0 cells added, removed, resized or moved, setup
+  +0.040 ns at slow, hold +0.056 ns at fast
 - `make handoff`: HANDOFF CHECK PASSED at both levels, and every delivered constraint file timed
   within 0.1 ps of the project's set at every endpoint
 
 That build is not the release build of 1.1, which is one `make signoff` of one commit into an
-empty build folder, so 1.1 is **not released**. The builds before the completion order fix,
-`nfc-1.1-fixes` and `nfc-1.1-share`, are recorded in `runs/`. The earlier release builds of 1.1 that stopped are
-recorded in `runs/nfc-1.1-release/record.rst`.
+empty build folder, so 1.1 is **not released**. The builds before, `nfc-1.1-fixes`,
+`nfc-1.1-share` and `nfc-1.1-order`, are recorded in `runs/`. The earlier release builds of 1.1
+that stopped are recorded in `runs/nfc-1.1-release/record.rst`.
 
 Figures below name their run and commit; `runs/README.rst` lists every run, and
 `runs/nfc-1.0.1/record.rst` records the release build of 1.0.1.
@@ -63,38 +64,52 @@ Closed:
   waiting request. The top bench's `attr_hold` commits three times while an AW and an AR wait and
   checks their whole payload every cycle; it fails on the RTL before the fix (payload changed at
   cycle 9472) and passes after it. The memory model's stability check now covers all 56 payload bits
-- completion order with the completion queue full: a channel sends the completion in its
-  scheduler's register ahead of a read completion, since the scheduler moves a die's completion
-  there only once every read of that die has left (`chan_cpl`). The channel bench's `cpl_order`
-  holds the completion credits back across an erase and a read of one die and a program and a read
-  of another; it fails on the RTL before the fix (die 0's read completion ahead of its erase's at
-  cycle 13,617) and passes after it. The interface specification states what a channel does while
-  it cannot post a completion
+- completion order: of one die, a channel sends the completion in its scheduler's register ahead
+  of a read completion, since the scheduler moves a die's completion there only once every read of
+  that die has left; of different dies, the register's and the page buffers' completions take
+  turns (`chan_cpl`), and the register takes the dies' control-side completions in turn
+  (`chan_sched`). The channel bench's `cpl_order` holds the completion credits back across an erase
+  and a read of one die and a program and a read of another, then requires a read's completion
+  while opcode-3 descriptors of the other dies keep coming, and die 3's completion while dies 1
+  and 2 keep theirs queued. Each of its checks fails on the RTL before the fix that it covers
+  (cycles 13,617, 39,367 and 39,625) and passes after it. The interface specification states what
+  a channel does while it cannot post a completion
 - the top's reset share: `constraints/nfc/crossings.sdc` bounds both raw resets by 2.0 ns from the
   top's ports to each of the eight partition reset pins, each of which takes an output delay of zero
   so that the bound ends at the pin and not on the setup time of the partition's view. The flow,
   the ECO stage, sign-off and the delivered constraint files time it in func and shift; the
   top's final stage stops the build if a pin is not timed against 2.0 ns or misses it
-  (`flow/nfc/reset_pins.tcl`). Latest arrival 1.394 ns (`u_chan3/ring_rst_n`, +0.606 ns,
-  `nfc-1.1-order`)
+  (`flow/nfc/reset_pins.tcl`). Latest arrival 1.433 ns (`u_chan3/ring_rst_n`, +0.567 ns,
+  `nfc-1.1-turn`)
 - `scan_en` in shift mode: neither level holds it by case analysis in shift, so sign-off and the
-  flat run time its tree and the change from shift to capture under its 4.25 ns budget
-- both bases and both revisions 02h signed off (above, `nfc-1.1-order`), both modes, three
-  corners, DRC, LVS, IR drop, power, equivalence, comparison with the RTL, gate simulation, crossings, mutants and coverage; the top's revision
-  02h also `frozen` (0 cells changed) and its planted faults, `base_partition` caught by `levels`
-  and `base_rtl` by the bench
+  flat run time its tree and the change from shift to capture under its 4.25 ns budget. At the top
+  each partition's `scan_en` pin has a repeater chain of its own from a buffer at the port
+  (`flow/nfc/ports.tcl`), which took the pins from 6.176 to 6.597 ns after the mean `clk` arrival
+  (`nfc-1.1-order`) to 5.127 to 5.373 ns (`nfc-1.1-turn`). At the partition, the ECO stage puts
+  two delay cells in front of each spare flop's SCE pin, which missed shift-mode hold by up to
+  0.227 ns at fast without them (`ECO_SCAN_DELAY`)
+- both bases and the partition's revision 02h signed off (above, `nfc-1.1-turn`), both modes,
+  three corners, DRC, LVS, IR drop, power, equivalence, comparison with the RTL, gate simulation,
+  crossings, mutants and coverage. The top's revision 02h passed every check but `goals`,
+  `frozen` among them (0 cells changed), and its planted faults, `base_partition` caught by
+  `levels` and `base_rtl` by the bench
 - the metal-only routing stage (`flow/scripts/eco_metal_route.tcl`) gives a net that breaks an
   antenna rule the free spare diode nearest to the pin that breaks it, and the top's revision
   routes its changed nets with adjustments of 0.8 on Metal2 and Metal3 (`flow/nfc/eco.mk`), which
   took it from twelve failed sessions to four clean ones. The top's revision takes no gate of
   spare cluster 29, which lies among the dispatcher's credit logic (`flow/nfc/eco_edits.tcl`)
-- the ECO stage between routing and the final stage at both levels, with a second round at the top
-  on the first round's routed database (`make nfc-eco`, `make nfc_channel-eco`)
+- the ECO stage between routing and the final stage at both levels, with a second and a third
+  round at the top, each on the routed database of the round before (`make nfc-eco`, `make
+  nfc_channel-eco`). The top's rounds read +0.132, +0.212 and +0.208 ns by estimate and came out
+  at -0.158, -0.060 and +0.042 ns once routed (`nfc-1.1-turn`). Every ECO script and patch is in
+  the flow that built that layout; none was retired. A revision 02h edit that would load a net at
+  the fanout limit of 8 takes a buffer's output on it, or a spare inverter behind an inverter on
+  it (`flow/scripts/eco_spares.tcl`)
 - the stricter copy of the kit's antenna deck (as `signoff help closing` gives it, which lets a
-  ratio up to 220 stand against the limit of 200) marks no gate on the GDS of either level or
-  either revision 02h of `nfc-1.1-order` (`runs/nfc-1.1-order/antenna_strict.txt`). On
-  `nfc-1.1-share` the same deck read 239.5 and 224.2 at page-buffer gates of the partition's
-  earlier layout. It stands outside sign-off, whose `antenna` check and the kit's own deck pass
+  ratio up to 220 stand against the limit of 200) marks two gates of the top's strip, at 200.3,
+  in `nfc-1.1-turn` (`runs/nfc-1.1-turn/antenna_strict.txt`). It stands outside sign-off, whose
+  `antenna` check and the kit's own deck pass. Its gates inside the partition's SRAMs are open
+  (below)
 - the hand-off of 1.0.1 (`make handoff`): Liberty with `pg_pin` groups and related supply pins,
   abstracts with antenna areas on every signal pin, and one self-contained constraint file for each
   mode and corner that times exactly as the project's constraints do
@@ -108,70 +123,84 @@ Closed:
   catch both changes and fail on the base RTL
 
 Open:
-- the budget table in `nfc-1.1-order`: 128 of 132 rows within their budgets. Every `scan_en` row
-  is over its 4.25 ns, by 1.926 to 2.347 ns at slow, because the top's own port budget for
-  `scan_en` is also 4.25 ns and leaves its tree across the strip nothing. In the top's revision 02h
-  the minimum row of `wr_valid` (`u_chan2`) is also over, by 0.001 ns (in the base it meets its minimum with 0.000 ns to spare), while
-  flat hold passes. These rows stand in the pending list (`signoff/pending`). The other own checks
-  passed on both
+- the budget table in `nfc-1.1-turn`: 126 of 132 rows within their budgets. Every `scan_en` row
+  is over its 4.25 ns, by 0.877 to 1.123 ns at slow (1.926 to 2.347 ns in `nfc-1.1-order`),
+  because the top's own port budget for `scan_en` is also 4.25 ns and leaves the top's chain to
+  each partition nothing. The minimum rows of `wr_data` (`u_chan3`) and `wr_valid` (`u_chan2`) are
+  over by 0.029 and 0.009 ns at slow, while flat hold passes. These rows stand in the pending list
+  (`signoff/pending`). The other own checks passed on the bases
+- the views of the partition's revision 02h against its base: 29 of 30 pass; the revision moves
+  the `ring_clk` latency of 13 of 330 sinks at slow by more than the check's 10 ps, the most
+  10.778 ps (`nfc-1.1-turn`), while flat timing with both revisions in place passes (32 of 32). In
+  revision 02h the budget table's `wr_data` and `wr_valid` minimum rows are over by 0.030 and
+  0.011 ns
+- the top's revision 02h in `nfc-1.1-turn` reroutes 46 nets, over its goal of 43 (38 whose
+  pins change, with the tie nets of five spare diodes that antenna repair took, and 8 held nets in
+  the new wires' way), so its sign-off fails `goals`. The goal stands; fewer diodes or held nets
+  need another choice of spare gates on this layout, which has not been tried
 - release 1.1: its `make signoff` of one commit into an empty build folder has not run to
   completion with every configuration passing, and `make handoff` has run only on builds that
   are not release builds
 - `scan_en` into `ring_clk` registers: at the top it is bounded by one shift period (40 ns), not by
   the one-`clk`-period bound of the functional crossings, under which it missed by 2.552 ns at slow
   (`nfc-1.1-fixes` of 190011b); the partition still meets the tighter bound (its shift-mode setup
-  is +0.255 ns in `nfc-1.1-order`). The top's
-  budget of 4.25 ns for `scan_en` counts from the mean `clk` arrival for every chain, though the
-  budget table gives the chain's own clock
-- the top's setup margin at slow is thin: +0.007 ns after the second ECO round, +0.006 ns in its
-  revision 02h (`nfc-1.1-order`). The worst path is the dispatcher's credit logic, about 30 cells
-  from `u_dispatch.pop_request` to `u_dispatch.credit[35]`; a third ECO round repaired it by
-  estimate and lost 0.044 ns once routed
+  is +0.238 ns in `nfc-1.1-turn`). The top's budget of 4.25 ns for `scan_en` counts from the mean
+  `clk` arrival for every chain, though the budget table gives the chain's own clock
+- the top's setup margin at slow is thin: +0.042 ns after the third ECO round (`nfc-1.1-turn`). The worst path is the dispatcher's credit
+  logic, about 30 cells from `u_dispatch.last_grant[3]` to `u_dispatch.credit[19]`, which the ECO
+  rounds repair by estimate and lose in part once routed
+- outside sign-off: the stricter antenna deck marks 6 gates inside the page-buffer SRAMs of the
+  partition, at 203.0 to 225.0 against the limit of 200, in the base and revision 02h of
+  `nfc-1.1-turn`; two of them are over the 220 that may stand. Earlier layouts of the partition
+  had such gates too (239.5 and 224.2 in `nfc-1.1-share`, none in `nfc-1.1-order`)
 - outside sign-off: the kit's density deck fails every metal layer and Activ at both levels (no
   metal fill is inserted; fill is done at chip assembly, see the integration notes)
-- surviving mutants: the channel bench catches 27 of 30 (20 of 20 control) and the top bench 28 of
-  30 (20 of 20 control), above the bars (`nfc-1.1-order`). Five survivors remain, channel 0, 15 and
-  17 and top 19 and 24, for which no test at the ports can see the fault; the 1.0.1 release record
-  gives the argument for each. Channel 110, the sixth there, was caught in this run
-- cell counts above the plan: partition 19,505 logic cells against about 17,000, top
-  15,638 logic cells against about 12,000; the locked bound is twice the estimate, and both levels are
-  inside it
-- the revision 02h bench of the top holds 12 runs, the most that sign-off allows, so `attr_hold`
-  runs only in the base bench, whose RTL revision 02h keeps
+- surviving mutants: the channel bench catches 27 of 30 (20 of 20 control) and the top bench
+  27 of 30 (20 of 20 control), above the bars (`nfc-1.1-turn`). The survivors are channel 0, 14 and 17 and top 19, 24 and 25. For all
+  but top 25 no test at the ports can see the fault, and the 1.0.1 release record gives the
+  argument for each. Top 25 inverts `same_die` in `u_chan1.u_cpl`: the top bench has no test that
+  holds completion credits back while a read and a control-side completion of one die both wait,
+  so it misses it. The channel bench's `cpl_order` fails on the same change made by hand (die 0
+  order, cycle 13,617), but the channel's mutant list does not draw it
+  Mutant numbers follow the mutant list of each run, so channel 14 here is the
+  `u_timing_sync.src_load` term that was number 15 in `nfc-1.1-order`
+- cell counts above the plan: partition 19,519 logic cells against about 17,000, top
+  15,638 logic cells against about 12,000; the locked bound is twice the estimate, and both
+  levels are inside it
 
 ## Targets and results
 
-`nfc-1.1-order` is the build of both levels with the completion order fix (record in
-`runs/nfc-1.1-order`), in a build folder started empty from a clean checkout of 2680160; its
-figures belong to 0ee7df3. The sizes in the locked limits are bounds, set at twice the
+`nfc-1.1-turn` is the build of both levels with the completion turns and the `scan_en` chains
+(record in `runs/nfc-1.1-turn`), in a build folder started empty from a clean checkout of
+b81d9f5; its figures belong to 3987844. The sizes in the locked limits are bounds, set at twice the
 requirements' estimates; the planned sizes are the measured counts that the specification gives.
 The figures of release 1.0.1 are in its record.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| partition setup at slow, extracted | 8.51 ns, slack >= 0 | +0.458 ns in func, +0.255 ns in shift | `nfc-1.1-order`, SIGNOFF PASS |
-| partition hold, slow / typ / fast | >= 0 | +0.400 / +0.202 / +0.098 ns | `nfc-1.1-order` |
-| top setup at slow, extracted | >= 0 | +0.007 ns in func, +0.606 ns in shift | `nfc-1.1-order`, SIGNOFF PASS |
-| top hold, slow / typ / fast | >= 0 | +0.234 / +0.130 / +0.053 ns | `nfc-1.1-order` |
-| flat, all four positions, slow / fast | >= 0 | setup +0.290 ns in the partitions, +0.011 ns in the top; hold +0.130 / +0.054 ns at fast | `tests/flat_sta` on `nfc-1.1-order` |
-| budget table | every row within its budget | 128 of 132 rows within; the four `scan_en` rows over by 1.926 to 2.347 ns (pending) | `tests/budget_table` on `nfc-1.1-order` |
-| top's share of the scan-mode reset path | <= 2.0 ns at each partition pin | 1.394 ns at most (`u_chan3/ring_rst_n`, +0.606 ns against the constraints' 2.0 ns), func and shift | top final stage and sign-off, `nfc-1.1-order` |
-| scan flush, four-state reset | every chain, no unknown control output | 9 and 17 checks pass, 67 pass | `tests/scan_flush`, `tests/reset_x` on `nfc-1.1-order` |
-| top clock slew at typical | <= 150 ps | 131.7 ps at most, 0 of 6,902 pins over | `nfc-1.1-order` |
-| top port skew at slow, `clk` | <= 0.5 ns | 0.332 ns | `nfc-1.1-order` |
-| top electrical (slew, load, fanout) | within limits | 19 of 19 items pass, both modes, three corners | `nfc-1.1-order` |
-| read throughput, cycles a page | <= 5,300 | 5,185 (channel bench), 5,181 (top bench), 5,173 with AXI4 stalls | sign-off bench, `nfc-1.1-order` |
+| partition setup at slow, extracted | 8.51 ns, slack >= 0 | +0.933 ns in func, +0.238 ns in shift | `nfc-1.1-turn`, SIGNOFF PASS |
+| partition hold, slow / typ / fast | >= 0 | +0.163 / +0.113 / +0.069 ns | `nfc-1.1-turn` |
+| top setup at slow, extracted | >= 0 | +0.042 ns in func, +0.567 ns in shift | `nfc-1.1-turn`, SIGNOFF PASS |
+| top hold, slow / typ / fast | >= 0 | +0.228 / +0.117 / +0.056 ns | `nfc-1.1-turn` |
+| flat, all four positions, slow / fast | >= 0 | setup +0.239 ns in the partitions, +0.042 ns in the top; hold +0.060 / +0.056 ns at fast | `tests/flat_sta` on `nfc-1.1-turn` |
+| budget table | every row within its budget | 126 of 132 rows within; the four `scan_en` rows over by 0.877 to 1.123 ns, the minimum rows of `wr_data` (`u_chan3`) and `wr_valid` (`u_chan2`) by 0.029 and 0.009 ns (pending) | `tests/budget_table` on `nfc-1.1-turn` |
+| top's share of the scan-mode reset path | <= 2.0 ns at each partition pin | 1.433 ns at most (`u_chan3/ring_rst_n`, +0.567 ns against the constraints' 2.0 ns), func and shift | top final stage and sign-off, `nfc-1.1-turn` |
+| scan flush, four-state reset | every chain, no unknown control output | 9 and 17 checks pass, 67 pass | `tests/scan_flush`, `tests/reset_x` on `nfc-1.1-turn` |
+| top clock slew at typical | <= 150 ps | 111.9 ps at most, 0 of 6,902 pins over | `nfc-1.1-turn` |
+| top port skew at slow, `clk` | <= 0.5 ns | 0.346 ns | `nfc-1.1-turn` |
+| top electrical (slew, load, fanout) | within limits | 19 of 19 items pass, both modes, three corners | `nfc-1.1-turn` |
+| read throughput, cycles a page | <= 5,300 | 5,185 (channel bench), 5,181 (top bench), 5,173 with AXI4 stalls | sign-off bench, `nfc-1.1-turn` |
 | throughput at die-queue depths 2, 4, 8 | <= 5,300 | 5,181 at each, random, runs of four and stalled | `tests/throughput_depths.sh` (81604f5) |
-| command latency, idle die, free bus | <= 6 cycles | 5 | channel bench, `nfc-1.1-order` |
-| DRC, LVS, partition / top | clean | 0 markers, match / 0 markers, match | `nfc-1.1-order` |
-| static IR drop, partition / top | <= 2% / <= 1%, 3% in all | 0.035% / 0.059%, 0.091% in all on VDD (0.085% on VSS) | `nfc-1.1-order`, `tests/ir_share` |
-| partition utilization | 52% | 52.7% with spares (scan netlist and macros over core, limit 53.0%), 60.0% final | floorplan check and sign-off, `nfc-1.1-order` |
-| channels between partitions | <= 25 um | 20 um | floorplan check on `nfc-1.1-order` |
-| partition size | about 17,000 cells | 19,505 logic cells, 27,552 placed | `nfc-1.1-order` |
-| top size | about 12,000 cells | 15,638 logic cells, 30,339 placed (93,658 logic cells with the four partitions) | `nfc-1.1-order` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | channel 27 / 20, top 28 / 20 | `nfc-1.1-order` |
-| coverage, lines / branches | 90% / 90% | channel 99.2% / 98.9%, top 99.9% / 99.9% | `nfc-1.1-order` |
-| power, workload | | partition 27.11 mW, subsystem 132.96 mW | `nfc-1.1-order` |
+| command latency, idle die, free bus | <= 6 cycles | 5 | channel bench, `nfc-1.1-turn` |
+| DRC, LVS, partition / top | clean | 0 markers, match / 0 markers, match | `nfc-1.1-turn` |
+| static IR drop, partition / top | <= 2% / <= 1%, 3% in all | 0.040% / 0.052%, 0.092% in all on VDD (0.087% on VSS) | `nfc-1.1-turn`, `tests/ir_share` |
+| partition utilization | 52% | 52.8% with spares (scan netlist and macros over core, limit 53.0%), 60.4% final | floorplan check and sign-off, `nfc-1.1-turn` |
+| channels between partitions | <= 25 um | 20 um | floorplan check on `nfc-1.1-turn` |
+| partition size | about 17,000 cells | 19,519 logic cells, 27,902 placed | `nfc-1.1-turn` |
+| top size | about 12,000 cells | 15,638 logic cells, 30,364 placed (93,714 logic cells with the four partitions) | `nfc-1.1-turn` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | channel 27 / 20, top 27 / 20 | `nfc-1.1-turn` |
+| coverage, lines / branches | 90% / 90% | channel 99.2% / 98.9%, top 99.9% / 99.9% | `nfc-1.1-turn` |
+| power, workload | | partition 27.09 mW, subsystem 132.77 mW | `nfc-1.1-turn` |
 
 ## Releases
 
@@ -179,7 +208,7 @@ Each release is named by its commit; the repository holds no release tags.
 
 | release | commit | build | what it gives |
 |---|---|---|---|
-| 1.1 | not released | release build not run to completion; builds `nfc-1.1-dev`, `nfc-1.1-fixes`, `nfc-1.1-share`, `nfc-1.1-order` | spare cells in both levels, revision 02h in metal only, AXI4 attributes held with each request, completions of one die in order with the completion queue full |
+| 1.1 | not released | release build not run to completion; builds `nfc-1.1-dev`, `nfc-1.1-fixes`, `nfc-1.1-share`, `nfc-1.1-order`, `nfc-1.1-turn` | spare cells in both levels, revision 02h in metal only, AXI4 attributes held with each request, completions of one die in order and of different dies in turn, `scan_en` on its own chain to each partition |
 | 1.0.1 | 1791042 | `nfc-1.0.1`: `make signoff` and `make handoff` of 1791042 | hand-off views that a chip team can load and check, tests for the surviving mutants |
 | 1.0 | 0587497 | `nfc-release`: `make signoff` of 762e5c4 | first release, both levels signed off |
 

@@ -6,12 +6,12 @@ the top's ``scan_en`` chains below. While the partition was routed, the clone mo
 which adds the bench checks and changes no input of a layout stage. The partition's first sign-off
 failed (below), and the clone moved to f5ac4aa, which reran the partition from its ECO stage and
 the top from its tree stage, and then to 3987844, which adds the top's third ECO round. That round
-ran first in a copy of the folder and its database was taken over unchanged (the same inputs, so
-the stage's stamp was current). Commands, in the clone: ``make -j2 THREADS=7 nfc-final``, beside
+ran first in a copy of the folder, with ``THREADS=4``, and its database was taken over unchanged
+(the same inputs, so the stage's stamp was current). Commands, in the clone: ``make -j2 THREADS=7 nfc-final``, beside
 it ``make signoff-nfc_channel THREADS=4`` and ``make signoff-nfc_channel_eco THREADS=4`` once the
 partition's views were written, then ``make signoff-nfc THREADS=7`` and ``make signoff-nfc_eco
-THREADS=7`` side by side (each with ``-o`` for the stages already built), then ``make owncheck``
-and ``make owncheck-eco``. The build name is ``nfc-1.1-turn``, and its figures belong to commit
+THREADS=7`` side by side (each with ``-o`` for the stages already built), then ``make handoff``,
+``make owncheck`` and ``make owncheck-eco``. The build name is ``nfc-1.1-turn``, and its figures belong to commit
 3987844. It is not the release build of 1.1, which needs one ``make signoff`` of one commit into
 an empty folder.
 

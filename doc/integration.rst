@@ -379,8 +379,11 @@ in the columns of those gates. On the GDS
 of ``nfc_channel-diodes`` before its ECO, two of the four gates are clear, and one gate in the
 columns of ``A_ADDR[2]`` to ``A_ADDR[5]`` still reads 209 in ``u_page0`` and 224 in ``u_page1``
 against 200, and the deck reads the same on the partition of ``nfc-release``. On the GDS of
-``nfc-1.1-order``, laid out again from synthesis, it marks no gate at either level. The kit's own
-deck and the sign-off antenna check pass.
+``nfc-1.1-order`` it marked no gate at either level. On that of ``nfc-1.1-turn``, laid out again
+from synthesis, it marks six gates inside the page buffers at 203.0 to 225.0, two of them over the
+220 that the deck's use here lets stand, and two gates of the strip at 200.3. The chip's own
+antenna check must cover the page buffers' inputs. The kit's own deck and the sign-off antenna
+check pass.
 
 Constraints
 -----------
@@ -559,6 +562,6 @@ Open items
        flagged; no fill is inserted, and fill is done at chip assembly
      - kit's density deck on ``nfc-release``
    * - cell counts
-     - above the plan: partition 19,505 logic cells against about 17,000, top 15,638 against about
+     - above the plan: partition 19,519 logic cells against about 17,000, top 15,638 against about
        12,000; both within the locked bound of twice the estimate
-     - ``nfc-1.1-order``
+     - ``nfc-1.1-turn``

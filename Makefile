@@ -149,7 +149,7 @@ $(1)-cts: $(1)-place
 
 $(1)-route: $(1)-cts
 	$$(call hashed,$$(BUILD)/$(1)/global_route.stamp,$$(BUILD)/$(1)/cts.stamp $$(S)/global_route.tcl $$(S)/keepout.tcl \
-	  $$(wildcard flow/$(1)/diodes.tcl),\
+	  $$(S)/sram_diodes.tcl,\
 	  $$(call stage,$(1),global_route,4_cts.odb,5_1_global_route.odb))
 	$$(call hashed,$$(BUILD)/$(1)/route.stamp,$$(BUILD)/$(1)/global_route.stamp $$(S)/detail_route.tcl,\
 	  $$(call stage,$(1),detail_route,5_1_global_route.odb,5_2_route.odb))
@@ -222,7 +222,7 @@ nfc-cts: nfc-place nfc_channel-views
 	  $(call top_stage,cts_repair,4_1_cts.odb,4_2_cts_repair.odb))
 
 nfc-route: nfc-cts
-	$(call hashed,$(BUILD)/nfc/grt.stamp,$(BUILD)/nfc/cts_repair.stamp flow/nfc/route.tcl,\
+	$(call hashed,$(BUILD)/nfc/grt.stamp,$(BUILD)/nfc/cts_repair.stamp flow/nfc/route.tcl $(S)/sram_diodes.tcl,\
 	  $(call top_stage,route,4_2_cts_repair.odb,5_1_grt.odb))
 	$(call hashed,$(BUILD)/nfc/drt.stamp,$(BUILD)/nfc/grt.stamp flow/nfc/detail_route.tcl,\
 	  $(call top_stage,detail_route,5_1_grt.odb,5_2_route.odb))
@@ -330,7 +330,8 @@ OWN_CHECKS := \
 	"tests/reset_x/run.sh nfc_channel nfc" \
 	"tests/flat_sta/run.sh" \
 	"tests/budget_table/run.sh" \
-	"tests/ir_share/run.sh"
+	"tests/ir_share/run.sh" \
+	"tests/antenna_strict/run.sh"
 .PHONY: owncheck
 signoff: owncheck
 owncheck: signoff-nfc
@@ -436,7 +437,8 @@ OWN_CHECKS_ECO := \
 	"RTL=build/eco/src/rtl WORK=$(ECO_CHECK)/reset_x tests/reset_x/run.sh nfc_channel nfc" \
 	"CHANNEL_NETLIST=build/nfc_channel_eco/6_final.v CHANNEL_SPEF=build/nfc_channel_eco/6_final_CORNER.spef TOP_NETLIST=build/nfc_eco/6_final.v TOP_SPEF=build/nfc_eco/6_final_CORNER.spef FLAT=$(ECO_CHECK)/flat_sta tests/flat_sta/run.sh" \
 	"FLAT=$(ECO_CHECK)/flat_sta OUT=$(ECO_CHECK)/budget_table tests/budget_table/run.sh" \
-	"tests/ir_share/run.sh build/signoff/nfc_channel_eco/report.json build/signoff/nfc_eco/report.json"
+	"tests/ir_share/run.sh build/signoff/nfc_channel_eco/report.json build/signoff/nfc_eco/report.json" \
+	"WORK=$(ECO_CHECK)/antenna_strict tests/antenna_strict/run.sh nfc_channel_eco=build/nfc_channel_eco/6_final.gds:nfc_channel nfc_eco=build/nfc_eco/6_final.gds:nfc"
 .PHONY: owncheck-eco
 signoff: owncheck-eco
 owncheck-eco: signoff-nfc_eco

@@ -115,7 +115,13 @@ proc buffer_sram_inputs {} {
     return $added
 }
 puts "route: [buffer_sram_inputs] SRAM inputs driven by delay cells get a buffer of their own"
+
+# a diode beside every SRAM input pin, after the last repair that can split
+# a pin's net
+source $::env(NFC_ROOT)/flow/scripts/sram_diodes.tcl
 global_route -start_incremental
+place_sram_input_diodes $::env(DIODE_CELL) sram_diode
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_report congestion_repaired.rpt]
 

@@ -5,11 +5,7 @@ set_propagated_clock [all_clocks]
 source $::env(NFC_ROOT)/flow/scripts/keepout.tcl
 margin_keepout set
 
-# a level's own diodes at macro pins, before the first route
-set diodes $::env(NFC_ROOT)/flow/$::env(LEVEL)/diodes.tcl
-if {[file exists $diodes]} {
-    source $diodes
-}
+source $::env(NFC_ROOT)/flow/scripts/sram_diodes.tcl
 
 # Metal2 crowds first and slows the detailed router most, so it keeps the
 # largest reserve
@@ -29,7 +25,12 @@ global_route -end_incremental -congestion_report_file [stage_report congestion_r
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
+
+# a diode beside every SRAM input pin, after the last repair that can split
+# a pin's net
 global_route -start_incremental
+place_sram_input_diodes $::env(ANTENNA_DIODE) sram_diode
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_report congestion_timing.rpt]
 

@@ -209,7 +209,7 @@ clean:
 
 # top back end after placement: clock tree, routing and final views, each a
 # script of flow/nfc on the stage before it
-top_stage = $(call orfs,nfc,LEVEL=nfc STAGE_DIR=$(BUILD)/nfc STAGE_IN=$(2) STAGE_OUT=$(3)) \
+top_stage = $(call orfs,nfc,LEVEL=nfc STAGE_DIR=$(BUILD)/nfc STAGE_IN=$(2) STAGE_OUT=$(3) $(4)) \
 	run RUN_SCRIPT=$(ROOT)/flow/nfc/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(3))
 
 .PHONY: nfc-cts nfc-route nfc-eco nfc-final
@@ -231,14 +231,16 @@ nfc-route: nfc-cts
 # whose changed nets it then times with their own wires. A round's repair
 # times the nets that it changes without wires, so it reads better than it
 # routes: in the build of f5ac4aa the rounds read +0.132, +0.212 and +0.208 ns
-# and came out at -0.158, -0.060 and +0.042 ns once routed.
+# and came out at -0.158, -0.060 and +0.042 ns once routed. The second and
+# third run eco.tcl through flow/nfc/eco_round.tcl, which frees the router's
+# FIRM diodes on SRAM nets for the move to their pins.
 nfc-eco: nfc-route
 	$(call hashed,$(BUILD)/nfc/eco.stamp,$(BUILD)/nfc/drt.stamp flow/nfc/load.tcl $(ECO_SCRIPTS),\
 	  $(call stage,nfc,eco,5_2_route.odb,5_3_eco.odb,$(ECO_nfc)))
-	$(call hashed,$(BUILD)/nfc/eco2.stamp,$(BUILD)/nfc/eco.stamp flow/nfc/load.tcl $(ECO_SCRIPTS),\
-	  $(call stage,nfc,eco,5_3_eco.odb,5_4_eco.odb,$(ECO_nfc) ECO_SETUP_MARGIN=0.2))
-	$(call hashed,$(BUILD)/nfc/eco3.stamp,$(BUILD)/nfc/eco2.stamp flow/nfc/load.tcl $(ECO_SCRIPTS),\
-	  $(call stage,nfc,eco,5_4_eco.odb,5_5_eco.odb,$(ECO_nfc) ECO_SETUP_MARGIN=0.2))
+	$(call hashed,$(BUILD)/nfc/eco2.stamp,$(BUILD)/nfc/eco.stamp flow/nfc/load.tcl flow/nfc/eco_round.tcl $(ECO_SCRIPTS),\
+	  $(call top_stage,eco_round,5_3_eco.odb,5_4_eco.odb,$(ECO_nfc) ECO_SETUP_MARGIN=0.2))
+	$(call hashed,$(BUILD)/nfc/eco3.stamp,$(BUILD)/nfc/eco2.stamp flow/nfc/load.tcl flow/nfc/eco_round.tcl $(ECO_SCRIPTS),\
+	  $(call top_stage,eco_round,5_4_eco.odb,5_5_eco.odb,$(ECO_nfc) ECO_SETUP_MARGIN=0.2))
 
 # the final database; the GDS merges the SRAMs' and the partitions' own
 nfc-final: nfc-eco

@@ -1,16 +1,16 @@
 # A diode beside every connected input pin of every SRAM, at both levels.
 #
 # The kit's SRAM LEF gives each input pin a gate area and a partial metal
-# area on Metal2, but the SRAM's own wire from the pin to its gates takes up
-# to 41% of the antenna limit, more than that figure gives. The router's
-# antenna repair therefore passes nets whose gates inside the SRAM break the
-# limit once the GDS is read flat, as the kit's stricter antenna deck (the
-# recipe in the sign-off tool's closing notes) does; and each new route moves
-# such faults to other pins, so every input pin gets a diode, not only those
-# found before. A diode counts only from the metal that joins it, so it is
-# placed in the first row beyond the macro's keep-out, in the pin's column,
-# where the router joins it on the lower layers; legalization then moves it
-# and its neighbours by as little as it can.
+# area on Metal2, and the router's antenna repair passes every SRAM net by
+# them. The kit's stricter antenna deck (the recipe in the sign-off tool's
+# closing notes) reads the GDS flat, with the metal and gates inside the
+# SRAM, and marked gates inside the page buffers at up to 225.0 against 200
+# in nfc-1.1-turn; each new route moved such gates to other pins. So every
+# input pin gets a diode, not only those found before. A diode counts only
+# from the metal that joins it, so it is placed in the first row beyond the
+# macro's keep-out, in the pin's column, where the wire that joins it to the
+# pin is short; legalization then moves it and its neighbours by as little
+# as it can.
 #
 # Called after the last timing repair of the level's first global route, so
 # that no buffer that repair adds splits a pin from its diode. The caller

@@ -353,37 +353,43 @@ out for want of gate areas before, and passed. The top still places a diode
 drives, since the figures leave out the wires inside the partition. The router repairs antennas with
 the same diode at both levels.
 
-.. list-table:: Diodes
+.. list-table:: Diodes (``nfc-1.1-diodes``)
    :header-rows: 1
 
    * - level
      - at partition pins
-     - at page-buffer pins
+     - at SRAM input pins
      - from the router
-     - run
    * - ``nfc``
      - 1,268
-     - 
-     - 61 (31 and 7 in routing, 23 in the ECO)
-     - ``nfc-1.0.1``
+     - 434
+     - 74 (33 at global route, 10 in detailed routing, 31 in the first ECO round)
    * - ``nfc_channel``
      - 
-     - 5
-     - 34 (28 in routing, 6 in the ECO)
-     - ``nfc-1.0.1``, as in ``nfc_channel-diodes``
+     - 566
+     - 70 (24 at global route, 2 in detailed routing, 44 in the ECO)
 
-The router's antenna check, which reads the gate and metal areas of the kit's SRAM LEF, passes the
-page buffers' inputs, while the kit's stricter antenna deck flagged four gates in their columns on
-the GDS of ``nfc_channel-freeze``. Five page-buffer input pins therefore get a diode of their own,
-in the columns of those gates. On the GDS
-of ``nfc_channel-diodes`` before its ECO, two of the four gates are clear, and one gate in the
-columns of ``A_ADDR[2]`` to ``A_ADDR[5]`` still reads 209 in ``u_page0`` and 224 in ``u_page1``
-against 200, and the deck reads the same on the partition of ``nfc-release``. On the GDS of
-``nfc-1.1-order`` it marked no gate at either level. On that of ``nfc-1.1-turn``, laid out again
-from synthesis, it marks six gates inside the page buffers at 203.0 to 225.0, two of them over the
-220 that the deck's use here lets stand, and two gates of the strip at 200.3. The chip's own
-antenna check must cover the page buffers' inputs. The kit's own deck and the sign-off antenna
-check pass.
+The router's antenna check reads the gate area and the Metal2 partial metal area that the kit's SRAM
+LEF gives each input pin, while the kit's antenna deck made stricter (the recipe in the sign-off
+tool's closing notes for ihp-sg13g2) reads the GDS flat, with the metal and gates inside the SRAM.
+On the partition of ``nfc-1.1-turn``, which had diodes on five page-buffer pins only, the stricter
+deck marked six gates inside the page buffers at 203.0 to 225.0 that the router's check passed, and
+each new route of the partition had moved such gates to other pins. Every connected SRAM input pin at both levels therefore gets a diode of its own
+(``flow/scripts/sram_diodes.tcl``), in the pin's column in the first row beyond the macro's
+keep-out, where the wire that joins it to the pin is short. The diodes are placed after the last
+timing repair of the first global route, so that no repair buffer splits a pin from its diode. At
+the top, where the ECO stage moves every diode on an SRAM pin's net that lies more than 60 um from
+a pin of the net next to that pin, a net that feeds several pins (the byte masks) keeps its diodes
+but not always one beside each pin.
+
+``tests/antenna_strict/run.sh`` writes the stricter deck from the kit's at run time and reads both
+levels' GDS with it, in ``make owncheck`` (bases) and ``make owncheck-eco`` (revision 02h). It
+fails on a gate over 220, the ratio that may stand with this deck against the limit of 200, and
+lists every gate at or over 200; ``tests/antenna_strict/bad_input.sh`` shows its parser failing on a gate
+at 226, on a marker without a ratio and on a missing report. On the GDS of ``nfc-1.1-diodes`` it
+marks no gate at or over 200 at either level, in the bases and in both revisions 02h
+(``runs/nfc-1.1-diodes/antenna_strict.txt``). The kit's own deck and
+the sign-off antenna check pass.
 
 Constraints
 -----------
@@ -564,4 +570,4 @@ Open items
    * - cell counts
      - above the plan: partition 19,519 logic cells against about 17,000, top 15,638 against about
        12,000; both within the locked bound of twice the estimate
-     - ``nfc-1.1-turn``
+     - ``nfc-1.1-diodes``

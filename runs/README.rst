@@ -209,6 +209,16 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0
      - 0 / 0
      - 480,339 um2, 60.4% / 788,264 um2, 85.0%
+   * - ``nfc-1.1-diodes``
+     - ``nfc_channel``, ``nfc``, both revisions 02h
+     - f4edf90 to 3ba16f7, one build folder started empty, continued
+     - GDS, sign-off runs of four configurations, extracted
+     - +0.174 / +0.008
+     - 0
+     - +0.097 / +0.054 (fast)
+     - 0
+     - 0 / 0
+     - 483,973 um2, 60.6% / 793,003 um2, 85.0%
    * - ``nfc-1.1-turn``
      - ``nfc_channel``, ``nfc``, both revisions 02h
      - b81d9f5 to 3987844, one build folder from a clean clone, continued
@@ -260,7 +270,10 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0 / 0
      - 479,508 um2, 60.3% / 789,763 um2
 
-``nfc-1.1-turn`` is the build of both levels with the completion turns and the ``scan_en`` chains
+``nfc-1.1-diodes`` is the build of both levels with a diode on every SRAM input pin (record in
+``nfc-1.1-diodes``): SIGNOFF PASS for all four configurations, the top's revision 02h with 38
+nets rerouted against its goal of 43; the stricter antenna deck marks no gate at either level, and
+the budget table has eight rows over; ``make handoff`` was not run on it. It is not a release build. ``nfc-1.1-turn`` is the build of both levels with the completion turns and the ``scan_en`` chains
 (record in ``nfc-1.1-turn``): SIGNOFF PASS for both bases and the partition's revision 02h, the
 top's revision 02h failed ``goals`` alone (46 nets rerouted, goal 43), ``make handoff`` passed at both
 levels, and the budget table has six rows over. It is not a release build. ``nfc-1.1-order`` is the build of both levels with the completion order fix (record in

@@ -19,25 +19,26 @@ revision 02h (`PACE` stores at most 851, `ID` revision 02h) made on them in meta
 fixes: every AXI4 request keeps the `AXI_ATTR` attributes with which it was presented until its
 handshake, the top's 2.0 ns share of the scan-mode reset path is a bound of the top's constraints
 at the partitions' reset pins, `scan_en` is timed in shift mode at both levels and reaches each
-partition on a repeater chain of its own, and completions of one die leave in descriptor order
-while completions of different dies take turns. Both levels were laid out again with the last
-fixes in build `nfc-1.1-turn`, a build folder started empty from a clean checkout of b81d9f5,
-whose figures belong to commit 3987844 (record `runs/nfc-1.1-turn/record.rst`):
-- `nfc_channel`: **SIGNOFF PASS**, 29 checks; setup +0.933 ns at slow in func, +0.238 ns in shift,
-  hold +0.069 ns at fast
+partition on a repeater chain of its own, completions of one die leave in descriptor order
+while completions of different dies take turns, and every SRAM input pin at both levels has an
+antenna diode of its own. Both levels were laid out again in build `nfc-1.1-diodes`, a build
+folder started empty, whose figures belong to commit 3ba16f7 (record
+`runs/nfc-1.1-diodes/record.rst`):
+- `nfc_channel`: **SIGNOFF PASS**, 29 checks; setup +0.793 ns at slow in func, +0.174 ns in shift,
+  hold +0.097 ns at fast
 - `nfc_channel` revision 02h: **SIGNOFF PASS**, 31 checks; 0 cells added, removed, resized or
-  moved, 82 nets rerouted
-- `nfc`: **SIGNOFF PASS**, 30 checks; setup +0.042 ns at slow, hold +0.056 ns at fast, DRC 0 markers,
+  moved, 83 nets rerouted
+- `nfc`: **SIGNOFF PASS**, 30 checks; setup +0.008 ns at slow, hold +0.054 ns at fast, DRC 0 markers,
   LVS match
-- `nfc` revision 02h: **SIGNOFF FAIL**, `goals` alone (31 of 32 checks passed); 46 nets
-  rerouted against its goal of at most 43, 0 cells added, removed, resized or moved, setup
-  +0.040 ns at slow, hold +0.056 ns at fast
-- `make handoff`: HANDOFF CHECK PASSED at both levels, and every delivered constraint file timed
-  within 0.1 ps of the project's set at every endpoint
+- `nfc` revision 02h: **SIGNOFF PASS**, 32 checks; 0 cells added, removed, resized or moved, 38
+  nets rerouted against its goal of at most 43, setup +0.008 ns at slow, hold +0.054 ns at fast
+- the stricter antenna deck (`tests/antenna_strict/run.sh`): no gate at or over 200 in the GDS
+  of either level, bases and revisions 02h alike
+- `make handoff` was not run on this build; it passed at both levels on `nfc-1.1-turn`
 
 That build is not the release build of 1.1, which is one `make signoff` of one commit into an
 empty build folder, so 1.1 is **not released**. The builds before, `nfc-1.1-fixes`,
-`nfc-1.1-share` and `nfc-1.1-order`, are recorded in `runs/`. The earlier release builds of 1.1
+`nfc-1.1-share`, `nfc-1.1-order` and `nfc-1.1-turn`, are recorded in `runs/`. The earlier release builds of 1.1
 that stopped are recorded in `runs/nfc-1.1-release/record.rst`.
 
 Figures below name their run and commit; `runs/README.rst` lists every run, and
@@ -79,20 +80,20 @@ Closed:
   so that the bound ends at the pin and not on the setup time of the partition's view. The flow,
   the ECO stage, sign-off and the delivered constraint files time it in func and shift; the
   top's final stage stops the build if a pin is not timed against 2.0 ns or misses it
-  (`flow/nfc/reset_pins.tcl`). Latest arrival 1.433 ns (`u_chan3/ring_rst_n`, +0.567 ns,
-  `nfc-1.1-turn`)
+  (`flow/nfc/reset_pins.tcl`). Latest arrival 1.378 ns (`u_chan3/ring_rst_n`, +0.622 ns,
+  `nfc-1.1-diodes`)
 - `scan_en` in shift mode: neither level holds it by case analysis in shift, so sign-off and the
   flat run time its tree and the change from shift to capture under its 4.25 ns budget. At the top
   each partition's `scan_en` pin has a repeater chain of its own from a buffer at the port
   (`flow/nfc/ports.tcl`), which took the pins from 6.176 to 6.597 ns after the mean `clk` arrival
-  (`nfc-1.1-order`) to 5.127 to 5.373 ns (`nfc-1.1-turn`). At the partition, the ECO stage puts
+  (`nfc-1.1-order`) to 5.141 to 5.372 ns (`nfc-1.1-diodes`). At the partition, the ECO stage puts
   two delay cells in front of each spare flop's SCE pin, which missed shift-mode hold by up to
   0.227 ns at fast without them (`ECO_SCAN_DELAY`)
-- both bases and the partition's revision 02h signed off (above, `nfc-1.1-turn`), both modes,
-  three corners, DRC, LVS, IR drop, power, equivalence, comparison with the RTL, gate simulation,
-  crossings, mutants and coverage. The top's revision 02h passed every check but `goals`,
-  `frozen` among them (0 cells changed), and its planted faults, `base_partition` caught by
-  `levels` and `base_rtl` by the bench
+- both bases and both revisions 02h signed off (above, `nfc-1.1-diodes`), both modes, three
+  corners, DRC, LVS, IR drop, power, equivalence, comparison with the RTL, gate simulation,
+  crossings, mutants and coverage. The top's revision 02h passed `goals` (38 nets rerouted, goal
+  43) and `frozen` (0 cells changed), and its planted faults, `base_partition` caught by `levels`
+  and `base_rtl` by the bench
 - the metal-only routing stage (`flow/scripts/eco_metal_route.tcl`) gives a net that breaks an
   antenna rule the free spare diode nearest to the pin that breaks it, and the top's revision
   routes its changed nets with adjustments of 0.8 on Metal2 and Metal3 (`flow/nfc/eco.mk`), which
@@ -100,16 +101,25 @@ Closed:
   spare cluster 29, which lies among the dispatcher's credit logic (`flow/nfc/eco_edits.tcl`)
 - the ECO stage between routing and the final stage at both levels, with a second and a third
   round at the top, each on the routed database of the round before (`make nfc-eco`, `make
-  nfc_channel-eco`). The top's rounds read +0.132, +0.212 and +0.208 ns by estimate and came out
-  at -0.158, -0.060 and +0.042 ns once routed (`nfc-1.1-turn`). Every ECO script and patch is in
-  the flow that built that layout; none was retired. A revision 02h edit that would load a net at
+  nfc_channel-eco`). The second and third rounds run through `flow/nfc/eco_round.tcl`, which frees
+  the router's FIRM diodes on SRAM nets for the move to their pins. The top's rounds came out at
+  -0.223, +0.095 and +0.008 ns once routed, from -0.429 ns before them (`nfc-1.1-diodes`). Every
+  ECO script and patch is in the flow that built that layout; none was retired. A revision 02h edit that would load a net at
   the fanout limit of 8 takes a buffer's output on it, or a spare inverter behind an inverter on
   it (`flow/scripts/eco_spares.tcl`)
-- the stricter copy of the kit's antenna deck (as `signoff help closing` gives it, which lets a
-  ratio up to 220 stand against the limit of 200) marks two gates of the top's strip, at 200.3,
-  in `nfc-1.1-turn` (`runs/nfc-1.1-turn/antenna_strict.txt`). It stands outside sign-off, whose
-  `antenna` check and the kit's own deck pass. Its gates inside the partition's SRAMs are open
-  (below)
+- antenna diodes at the SRAMs: every connected SRAM input pin at both levels gets an
+  `sg13g2_antennanp` of its own in its column beyond the macro's keep-out, placed after the last
+  timing repair of the first global route (`flow/scripts/sram_diodes.tcl`; 566 at the partition,
+  434 at the top in `nfc-1.1-diodes`), since the stricter deck below, which reads the metal and
+  gates inside the SRAMs, marked gates there that the router's antenna check passed, and each new
+  route moved them to other pins. The kit's antenna deck made
+  stricter (as `signoff help closing` gives it, which lets a ratio up to 220 stand against the
+  limit of 200) is an own check, `tests/antenna_strict/run.sh`, in `make owncheck` and `make
+  owncheck-eco`; it fails on a gate over 220 and lists every gate at or over 200 (bad inputs:
+  `tests/antenna_strict/bad_input.sh`). On `nfc-1.1-diodes` it marks no gate at either level
+  (`runs/nfc-1.1-diodes/antenna_strict.txt`), where `nfc-1.1-turn` had six inside the page buffers
+  at 203.0 to 225.0 and two of the strip at 200.3. It stands outside sign-off, whose `antenna`
+  check and the kit's own deck pass
 - the hand-off of 1.0.1 (`make handoff`): Liberty with `pg_pin` groups and related supply pins,
   abstracts with antenna areas on every signal pin, and one self-contained constraint file for each
   mode and corner that times exactly as the project's constraints do
@@ -123,40 +133,32 @@ Closed:
   catch both changes and fail on the base RTL
 
 Open:
-- the budget table in `nfc-1.1-turn`: 126 of 132 rows within their budgets. Every `scan_en` row
-  is over its 4.25 ns, by 0.877 to 1.123 ns at slow (1.926 to 2.347 ns in `nfc-1.1-order`),
-  because the top's own port budget for `scan_en` is also 4.25 ns and leaves the top's chain to
-  each partition nothing. The minimum rows of `wr_data` (`u_chan3`) and `wr_valid` (`u_chan2`) are
-  over by 0.029 and 0.009 ns at slow, while flat hold passes. These rows stand in the pending list
-  (`signoff/pending`). The other own checks passed on the bases
+- the budget table in `nfc-1.1-diodes`: 124 of 132 rows within their budgets. Every `scan_en` row
+  is over its 4.25 ns, by 0.891 to 1.122 ns at slow, because the top's own port budget for
+  `scan_en` is also 4.25 ns and leaves the top's chain to each partition nothing. The minimum rows
+  of `cpl_credit` (`u_chan0`), `rd_credit` (`u_chan3`), `wr_data` (`u_chan3`) and `wr_valid`
+  (`u_chan2`) are over by 0.063, 0.050, 0.028 and 0.011 ns at slow, while flat hold passes; the
+  first two are new on this layout. These rows stand in the pending list (`signoff/pending`). The
+  other own checks passed on the bases
 - the views of the partition's revision 02h against its base: 29 of 30 pass; the revision moves
-  the `ring_clk` latency of 13 of 330 sinks at slow by more than the check's 10 ps, the most
-  10.778 ps (`nfc-1.1-turn`), while flat timing with both revisions in place passes (32 of 32). In
-  revision 02h the budget table's `wr_data` and `wr_valid` minimum rows are over by 0.030 and
-  0.011 ns
-- the top's revision 02h in `nfc-1.1-turn` reroutes 46 nets, over its goal of 43 (38 whose
-  pins change, with the tie nets of five spare diodes that antenna repair took, and 8 held nets in
-  the new wires' way), so its sign-off fails `goals`. The goal stands; fewer diodes or held nets
-  need another choice of spare gates on this layout, which has not been tried
+  the `ring_clk` latency of 95 of 330 sinks at slow by more than the check's 10 ps, the most
+  13.061 ps (`nfc-1.1-diodes`), while flat timing with both revisions in place passes (32 of 32). In
+  revision 02h the budget table has the same eight rows over
 - release 1.1: its `make signoff` of one commit into an empty build folder has not run to
   completion with every configuration passing, and `make handoff` has run only on builds that
   are not release builds
 - `scan_en` into `ring_clk` registers: at the top it is bounded by one shift period (40 ns), not by
   the one-`clk`-period bound of the functional crossings, under which it missed by 2.552 ns at slow
   (`nfc-1.1-fixes` of 190011b); the partition still meets the tighter bound (its shift-mode setup
-  is +0.238 ns in `nfc-1.1-turn`). The top's budget of 4.25 ns for `scan_en` counts from the mean
+  is +0.174 ns in `nfc-1.1-diodes`). The top's budget of 4.25 ns for `scan_en` counts from the mean
   `clk` arrival for every chain, though the budget table gives the chain's own clock
-- the top's setup margin at slow is thin: +0.042 ns after the third ECO round (`nfc-1.1-turn`). The worst path is the dispatcher's credit
-  logic, about 30 cells from `u_dispatch.last_grant[3]` to `u_dispatch.credit[19]`, which the ECO
-  rounds repair by estimate and lose in part once routed
-- outside sign-off: the stricter antenna deck marks 6 gates inside the page-buffer SRAMs of the
-  partition, at 203.0 to 225.0 against the limit of 200, in the base and revision 02h of
-  `nfc-1.1-turn`; two of them are over the 220 that may stand. Earlier layouts of the partition
-  had such gates too (239.5 and 224.2 in `nfc-1.1-share`, none in `nfc-1.1-order`)
+- the top's setup margin at slow is thin: +0.008 ns at sign-off (`nfc-1.1-diodes`; +0.042 ns in `nfc-1.1-turn`). The ECO rounds repair
+  by estimate and lose part of it once routed: the second round routed at +0.095 ns and the third
+  at +0.008 ns by the ECO stage's own extraction (`nfc-1.1-diodes`)
 - outside sign-off: the kit's density deck fails every metal layer and Activ at both levels (no
   metal fill is inserted; fill is done at chip assembly, see the integration notes)
 - surviving mutants: the channel bench catches 27 of 30 (20 of 20 control) and the top bench
-  27 of 30 (20 of 20 control), above the bars (`nfc-1.1-turn`). The survivors are channel 0, 14 and 17 and top 19, 24 and 25. For all
+  27 of 30 (20 of 20 control), above the bars (`nfc-1.1-diodes`). The survivors are channel 0, 14 and 17 and top 19, 24 and 25. For all
   but top 25 no test at the ports can see the fault, and the 1.0.1 release record gives the
   argument for each. Top 25 inverts `same_die` in `u_chan1.u_cpl`: the top bench has no test that
   holds completion credits back while a read and a control-side completion of one die both wait,
@@ -170,37 +172,37 @@ Open:
 
 ## Targets and results
 
-`nfc-1.1-turn` is the build of both levels with the completion turns and the `scan_en` chains
-(record in `runs/nfc-1.1-turn`), in a build folder started empty from a clean checkout of
-b81d9f5; its figures belong to 3987844. The sizes in the locked limits are bounds, set at twice the
-requirements' estimates; the planned sizes are the measured counts that the specification gives.
-The figures of release 1.0.1 are in its record.
+`nfc-1.1-diodes` is the build of both levels with a diode on every SRAM input pin (record in
+`runs/nfc-1.1-diodes`), in a build folder started empty; its figures belong to 3ba16f7. The
+sizes in the locked limits are bounds, set at twice the requirements' estimates; the planned sizes
+are the measured counts that the specification gives. The figures of release 1.0.1 are in its
+record.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| partition setup at slow, extracted | 8.51 ns, slack >= 0 | +0.933 ns in func, +0.238 ns in shift | `nfc-1.1-turn`, SIGNOFF PASS |
-| partition hold, slow / typ / fast | >= 0 | +0.163 / +0.113 / +0.069 ns | `nfc-1.1-turn` |
-| top setup at slow, extracted | >= 0 | +0.042 ns in func, +0.567 ns in shift | `nfc-1.1-turn`, SIGNOFF PASS |
-| top hold, slow / typ / fast | >= 0 | +0.228 / +0.117 / +0.056 ns | `nfc-1.1-turn` |
-| flat, all four positions, slow / fast | >= 0 | setup +0.239 ns in the partitions, +0.042 ns in the top; hold +0.060 / +0.056 ns at fast | `tests/flat_sta` on `nfc-1.1-turn` |
-| budget table | every row within its budget | 126 of 132 rows within; the four `scan_en` rows over by 0.877 to 1.123 ns, the minimum rows of `wr_data` (`u_chan3`) and `wr_valid` (`u_chan2`) by 0.029 and 0.009 ns (pending) | `tests/budget_table` on `nfc-1.1-turn` |
-| top's share of the scan-mode reset path | <= 2.0 ns at each partition pin | 1.433 ns at most (`u_chan3/ring_rst_n`, +0.567 ns against the constraints' 2.0 ns), func and shift | top final stage and sign-off, `nfc-1.1-turn` |
-| scan flush, four-state reset | every chain, no unknown control output | 9 and 17 checks pass, 67 pass | `tests/scan_flush`, `tests/reset_x` on `nfc-1.1-turn` |
-| top clock slew at typical | <= 150 ps | 111.9 ps at most, 0 of 6,902 pins over | `nfc-1.1-turn` |
-| top port skew at slow, `clk` | <= 0.5 ns | 0.346 ns | `nfc-1.1-turn` |
-| top electrical (slew, load, fanout) | within limits | 19 of 19 items pass, both modes, three corners | `nfc-1.1-turn` |
-| read throughput, cycles a page | <= 5,300 | 5,185 (channel bench), 5,181 (top bench), 5,173 with AXI4 stalls | sign-off bench, `nfc-1.1-turn` |
+| partition setup at slow, extracted | 8.51 ns, slack >= 0 | +0.793 ns in func, +0.174 ns in shift | `nfc-1.1-diodes`, SIGNOFF PASS |
+| partition hold, slow / typ / fast | >= 0 | +0.394 / +0.201 / +0.097 ns | `nfc-1.1-diodes` |
+| top setup at slow, extracted | >= 0 | +0.008 ns in func, +0.622 ns in shift | `nfc-1.1-diodes`, SIGNOFF PASS |
+| top hold, slow / typ / fast | >= 0 | +0.250 / +0.129 / +0.054 ns | `nfc-1.1-diodes` |
+| flat, all four positions, slow / fast | >= 0 | setup +0.239 ns in the partitions, +0.008 ns in the top; hold +0.122 / +0.055 ns at fast | `tests/flat_sta` on `nfc-1.1-diodes` |
+| budget table | every row within its budget | 124 of 132 rows within; the four `scan_en` rows over by 0.891 to 1.122 ns, the minimum rows of `cpl_credit` (`u_chan0`), `rd_credit` (`u_chan3`), `wr_data` (`u_chan3`) and `wr_valid` (`u_chan2`) by 0.063, 0.050, 0.028 and 0.011 ns (pending) | `tests/budget_table` on `nfc-1.1-diodes` |
+| top's share of the scan-mode reset path | <= 2.0 ns at each partition pin | 1.378 ns at most (`u_chan3/ring_rst_n`, +0.622 ns against the constraints' 2.0 ns), func and shift | top final stage and sign-off, `nfc-1.1-diodes` |
+| scan flush, four-state reset | every chain, no unknown control output | 9 and 17 checks pass, 67 pass | `tests/scan_flush`, `tests/reset_x` on `nfc-1.1-diodes` |
+| top clock slew at typical | <= 150 ps | 120.4 ps at most | `nfc-1.1-diodes` |
+| top port skew at slow, `clk` | <= 0.5 ns | 0.345 ns | `nfc-1.1-diodes` |
+| top electrical (slew, load, fanout) | within limits | 19 of 19 items pass, both modes, three corners | `nfc-1.1-diodes` |
+| read throughput, cycles a page | <= 5,300 | 5,185 (channel bench), 5,181 (top bench), 5,173 with AXI4 stalls | sign-off bench, `nfc-1.1-diodes` |
 | throughput at die-queue depths 2, 4, 8 | <= 5,300 | 5,181 at each, random, runs of four and stalled | `tests/throughput_depths.sh` (81604f5) |
-| command latency, idle die, free bus | <= 6 cycles | 5 | channel bench, `nfc-1.1-turn` |
-| DRC, LVS, partition / top | clean | 0 markers, match / 0 markers, match | `nfc-1.1-turn` |
-| static IR drop, partition / top | <= 2% / <= 1%, 3% in all | 0.040% / 0.052%, 0.092% in all on VDD (0.087% on VSS) | `nfc-1.1-turn`, `tests/ir_share` |
-| partition utilization | 52% | 52.8% with spares (scan netlist and macros over core, limit 53.0%), 60.4% final | floorplan check and sign-off, `nfc-1.1-turn` |
-| channels between partitions | <= 25 um | 20 um | floorplan check on `nfc-1.1-turn` |
-| partition size | about 17,000 cells | 19,519 logic cells, 27,902 placed | `nfc-1.1-turn` |
-| top size | about 12,000 cells | 15,638 logic cells, 30,364 placed (93,714 logic cells with the four partitions) | `nfc-1.1-turn` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | channel 27 / 20, top 27 / 20 | `nfc-1.1-turn` |
-| coverage, lines / branches | 90% / 90% | channel 99.2% / 98.9%, top 99.9% / 99.9% | `nfc-1.1-turn` |
-| power, workload | | partition 27.09 mW, subsystem 132.77 mW | `nfc-1.1-turn` |
+| command latency, idle die, free bus | <= 6 cycles | 5 | channel bench, `nfc-1.1-diodes` |
+| DRC, LVS, partition / top | clean | 0 markers, match / 0 markers, match | `nfc-1.1-diodes` |
+| static IR drop, partition / top | <= 2% / <= 1%, 3% in all | 0.036% / 0.077%, 0.112% in all on VDD (0.086% on VSS) | `nfc-1.1-diodes`, `tests/ir_share` |
+| partition utilization | 52% | 52.8% with spares (scan netlist and macros over core, limit 53.0%), 60.6% final | floorplan check and sign-off, `nfc-1.1-diodes` |
+| channels between partitions | <= 25 um | 20 um | floorplan check on `nfc-1.1-diodes` |
+| partition size | about 17,000 cells | 19,519 logic cells, 28,451 placed | `nfc-1.1-diodes` |
+| top size | about 12,000 cells | 15,638 logic cells, 30,657 placed (93,714 logic cells with the four partitions) | `nfc-1.1-diodes` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | channel 27 / 20, top 27 / 20 | `nfc-1.1-diodes` |
+| coverage, lines / branches | 90% / 90% | channel 99.2% / 98.9%, top 99.9% / 99.9% | `nfc-1.1-diodes` |
+| power, workload | | partition 27.09 mW, subsystem 132.68 mW | `nfc-1.1-diodes` |
 
 ## Releases
 
@@ -208,7 +210,7 @@ Each release is named by its commit; the repository holds no release tags.
 
 | release | commit | build | what it gives |
 |---|---|---|---|
-| 1.1 | not released | release build not run to completion; builds `nfc-1.1-dev`, `nfc-1.1-fixes`, `nfc-1.1-share`, `nfc-1.1-order`, `nfc-1.1-turn` | spare cells in both levels, revision 02h in metal only, AXI4 attributes held with each request, completions of one die in order and of different dies in turn, `scan_en` on its own chain to each partition |
+| 1.1 | not released | release build not run to completion; builds `nfc-1.1-dev`, `nfc-1.1-fixes`, `nfc-1.1-share`, `nfc-1.1-order`, `nfc-1.1-turn`, `nfc-1.1-diodes` | spare cells in both levels, revision 02h in metal only, AXI4 attributes held with each request, completions of one die in order and of different dies in turn, `scan_en` on its own chain to each partition, a diode on every SRAM input pin |
 | 1.0.1 | 1791042 | `nfc-1.0.1`: `make signoff` and `make handoff` of 1791042 | hand-off views that a chip team can load and check, tests for the surviving mutants |
 | 1.0 | 0587497 | `nfc-release`: `make signoff` of 762e5c4 | first release, both levels signed off |
 
@@ -293,5 +295,5 @@ changes.
 | `flow/` | ORFS configuration and the project's Tcl stages |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification (`plan.rst`), interface, port budgets, pin order (generated), integration notes, design review |
-| `tests/` | the project's own checks (scan flush, four-state reset, flat timing, budget table, IR-drop share, floorplan and pin order, hand-off views) |
+| `tests/` | the project's own checks (scan flush, four-state reset, flat timing, budget table, IR-drop share, stricter antenna deck, floorplan and pin order, hand-off views) |
 | `runs/` | run table, records of the runs that decided something, layout pictures |

@@ -155,6 +155,11 @@ Open:
 - the top's setup margin at slow is thin: +0.008 ns at sign-off (`nfc-1.1-diodes`; +0.042 ns in `nfc-1.1-turn`). The ECO rounds repair
   by estimate and lose part of it once routed: the second round routed at +0.095 ns and the third
   at +0.008 ns by the ECO stage's own extraction (`nfc-1.1-diodes`)
+- SRAM diodes on shared nets: the top's ECO stage moves every diode on an SRAM pin's net that
+  lies over 60 um from a pin next to that pin, so the diodes of a net that feeds several SRAM pins
+  (the byte masks) end beside the last of its pins, not one beside each. The stricter deck marks no
+  gate on those nets in `nfc-1.1-diodes`, but the placement is not what `flow/scripts/sram_diodes.tcl`
+  intends
 - outside sign-off: the kit's density deck fails every metal layer and Activ at both levels (no
   metal fill is inserted; fill is done at chip assembly, see the integration notes)
 - surviving mutants: the channel bench catches 27 of 30 (20 of 20 control) and the top bench

@@ -166,7 +166,7 @@ $(1)-final: $(1)-eco
 
 # views from the routed block, one corner a session
 $(1)-views: $(1)-final
-	$$(call hashed,$$(BUILD)/$(1)/views.stamp,$$(BUILD)/$(1)/gds.stamp $$(S)/views.tcl $$(S)/lef_antenna.tcl,\
+	$$(call hashed,$$(BUILD)/$(1)/views.stamp,$$(BUILD)/$(1)/gds.stamp $$(S)/views.tcl $$(S)/lef_antenna.tcl $$(S)/budget_liberty.py,\
 	  for corner in slow typ fast; do \
 	    $$(call stage,$(1),views,6_final.odb,views_$$$$corner.odb,VIEW_CORNER=$$$$corner) || exit 1; \
 	  done)
@@ -257,7 +257,7 @@ nfc-final: nfc-eco
 .PHONY: nfc-views views
 views: nfc_channel-views nfc-views
 nfc-views: nfc-final
-	$(call hashed,$(BUILD)/nfc/views.stamp,$(BUILD)/nfc/final.stamp $(S)/views.tcl $(S)/lef_antenna.tcl,\
+	$(call hashed,$(BUILD)/nfc/views.stamp,$(BUILD)/nfc/final.stamp $(S)/views.tcl $(S)/lef_antenna.tcl $(S)/budget_liberty.py,\
 	  for corner in slow typ fast; do \
 	    $(call stage,nfc,views,6_final.odb,views_$$corner.odb,VIEW_CORNER=$$corner) || exit 1; \
 	  done)
@@ -389,7 +389,7 @@ $(1)-eco-route: $(1)-final $(2)
 	    ECO_BASE=$$(BUILD)/$(1)/6_final.odb ECO_EDITS=$$(ROOT)/flow/$(1)/eco_edits.tcl))
 
 $(1)-eco-views: $(1)-eco-final
-	$$(call hashed,$$(BUILD)/$(1)_eco/views.stamp,$$(BUILD)/$(1)_eco/gds.stamp $$(S)/views.tcl $$(S)/lef_antenna.tcl,\
+	$$(call hashed,$$(BUILD)/$(1)_eco/views.stamp,$$(BUILD)/$(1)_eco/gds.stamp $$(S)/views.tcl $$(S)/lef_antenna.tcl $$(S)/budget_liberty.py,\
 	  for corner in slow typ fast; do \
 	    $$(call eco_stage,$(1),$$(ROOT)/$$(S)/views.tcl,6_final.odb,views_$$$$corner.odb,VIEW_CORNER=$$$$corner) || exit 1; \
 	  done)

@@ -37,13 +37,16 @@ export ABC_AREA = 1
 # comparison with the RTL could not match (189 next states unproved).
 export SYNTH_ARGS = -nofsm
 
-# timing corners of the own stages, macros and partition in each
+# timing corners of the own stages, macros and partition in each. Once the
+# partition is routed, the stages take the flow's copy of its views, whose
+# input hold checks hold the partition's minimum budgets (views.tcl).
+PARTITION_TIMING = $(firstword $(wildcard $(PARTITION)/views/budget) $(PARTITION)/abstract)
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(ABSTRACT)/nfc_channel_slow.lib
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(PARTITION_TIMING)/nfc_channel_slow.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(ABSTRACT)/nfc_channel_fast.lib
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(PARTITION_TIMING)/nfc_channel_fast.lib
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                       $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) $(ABSTRACT)/nfc_channel_typ.lib
+                       $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) $(PARTITION_TIMING)/nfc_channel_typ.lib
 
 # floorplan of four partitions of 1,680 um with 20 um between them, a south
 # band of 8 rows under them and a strip of 70 rows over them, and a keep-out

@@ -382,7 +382,7 @@ $(1)-eco-synth: eco-src $(2)
 	  cp $$(BUILD)/$(1)_eco/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$(BUILD)/$(1)_eco/)
 
 $(1)-eco-route: $(1)-final $(2)
-	$$(call hashed,$$(BUILD)/$(1)_eco/route.stamp,$$(BUILD)/$(1)/$(4).stamp $$(ECO_SCRIPTS_METAL) flow/$(1)/eco_edits.tcl \
+	$$(call hashed,$$(BUILD)/$(1)_eco/route.stamp,$$(BUILD)/$(1)/$(4).stamp $$(ECO_SCRIPTS_METAL) flow/$(1)/eco_edits.tcl flow/$(1)/eco.mk \
 	  $(3),\
 	  mkdir -p $$(BUILD)/$(1)_eco && \
 	  $$(call eco_stage,$(1),$$(ROOT)/$$(S)/eco_metal.tcl,6_final.odb,5_eco.odb,\

@@ -171,6 +171,118 @@ foreach net [$block getNets] {
 }
 puts "eco_metal: [dict size $changed] nets to route, $held held as special wiring"
 
+# A changed net routed in the track beside a held clock wire adds its
+# coupling to the clock net, and so moves the latency of every register
+# below it. A level that holds its clock latency to the base's
+# (ECO_CLOCK_KEEPOUT, see its eco.mk) keeps the changed nets out of the
+# tracks beside each held clock wire of at least that many microns, by
+# obstructions of this session alone: each wire widened by its layer's pitch
+# on both sides. Over a cell that a changed net reaches, and two pitches
+# either side of it, the tracks stay open, so that the net can reach its pin.
+proc open_spans {low high cells horizontal margin} {
+    set spans [list [list $low $high]]
+    foreach cell $cells {
+        if {$horizontal} {
+            set cut_low [expr {[$cell xMin] - $margin}]
+            set cut_high [expr {[$cell xMax] + $margin}]
+        } else {
+            set cut_low [expr {[$cell yMin] - $margin}]
+            set cut_high [expr {[$cell yMax] + $margin}]
+        }
+        set left {}
+        foreach span $spans {
+            lassign $span from to
+            if {$cut_high <= $from || $cut_low >= $to} {
+                lappend left $span
+                continue
+            }
+            if {$cut_low > $from} {
+                lappend left [list $from $cut_low]
+            }
+            if {$cut_high < $to} {
+                lappend left [list $cut_high $to]
+            }
+        }
+        set spans $left
+    }
+    return $spans
+}
+if {[info exists ::env(ECO_CLOCK_KEEPOUT)]} {
+    set units [$block getDbUnitsPerMicron]
+    set shortest [expr {round($::env(ECO_CLOCK_KEEPOUT) * $units)}]
+    set reached {}
+    dict for {name net} $changed {
+        foreach iterm [$net getITerms] {
+            lappend reached [[$iterm getInst] getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend reached [$bterm getBBox]
+        }
+    }
+    set kept 0
+    set cut 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [dict exists $changed [$net getName]]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    continue
+                }
+                set layer [$box getTechLayer]
+                if {[$layer getRoutingLevel] == 0} {
+                    continue
+                }
+                set x1 [$box xMin]
+                set y1 [$box yMin]
+                set x2 [$box xMax]
+                set y2 [$box yMax]
+                set pitch [$layer getPitch]
+                set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+                if {$horizontal} {
+                    set low $x1
+                    set high $x2
+                    set y1 [expr {$y1 - $pitch}]
+                    set y2 [expr {$y2 + $pitch}]
+                } else {
+                    set low $y1
+                    set high $y2
+                    set x1 [expr {$x1 - $pitch}]
+                    set x2 [expr {$x2 + $pitch}]
+                }
+                if {$high - $low < $shortest} {
+                    continue
+                }
+                set beside {}
+                foreach cell $reached {
+                    if {[$cell xMin] < $x2 && [$cell xMax] > $x1 && [$cell yMin] < $y2 && [$cell yMax] > $y1} {
+                        lappend beside $cell
+                    }
+                }
+                set spans [open_spans $low $high $beside $horizontal [expr {2 * $pitch}]]
+                if {[llength $beside]} {
+                    incr cut
+                }
+                foreach span $spans {
+                    lassign $span from to
+                    if {$to - $from < $pitch} {
+                        continue
+                    }
+                    if {$horizontal} {
+                        odb::dbObstruction_create $block $layer $from $y1 $to $y2
+                    } else {
+                        odb::dbObstruction_create $block $layer $x1 $from $x2 $to
+                    }
+                    incr kept
+                }
+            }
+        }
+    }
+    puts "eco_metal: tracks beside held clock wires kept free by $kept obstructions, $cut of the wires\
+        left open over cells of changed nets"
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # A level may give the changed nets adjustments of their own
 # (ECO_METAL_LAYER_ADJUSTMENTS, see its eco.mk), else they take the level's.

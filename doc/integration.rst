@@ -427,7 +427,13 @@ all four places. The set is used in these ways:
 - Hierarchical: the top is timed with ``constraints/nfc`` and each instance by the partition's
   timing view of the same corner, which was written from the partition's set. The top's set gives
   each partition reset pin an output delay of zero, so that the top's 2.0 ns share of the reset
-  path ends at the pin and not on the setup time that the view gives it.
+  path ends at the pin and not on the setup time that the view gives it. The top's flow stages
+  after the tree time and repair against the flow's copy of each view (``views/budget``, written
+  by ``flow/scripts/views.tcl`` and ``flow/scripts/budget_liberty.py``), in which every input's
+  hold check asks at least the mean clock arrival at the partition's registers plus the port's
+  minimum budget. The view's own check holds only the partition's registers and asks less, so
+  without the copy the top's hold repair left inputs earlier than their minimum budget while flat
+  hold passed. Sign-off and the hand-off take the view as written.
 - Flat: ``tests/flat_sta/run.sh`` links both levels' netlists, reads the partition's own SPEF onto
   each of the four instances and the top's SPEF, and times them under ``constraints/nfc``. There
   the partition reset pins are hierarchical, so OpenSTA warns that they are no endpoints (1551)
@@ -543,7 +549,11 @@ gate that the edit took, the stage starts again from the base and the edit takes
 gate of that kind (the edit file may also name gates to leave out in ``eco_avoid``). Where a clock
 net stays against a changed net elsewhere, as at a load pin, after the long routing pass, it is
 routed with the changed nets in one more session; its wires change, its cells, places and sinks
-(the frozen clock tree) do not, and sign-off times the result.
+(the frozen clock tree) do not, and sign-off times the result. In the partition's revision the
+changed nets also stay out of the routing tracks beside every held clock wire of 2 um or more
+(``ECO_CLOCK_KEEPOUT`` in ``flow/nfc_channel/eco.mk``), except over the cells that they reach, so
+that no changed net adds its coupling to a clock net and the revision's clock latency stays that of
+the base, which the top's tree is balanced to.
 
 Firmware
 --------

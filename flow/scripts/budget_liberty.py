@@ -1,20 +1,23 @@
 #!/usr/bin/env python3
-"""The flow's copy of a partition's timing view, each input's hold check
-raised to its minimum budget.
+"""The flow's copy of a partition's timing view, each input's hold and setup
+checks raised to its minimum and maximum budgets.
 
 usage: budget_liberty.py VIEW.lib BUDGETS.tsv OUT.lib
 
 VIEW.lib is the view that write_timing_model wrote at one corner. BUDGETS.tsv
-has a row for each input port with a minimum budget: port, clock, clock_pin,
-budget_min_ns and mean_latency_ns, the mean arrival of the clock at the
-partition's registers from its pin at that corner. A budget counts from that
-mean arrival, so the earliest arrival at the port that it allows is
-mean_latency_ns + budget_min_ns after the clock at the clock pin. Each
-hold_rising or hold_falling check of the port against the clock pin is raised
-to at least that figure; a check that asks more stays as it is. A port with
-no hold check against its clock is listed and left as it is. The script
-stops on a budget for a port that the view lacks, on a view whose time unit
-is not 1 ns, and on a check whose values it can't read.
+has a row for each input port with a budget: port, clock, clock_pin,
+period_ns, budget_min_ns, budget_max_ns (either may be empty) and
+mean_latency_ns, the mean arrival of the clock at the partition's registers
+from its pin at that corner. A budget counts from that mean arrival, so the
+earliest arrival at the port that it allows is mean_latency_ns +
+budget_min_ns after the clock at the clock pin, and the latest
+mean_latency_ns + budget_max_ns. Each hold_rising or hold_falling check of
+the port against the clock pin is raised to at least the first figure, and
+each setup_rising or setup_falling check to at least period_ns less the
+second; a check that asks more stays as it is. A port with no such check is
+listed and left as it is. The script stops on a budget for a port that the
+view lacks, on a view whose time unit is not 1 ns, and on a check whose
+values it can't read.
 """
 import csv
 import re
@@ -25,6 +28,7 @@ RELATED = re.compile(r'^\s*related_pin\s*:\s*"?([^";]+)"?\s*;\s*$')
 TYPE = re.compile(r'^\s*timing_type\s*:\s*(\w+)\s*;\s*$')
 CONSTRAINT = re.compile(r'^\s*(rise|fall)_constraint\([^)]*\)\s*\{\s*$')
 VALUES = re.compile(r'^(\s*values\()(.*)(\);\s*)$')
+CHECKS = ("hold_rising", "hold_falling", "setup_rising", "setup_falling")
 NUMBER = re.compile(r'-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?')
 
 
@@ -32,15 +36,23 @@ def read_budgets(path):
     budgets = {}
     with open(path, newline="") as stream:
         rows = csv.DictReader(stream, delimiter="\t")
-        needed = {"port", "clock", "clock_pin", "budget_min_ns", "mean_latency_ns"}
+        needed = {"port", "clock", "clock_pin", "period_ns", "budget_min_ns", "budget_max_ns", "mean_latency_ns"}
         if rows.fieldnames is None or not needed <= set(rows.fieldnames):
             sys.exit(f"{path}: the header lacks one of {sorted(needed)}")
         for row in rows:
             try:
-                target = float(row["budget_min_ns"]) + float(row["mean_latency_ns"])
+                mean = float(row["mean_latency_ns"])
+                period = float(row["period_ns"])
+                targets = {}
+                if row["budget_min_ns"] != "":
+                    targets["hold"] = mean + float(row["budget_min_ns"])
+                if row["budget_max_ns"] != "":
+                    targets["setup"] = period - mean - float(row["budget_max_ns"])
             except (TypeError, ValueError):
                 sys.exit(f"{path}: unreadable figures in row {row}")
-            budgets[row["port"]] = (row["clock_pin"], target)
+            if not targets:
+                sys.exit(f"{path}: no budget in row {row}")
+            budgets[row["port"]] = (row["clock_pin"], targets)
     if not budgets:
         sys.exit(f"{path}: no budget")
     return budgets
@@ -95,13 +107,14 @@ def main():
             elif constraint and re.match(r'^\s*values\(', line) and not VALUES.match(line):
                 sys.exit(f"{view}:{index + 1}: values that run over more than one line")
             elif constraint and VALUES.match(line) and pin in budgets:
-                clock_pin, target = budgets[pin]
-                if related == clock_pin and kind in ("hold_rising", "hold_falling"):
+                clock_pin, targets = budgets[pin]
+                check = kind.split("_")[0] if kind else None
+                if related == clock_pin and kind in CHECKS and check in targets:
                     head, text, tail = VALUES.match(line).groups()
-                    raised, highest = raise_values(text, target, f"{view}:{index + 1}")
+                    raised, highest = raise_values(text, targets[check], f"{view}:{index + 1}")
                     lines[index] = head + raised + tail
-                    old = checks.get(pin, highest)
-                    checks[pin] = max(old, highest)
+                    old = checks.get((pin, check), highest)
+                    checks[(pin, check)] = max(old, highest)
         depth += line.count("{") - line.count("}")
         if constraint and timing_depth is not None and depth <= timing_depth + 1:
             constraint = False
@@ -116,18 +129,21 @@ def main():
     if missing:
         sys.exit(f"{view}: no pin for the budgets of {' '.join(missing)}")
 
-    raised = 0
+    raised = {"hold": 0, "setup": 0}
     for port in sorted(budgets):
-        clock_pin, target = budgets[port]
-        if port not in checks:
-            print(f"budget_liberty: {port} has no hold check against {clock_pin}, left as it is")
-            continue
-        if checks[port] < target:
-            raised += 1
-            print(f"budget_liberty: {port} hold against {clock_pin} raised from {checks[port]:.3f} to {target:.3f} ns")
+        clock_pin, targets = budgets[port]
+        for check, target in sorted(targets.items()):
+            if (port, check) not in checks:
+                print(f"budget_liberty: {port} has no {check} check against {clock_pin}, left as it is")
+                continue
+            if checks[(port, check)] < target:
+                raised[check] += 1
+                print(f"budget_liberty: {port} {check} against {clock_pin} raised from "
+                      f"{checks[(port, check)]:.3f} to {target:.3f} ns")
     with open(out, "w") as stream:
         stream.write("\n".join(lines))
-    print(f"budget_liberty: {raised} of {len(budgets)} budgeted inputs raised, {out}")
+    print(f"budget_liberty: of {len(budgets)} budgeted inputs, {raised['hold']} hold and "
+          f"{raised['setup']} setup checks raised, {out}")
 
 
 if __name__ == "__main__":

@@ -17,7 +17,7 @@ read_spef ${stem}_$corner.spef
 set ::clock_tree_built 1
 set ::nfc_timing_view 1
 
-# each input port's minimum budget, recorded on its way to the timer
+# each input port's budgets, recorded on their way to the timer
 set budgets [dict create]
 rename ::set_input_delay ::view_set_input_delay
 proc set_input_delay {args} {
@@ -39,9 +39,12 @@ proc set_input_delay {args} {
         }
     }
     lassign $positional delay objects
-    if {"min" in $sides && $clock ne ""} {
+    if {$clock ne ""} {
         foreach port [get_ports $objects] {
-            dict set ::budgets [get_full_name $port] [list [get_name [get_clocks $clock]] $delay]
+            dict set ::budgets [get_full_name $port] clock [get_name [get_clocks $clock]]
+            foreach side $sides {
+                dict set ::budgets [get_full_name $port] $side $delay
+            }
         }
     }
     uplevel 1 ::view_set_input_delay $args
@@ -55,26 +58,39 @@ set folder $::env(STAGE_DIR)/views
 file mkdir $folder
 write_timing_model -library_name $::env(LEVEL)_$corner $folder/$::env(LEVEL)_$corner.lib
 
-# The top's flow repairs hold against the view's checks, which hold only the
-# partition's registers. A port's minimum budget counts from the mean clock
-# arrival of those registers, and can ask more. The flow's copy of the view
-# (views/budget) raises each input's hold check to the budget, which the top
-# then repairs to: the mean internal arrival of the port's clock plus its
-# minimum budget. Sign-off and the hand-off take the view as written.
-set stream [open $folder/budget_$corner.tsv w]
-puts $stream "port\tclock\tclock_pin\tbudget_min_ns\tmean_latency_ns"
-foreach port [lsort [dict keys $budgets]] {
-    lassign [dict get $budgets $port] clock delay
-    set source [lindex [get_property [get_clocks $clock] sources] 0]
-    if {$source eq ""} {
-        continue
+# The top's flow repairs against the view's checks, which hold only the
+# partition's registers. A port's budgets count from the mean clock arrival
+# of those registers, and can ask more. The flow's copy of the view
+# (views/budget) raises each input's hold and setup checks to its minimum
+# and maximum budgets, which the top then repairs to; hold repair inserts no
+# delay that would break the maximum. Scan ports keep their setup checks:
+# their maximum budgets are those of shift mode at the shift period, which
+# the flow does not time, while their minimum budgets are the same in both
+# modes. Sign-off and the hand-off take the view as written.
+# Only the partition has a parent whose flow reads its views.
+if {$::env(LEVEL) eq "nfc_channel"} {
+    set stream [open $folder/budget_$corner.tsv w]
+    puts $stream "port\tclock\tclock_pin\tperiod_ns\tbudget_min_ns\tbudget_max_ns\tmean_latency_ns"
+    foreach port [lsort [dict keys $budgets]] {
+        set budget [dict get $budgets $port]
+        set clock [get_clocks [dict get $budget clock]]
+        set source [lindex [get_property $clock sources] 0]
+        if {$source eq ""} {
+            continue
+        }
+        set row [list $port [get_name $clock] [get_full_name $source] [get_property $clock period]]
+        foreach side {min max} {
+            set raise [expr {[dict exists $budget $side] && !($side eq "max" && [string match scan_* $port])}]
+            lappend row [expr {$raise ? [dict get $budget $side] : ""}]
+        }
+        lappend row [mean_clock_arrival [get_name $clock]]
+        puts $stream [join $row \t]
     }
-    puts $stream [join [list $port $clock [get_full_name $source] $delay [mean_clock_arrival $clock]] \t]
+    close $stream
+    file mkdir $folder/budget
+    exec python3 $::env(NFC_ROOT)/flow/scripts/budget_liberty.py $folder/$::env(LEVEL)_$corner.lib \
+        $folder/budget_$corner.tsv $folder/budget/$::env(LEVEL)_$corner.lib >@ stdout 2>@ stderr
 }
-close $stream
-file mkdir $folder/budget
-exec python3 $::env(NFC_ROOT)/flow/scripts/budget_liberty.py $folder/$::env(LEVEL)_$corner.lib \
-    $folder/budget_$corner.tsv $folder/budget/$::env(LEVEL)_$corner.lib >@ stdout 2>@ stderr
 
 # pins, supply pins and obstructions of the routed block, once
 if {$corner eq "slow"} {

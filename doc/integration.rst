@@ -431,9 +431,13 @@ all four places. The set is used in these ways:
   after the tree time and repair against the flow's copy of each view (``views/budget``, written
   by ``flow/scripts/views.tcl`` and ``flow/scripts/budget_liberty.py``), in which every input's
   hold check asks at least the mean clock arrival at the partition's registers plus the port's
-  minimum budget. The view's own check holds only the partition's registers and asks less, so
-  without the copy the top's hold repair left inputs earlier than their minimum budget while flat
-  hold passed. Sign-off and the hand-off take the view as written.
+  minimum budget, and its setup check at least the period less that arrival and the maximum
+  budget (scan ports keep their setup checks, since their maximum budgets are those of shift
+  mode). The view's own checks hold only the partition's registers and ask less, so without the
+  copy the top's hold repair left inputs earlier than their minimum budget while flat hold
+  passed, and with the hold checks alone it put delay cells on the ``phy`` inputs that took them
+  past their maximum budget. Hold repair inserts no delay that a setup check can't take. Sign-off
+  and the hand-off take the view as written.
 - Flat: ``tests/flat_sta/run.sh`` links both levels' netlists, reads the partition's own SPEF onto
   each of the four instances and the top's SPEF, and times them under ``constraints/nfc``. There
   the partition reset pins are hierarchical, so OpenSTA warns that they are no endpoints (1551)

@@ -432,8 +432,9 @@ all four places. The set is used in these ways:
   by ``flow/scripts/views.tcl`` and ``flow/scripts/budget_liberty.py``), in which every input's
   hold check asks at least the mean clock arrival at the partition's registers plus the port's
   minimum budget, and its setup check at least the period less that arrival and the maximum
-  budget (scan ports keep their setup checks, since their maximum budgets are those of shift
-  mode). The view's own checks hold only the partition's registers and ask less, so without the
+  budget, each less the clock uncertainty that the top's timing adds and the budgets don't count,
+  so that the top's slack at the pin is the budget's margin (scan ports keep their setup checks,
+  since their maximum budgets are those of shift mode). The view's own checks hold only the partition's registers and ask less, so without the
   copy the top's hold repair left inputs earlier than their minimum budget while flat hold
   passed, and with the hold checks alone it put delay cells on the ``phy`` inputs that took them
   past their maximum budget. Hold repair inserts no delay that a setup check can't take. Sign-off

@@ -6,15 +6,18 @@ usage: budget_liberty.py VIEW.lib BUDGETS.tsv OUT.lib
 
 VIEW.lib is the view that write_timing_model wrote at one corner. BUDGETS.tsv
 has a row for each input port with a budget: port, clock, clock_pin,
-period_ns, budget_min_ns, budget_max_ns (either may be empty) and
+period_ns, budget_min_ns, budget_max_ns (either may be empty),
 mean_latency_ns, the mean arrival of the clock at the partition's registers
-from its pin at that corner. A budget counts from that mean arrival, so the
-earliest arrival at the port that it allows is mean_latency_ns +
-budget_min_ns after the clock at the clock pin, and the latest
-mean_latency_ns + budget_max_ns. Each hold_rising or hold_falling check of
-the port against the clock pin is raised to at least the first figure, and
-each setup_rising or setup_falling check to at least period_ns less the
-second; a check that asks more stays as it is. A port with no such check is
+from its pin at that corner, and setup_uncertainty_ns and
+hold_uncertainty_ns, the clock uncertainty of the timing that reads the
+copy. A budget counts from that mean arrival, so the earliest arrival at the
+port that it allows is mean_latency_ns + budget_min_ns after the clock at the
+clock pin, and the latest mean_latency_ns + budget_max_ns. Each hold_rising
+or hold_falling check of the port against the clock pin is raised to at
+least the first figure less the hold uncertainty, and each setup_rising or
+setup_falling check to at least period_ns less the second and the setup
+uncertainty, so that the slack of the check is the budget's margin; a check
+that asks more stays as it is. A port with no such check is
 listed and left as it is. The script stops on a budget for a port that the
 view lacks, on a view whose time unit is not 1 ns, and on a check whose
 values it can't read.
@@ -36,18 +39,21 @@ def read_budgets(path):
     budgets = {}
     with open(path, newline="") as stream:
         rows = csv.DictReader(stream, delimiter="\t")
-        needed = {"port", "clock", "clock_pin", "period_ns", "budget_min_ns", "budget_max_ns", "mean_latency_ns"}
+        needed = {"port", "clock", "clock_pin", "period_ns", "budget_min_ns", "budget_max_ns", "mean_latency_ns",
+                  "setup_uncertainty_ns", "hold_uncertainty_ns"}
         if rows.fieldnames is None or not needed <= set(rows.fieldnames):
             sys.exit(f"{path}: the header lacks one of {sorted(needed)}")
         for row in rows:
             try:
                 mean = float(row["mean_latency_ns"])
                 period = float(row["period_ns"])
+                setup_uncertainty = float(row["setup_uncertainty_ns"])
+                hold_uncertainty = float(row["hold_uncertainty_ns"])
                 targets = {}
                 if row["budget_min_ns"] != "":
-                    targets["hold"] = mean + float(row["budget_min_ns"])
+                    targets["hold"] = mean + float(row["budget_min_ns"]) - hold_uncertainty
                 if row["budget_max_ns"] != "":
-                    targets["setup"] = period - mean - float(row["budget_max_ns"])
+                    targets["setup"] = period - mean - float(row["budget_max_ns"]) - setup_uncertainty
             except (TypeError, ValueError):
                 sys.exit(f"{path}: unreadable figures in row {row}")
             if not targets:

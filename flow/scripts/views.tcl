@@ -49,9 +49,23 @@ proc set_input_delay {args} {
     }
     uplevel 1 ::view_set_input_delay $args
 }
+# and the clock uncertainty, which the top's set gives alike
+set uncertainty [dict create setup 0.0 hold 0.0]
+rename ::set_clock_uncertainty ::view_set_clock_uncertainty
+proc set_clock_uncertainty {args} {
+    set value [lindex [lsearch -all -inline -not -glob $args -*] 0]
+    foreach side {setup hold} {
+        if {"-$side" in $args || !("-setup" in $args || "-hold" in $args)} {
+            dict set ::uncertainty $side $value
+        }
+    }
+    uplevel 1 ::view_set_clock_uncertainty $args
+}
 read_constraints func
 rename ::set_input_delay ""
 rename ::view_set_input_delay ::set_input_delay
+rename ::set_clock_uncertainty ""
+rename ::view_set_clock_uncertainty ::set_clock_uncertainty
 set_propagated_clock [all_clocks]
 
 set folder $::env(STAGE_DIR)/views
@@ -62,15 +76,16 @@ write_timing_model -library_name $::env(LEVEL)_$corner $folder/$::env(LEVEL)_$co
 # partition's registers. A port's budgets count from the mean clock arrival
 # of those registers, and can ask more. The flow's copy of the view
 # (views/budget) raises each input's hold and setup checks to its minimum
-# and maximum budgets, which the top then repairs to; hold repair inserts no
-# delay that would break the maximum. Scan ports keep their setup checks:
+# and maximum budgets, less the clock uncertainty that the top's timing adds
+# and the budgets don't count, so that the top's slack at the pin is the
+# budget's margin; hold repair inserts no delay that would break the maximum. Scan ports keep their setup checks:
 # their maximum budgets are those of shift mode at the shift period, which
 # the flow does not time, while their minimum budgets are the same in both
 # modes. Sign-off and the hand-off take the view as written.
 # Only the partition has a parent whose flow reads its views.
 if {$::env(LEVEL) eq "nfc_channel"} {
     set stream [open $folder/budget_$corner.tsv w]
-    puts $stream "port\tclock\tclock_pin\tperiod_ns\tbudget_min_ns\tbudget_max_ns\tmean_latency_ns"
+    puts $stream "port\tclock\tclock_pin\tperiod_ns\tbudget_min_ns\tbudget_max_ns\tmean_latency_ns\tsetup_uncertainty_ns\thold_uncertainty_ns"
     foreach port [lsort [dict keys $budgets]] {
         set budget [dict get $budgets $port]
         set clock [get_clocks [dict get $budget clock]]
@@ -83,7 +98,7 @@ if {$::env(LEVEL) eq "nfc_channel"} {
             set raise [expr {[dict exists $budget $side] && !($side eq "max" && [string match scan_* $port])}]
             lappend row [expr {$raise ? [dict get $budget $side] : ""}]
         }
-        lappend row [mean_clock_arrival [get_name $clock]]
+        lappend row [mean_clock_arrival [get_name $clock]] [dict get $uncertainty setup] [dict get $uncertainty hold]
         puts $stream [join $row \t]
     }
     close $stream

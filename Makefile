@@ -227,25 +227,27 @@ nfc-route: nfc-cts
 	$(call hashed,$(BUILD)/nfc/drt.stamp,$(BUILD)/nfc/grt.stamp flow/nfc/detail_route.tcl,\
 	  $(call top_stage,detail_route,5_1_grt.odb,5_2_route.odb))
 
-# a second and a third round, each on the routed database of the round before,
-# whose changed nets it then times with their own wires. A round's repair
-# times the nets that it changes without wires, so it reads better than it
-# routes: in the build of f5ac4aa the rounds read +0.132, +0.212 and +0.208 ns
-# and came out at -0.158, -0.060 and +0.042 ns once routed. The second and
-# third run eco.tcl through flow/nfc/eco_round.tcl, which frees the router's
-# FIRM diodes on SRAM nets for the move to their pins.
+# a second round on the routed database of the first, whose changed nets it
+# then times with their own wires. A round's repair times the nets that it
+# changes without wires, so it reads better than it routes: in the build of
+# f5ac4aa three rounds read +0.132, +0.212 and +0.208 ns and came out at
+# -0.158, -0.060 and +0.042 ns once routed. The second runs eco.tcl through
+# flow/nfc/eco_round.tcl, which frees the router's FIRM diodes on SRAM nets for
+# the move to their pins and buffers partition inputs that hold repair leaves
+# under its margin. The flow ran a third round, the same as the second, up to
+# d194509; there it stopped at RSZ-0074 on the global route of a phy input
+# net that the second round had buffered, after a second round that met
+# setup and hold (+0.031 and +0.090 ns at slow), and it was taken out.
 nfc-eco: nfc-route
 	$(call hashed,$(BUILD)/nfc/eco.stamp,$(BUILD)/nfc/drt.stamp flow/nfc/load.tcl $(ECO_SCRIPTS),\
 	  $(call stage,nfc,eco,5_2_route.odb,5_3_eco.odb,$(ECO_nfc)))
 	$(call hashed,$(BUILD)/nfc/eco2.stamp,$(BUILD)/nfc/eco.stamp flow/nfc/load.tcl flow/nfc/eco_round.tcl $(ECO_SCRIPTS),\
 	  $(call top_stage,eco_round,5_3_eco.odb,5_4_eco.odb,$(ECO_nfc) ECO_SETUP_MARGIN=0.2))
-	$(call hashed,$(BUILD)/nfc/eco3.stamp,$(BUILD)/nfc/eco2.stamp flow/nfc/load.tcl flow/nfc/eco_round.tcl $(ECO_SCRIPTS),\
-	  $(call top_stage,eco_round,5_4_eco.odb,5_5_eco.odb,$(ECO_nfc) ECO_SETUP_MARGIN=0.2))
 
 # the final database; the GDS merges the SRAMs' and the partitions' own
 nfc-final: nfc-eco
-	$(call hashed,$(BUILD)/nfc/final.stamp,$(BUILD)/nfc/eco3.stamp flow/nfc/final.tcl flow/nfc/reset_pins.tcl,\
-	  $(call top_stage,final,5_5_eco.odb,6_final.odb) && \
+	$(call hashed,$(BUILD)/nfc/final.stamp,$(BUILD)/nfc/eco2.stamp flow/nfc/final.tcl flow/nfc/reset_pins.tcl,\
+	  $(call top_stage,final,5_4_eco.odb,6_final.odb) && \
 	  for mode in func shift; do \
 	    REPORT_MODE=$$mode $(call top_stage,reset_pins,6_final.odb,6_reset_pins_$$mode.odb) || exit 1; \
 	  done && \

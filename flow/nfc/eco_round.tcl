@@ -96,24 +96,4 @@ proc repair_timing {args} {
         puts "eco_round: [budget_hold_buffers $margin] buffers in front of partition inputs under the hold margin"
     }
 }
-
-# eco.tcl repairs antennas only where check_antennas finds a net over its
-# ratio, and then gives a diode to every net within 20% of it. In the second
-# round of 1cd879e the check found none, and the stricter antenna deck
-# (tests/antenna_strict) read 202.32 at the input of a hold cell that the
-# round had added (hold8751 on relay2_data[52]), where OpenROAD's check reads
-# a cumulative ratio of 198.45 against 200. The round's first check reports a
-# violation whatever it finds, so that the repair runs once with its margin.
-set ::nfc_eco_round_antennas_forced 0
-rename check_antennas nfc_eco_round_check_antennas
-proc check_antennas {args} {
-    set found [nfc_eco_round_check_antennas {*}$args]
-    set report [lindex $args [expr {[lsearch $args -report_file] + 1}]]
-    if {!$found && !$::nfc_eco_round_antennas_forced && [string match *_round0.rpt $report]} {
-        set ::nfc_eco_round_antennas_forced 1
-        puts "eco_round: no antenna violation, one repair within the margin all the same"
-        return 1
-    }
-    return $found
-}
 source $::env(NFC_ROOT)/flow/scripts/eco.tcl

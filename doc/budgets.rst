@@ -302,14 +302,14 @@ both modes (setup +0.388 ns in the partitions and +0.118 ns in the top at slow, 
      - min 0.022 ns
      - +0.022 ns
 
-In ``nfc-1.1-diodes`` (commit 3ba16f7), with the spare cells and ``scan_en`` timed in shift mode,
-124 of 132 rows are within their budgets (``runs/nfc-1.1-diodes/budget_table.csv``). Every
-``scan_en`` row is over, by 0.891 to 1.122 ns at slow, because the top's own port budget for
-``scan_en`` is also 4.25 ns after its mean ``clk`` arrival, which leaves the top's repeater chain
-to each partition nothing. The minimum rows of ``cpl_credit`` at ``u_chan0``, ``rd_credit`` at
-``u_chan3``, ``wr_data`` at ``u_chan3`` and ``wr_valid`` at ``u_chan2`` are over by 0.063, 0.050,
-0.028 and 0.011 ns at slow, while flat hold passes at every position. The eight rows stand in the
-pending list.
+In ``nfc-1.1-minimum`` (commit 8af825f), with the partition's budgets as checks in the top's flow
+(the flow's copy of the partition's views, see the integration notes), 128 of 132 rows are within
+their budgets (``runs/nfc-1.1-minimum/budget_table.csv``). Every minimum row is within, the closest
+``wr_data`` at ``u_chan3`` by +0.034 ns at fast; the ``phy`` inputs, whose window between the
+budgets is the narrowest, stand +0.089 ns or more inside their maximum and +0.136 ns or more
+inside their minimum. Every ``scan_en`` row is over, by 0.862 to 1.143 ns at slow, because the
+top's own port budget for ``scan_en`` is also 4.25 ns after its mean ``clk`` arrival, which leaves
+the top's repeater chain to each partition nothing. The four rows stand in the pending list.
 
 The whole table, with the flat delays of ``nfc-route-second`` before the rebudget beside those of
 ``nfc-1.0.1`` after it, is written by ``tests/budget_table/run.sh`` (``runs/nfc-1.0.1/budget_table.csv``);

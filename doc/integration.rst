@@ -386,10 +386,12 @@ but not always one beside each pin.
 levels' GDS with it, in ``make owncheck`` (bases) and ``make owncheck-eco`` (revision 02h). It
 fails on a gate over 220, the ratio that may stand with this deck against the limit of 200, and
 lists every gate at or over 200; ``tests/antenna_strict/bad_input.sh`` shows its parser failing on a gate
-at 226, on a marker without a ratio and on a missing report. On the GDS of ``nfc-1.1-diodes`` it
-marks no gate at or over 200 at either level, in the bases and in both revisions 02h
-(``runs/nfc-1.1-diodes/antenna_strict.txt``). The kit's own deck and
-the sign-off antenna check pass.
+at 226, on a marker without a ratio and on a missing report. On the GDS of ``nfc-1.1-minimum`` it
+marks no gate at or over 200 in the partition and its revision 02h, and two at 202.32 in the top
+and in its revision 02h (``runs/nfc-1.1-minimum/antenna_strict.txt``): the input of the hold cell
+``hold8751`` on ``relay2_data[52]`` in the strip, a net that OpenROAD's antenna check reads at a
+cumulative ratio of 198.45 against 200 and so gives no diode. ``nfc-1.1-diodes`` had no gate at or
+over 200 at either level. The kit's own deck and the sign-off antenna check pass.
 
 Constraints
 -----------
@@ -585,4 +587,4 @@ Open items
    * - cell counts
      - above the plan: partition 19,519 logic cells against about 17,000, top 15,638 against about
        12,000; both within the locked bound of twice the estimate
-     - ``nfc-1.1-diodes``
+     - ``nfc-1.1-minimum``

@@ -209,6 +209,16 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0
      - 0 / 0
      - 480,339 um2, 60.4% / 788,264 um2, 85.0%
+   * - ``nfc-1.1-minimum``
+     - ``nfc_channel``, ``nfc``, both revisions 02h
+     - fa7c66b to 8af825f, one build folder started empty, continued
+     - GDS, sign-off runs of four configurations (the top's without ``drc``), extracted
+     - +0.174 / +0.042
+     - 0
+     - +0.097 / +0.049 (fast)
+     - 0
+     - 0 / not run
+     - 483,973 um2, 60.6% / 800,909 um2, 85.2%
    * - ``nfc-1.1-diodes``
      - ``nfc_channel``, ``nfc``, both revisions 02h
      - f4edf90 to 3ba16f7, one build folder started empty, continued
@@ -270,7 +280,13 @@ macros over the core. Each folder holds the run's record, pictures and report ex
      - 0 / 0
      - 479,508 um2, 60.3% / 789,763 um2
 
-``nfc-1.1-diodes`` is the build of both levels with a diode on every SRAM input pin (record in
+``nfc-1.1-minimum`` is the build of both levels with the partitions' port budgets in the top's flow
+and the clock keep-out of the partition's revision (record in ``nfc-1.1-minimum``): SIGNOFF PASS for
+the partition and its revision 02h; the top and its revision 02h passed every check but ``record``
+in sign-off runs without ``drc``, which was not run, so they are not signed off on this layout; the
+views check of the partition's revision passes 30 of 30, every minimum row of the budget table is
+within its budget, ``make handoff`` passed at both levels, and the stricter antenna deck marks two
+gates of the top at 202.32. It is not a release build. ``nfc-1.1-diodes`` is the build of both levels with a diode on every SRAM input pin (record in
 ``nfc-1.1-diodes``): SIGNOFF PASS for all four configurations, the top's revision 02h with 38
 nets rerouted against its goal of 43; the stricter antenna deck marks no gate at either level, and
 the budget table has eight rows over; ``make handoff`` was not run on it. It is not a release build. ``nfc-1.1-turn`` is the build of both levels with the completion turns and the ``scan_en`` chains

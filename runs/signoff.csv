@@ -53,11 +53,11 @@ nfc_channel-eco,core_area_um2,1.29323e+06
 nfc_channel-eco,die_area_um2,1.34628e+06
 nfc_channel-eco,excepted_endpoints,4414
 nfc_channel-eco,exceptions,9
-nfc_channel-eco,hold_slack_ns,0.097538
+nfc_channel-eco,hold_slack_ns,0.097137
 nfc_channel-eco,max_delays_ns,15.02
 nfc_channel-eco,period_ns,8.51
-nfc_channel-eco,power_mw,27.0939
-nfc_channel-eco,setup_slack_ns,0.177371
+nfc_channel-eco,power_mw,27.0911
+nfc_channel-eco,setup_slack_ns,0.178955
 nfc_channel-eco,synth_cells,21454
 nfc_channel-eco,timed_endpoints,21709
-nfc_channel-eco,wire_length_um,1.36666e+06
+nfc_channel-eco,wire_length_um,1.36667e+06
